@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. A second review added cases R1 to R5. Each finding below holds for the
+plan as it was, names its fix, and names the test or run that shows the fix. Test names
+are runs of the top-level testbench (``test=...``) or of the reference model's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Lines formed with real left and right weights and ``r1 = left + j right`` carry no
+       lateral phase, so a scatterer moving laterally reads zero lateral velocity.
+     - high
+     - Even and odd two-peak profiles that follow the pixel, ``r1 = even + odd`` and
+       ``r2 = even - odd``, axial phase from ``R1 R2`` and lateral phase from
+       ``R1 conj(R2)``.
+     - model test of lateral, axial and combined motion at a centred and an off-centre
+       pixel; ``test=motion`` bit-exact against the model
+   * - DR2
+     - Every beat is valid, so valid marks no sample boundary. A trigger that resolves one
+       cycle late opens the window on beat 1 and rotates every bank's channels.
+     - high
+     - Beats counted modulo 4 from the capture reset release; a window opens only at
+       beat 0.
+     - ``test=trigger``
+   * - DR3
+     - Root gates that open only for a window or pass stop the trigger synchronizer, the
+       handshakes, BIST and the FIFO's output, so the block never leaves idle and a stalled
+       last result repeats.
+     - high
+     - Free-running branches for synchronizers, handshakes, gate enables and the FIFO's
+       read side; gate enables include a pipeline not drained, a non-empty FIFO, a
+       handshake not idle, ``mbist_mode`` and ``test_mode``.
+     - ``test=stall``, ``test=mbist``, ``test=idle``
+   * - DR4
+     - Counted from a slot's first address, a channel-by-channel fetch takes 11 cycles to
+       the registered partial sum, over the limit of 10.
+     - high
+     - Latency counted from the bank's sampling of the first address, lane sums added
+       straight into the port register: 9 cycles at ``LANES = 2``. ``LANES = 1`` misses.
+     - RTL assertion on the partition's fixed latency in every run
+   * - DR5
+     - A core reset in mid-pass leaves capture waiting for a release that never comes; a
+       capture reset in mid-pass lets capture overwrite banks being read.
+     - high
+     - Bank ownership is the level ``bank_busy``, set by the core on accepting a window and
+       cleared at pass end or by core reset; capture opens a window only while its
+       synchronized copy is low.
+     - ``test=reset_core``, ``test=reset_capture``
+   * - DR6
+     - A ring reset or a disarm in mid-pass changes configuration read without
+       synchronizers; partition nodes cannot tell that the block is armed.
+     - high
+     - Registers live in the domain that uses them and are reset only by its reset; access
+       by request and acknowledge; beamforming writes refused while armed or busy;
+       partitions receive ``pixel_armed``.
+     - ``test=ring``
+   * - DR7
+     - At half aperture the top keeps adding the disabled partitions' last partial sums.
+     - medium
+     - Sums masked by a registered copy of each enable bit, timed from the sequencer's
+       fixed latency.
+     - ``test=half``
+   * - DR8
+     - The emission interval left out the skip, so a scanner at that interval loses every
+       second trigger and doubles the reported velocity unmarked.
+     - medium
+     - Interval stated with 100 ns per skipped sample; a dropped trigger is counted and
+       marks every result of its ensemble.
+     - ``test=ring``
+   * - DR9
+     - Budgets between levels used the whole period, leaving nothing for boundary skew,
+       OCV on unshared clock paths or hold.
+     - medium
+     - About 0.6 ns reserved at each core boundary, 0.4 ns minimum arrival at the fast
+       corner, ring budgets of 19 ns, core tree root at the die centre.
+     - flat timing of both levels at slow and fast in every mode (not run yet)
+   * - R1
+     - The beat counter stops while the capture root gate is shut, so after an idle gap of
+       4m + 2 beats channel 4w + 2 is stored as channel 4w.
+     - high
+     - The beat counter and the registered ``capture_valid`` that feeds it run on the
+       capture domain's free-running branch.
+     - ``test=beats``
+   * - R2
+     - A trigger near the capture edge that decides between two sample periods shifts one
+       emission's window by a whole sample, 77 um of depth.
+     - high
+     - The trigger must rise during beat 1 or beat 2; both synchronizer outcomes then open
+       the window at the next period's beat 0.
+     - ``test=trigger``
+   * - R3
+     - A 32-bit signature folded from 64-bit words gives 0 for both March backgrounds, so
+       a dead row or a dead macro passes.
+     - high
+     - The MISR takes one step per 32-bit word read, low half then high half, so no bits
+       are folded.
+     - model test of a dead row and a dead macro; ``test=mbist`` against the model's
+       signatures
+   * - R4
+     - Beats sent in the first cycle after ``capture_rst_n`` rises fall inside the
+       synchronizer's delay and misalign every channel until the next reset.
+     - high
+     - The first transfer after any reset is allowed from the fourth clock edge after
+       release.
+     - ``test=reset_capture``, ``test=reset_min``
+   * - R5
+     - A partition register access while idle hangs, because neither the partition's nor the
+       top's core gate opens for it.
+     - high
+     - Partition output ``ring_pending``, synchronized at the top on the free-running branch,
+       keeps both core gates open until the handshake is idle.
+     - ``test=ring``
