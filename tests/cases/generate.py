@@ -63,7 +63,7 @@ WAIT = 0x05
 REFUSED = 0x06
 END = 0xFF
 
-LANES = 2
+LANES = 1
 
 
 def acquisition(angle=0.0, skip=0):

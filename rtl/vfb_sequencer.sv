@@ -1,0 +1,235 @@
+module vfb_sequencer #(
+  parameter int SLOT = 4,
+  parameter int PARTITION_LATENCY = 32,
+  parameter int RESULT_LATENCY = 31
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        arm,
+  input  logic [8:0]  ensemble_length,
+  input  logic [5:0]  region_rows,
+  input  logic [15:0] origin_x,
+  input  logic [15:0] origin_z,
+  input  logic [15:0] step_x,
+  input  logic [15:0] step_z,
+  input  logic [15:0] cos_theta,
+  input  logic [15:0] sin_theta,
+  input  logic [17:0] delay_offset,
+  input  logic        window_full,
+  input  logic        trigger_dropped,
+  input  logic [5:0]  results_read,
+  input  logic        pixel_done,
+  output logic        bank_busy,
+  output logic        pass_running,
+  output logic        pass_start,
+  output logic        first_emission,
+  output logic        last_emission,
+  output logic        result_dropped,
+  output logic [7:0]  emission,
+  output logic        pixel_valid,
+  output logic        pixel_pass,
+  output logic        pixel_armed,
+  output logic [15:0] pixel_x,
+  output logic [15:0] pixel_z,
+  output logic [17:0] pixel_tx_delay,
+  output logic        take
+);
+
+  localparam int PHASE_WIDTH = $clog2(SLOT);
+  localparam int IN_FLIGHT = (PARTITION_LATENCY + RESULT_LATENCY) / SLOT + 2;
+  localparam int COUNT_WIDTH = $clog2(IN_FLIGHT + 1);
+
+  logic [PHASE_WIDTH-1:0]       phase;
+  logic                         slot_end;
+  logic [11:0]                  pixel_total;
+  logic [11:0]                  issued;
+  logic                         all_issued;
+  logic [COUNT_WIDTH-1:0]       outstanding;
+  logic [5:0]                   results_issued;
+  logic [5:0]                   results_held;
+  logic                         credit;
+  logic                         issue;
+  logic                         pass_end;
+  logic [PARTITION_LATENCY-1:0] schedule;
+  logic                         arm_previous;
+  logic                         dropped_flag;
+
+  logic [4:0]         column;
+  logic [15:0]        position_x;
+  logic [15:0]        position_z;
+  logic               multiply_x;
+  logic [15:0]        factor_position;
+  logic [15:0]        factor_angle;
+  logic [31:0]        product;
+  logic [31:0]        product_z;
+  logic [31:0]        product_x;
+  logic [32:0]        path;
+  logic [17:0]        delay;
+
+  assign pass_start = window_full && !bank_busy;
+  assign slot_end = phase == PHASE_WIDTH'(SLOT - 1);
+  assign pixel_total = {region_rows == 6'd0, region_rows, 5'd0};
+  assign all_issued = issued == pixel_total;
+
+  // Every result in flight or in the fifo holds a credit until the host has taken it
+  // out of the fifo, so a stalled output never overflows it.
+  assign results_held = results_issued - results_read;
+  assign credit = !last_emission || results_held < 6'd32;
+  assign issue = pass_running && slot_end && !all_issued && credit;
+  assign pass_end = pass_running && all_issued && outstanding == '0;
+
+  // pass control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_busy <= 1'b0;
+      pass_running <= 1'b0;
+      pixel_pass <= 1'b0;
+      pixel_armed <= 1'b0;
+      phase <= '0;
+      issued <= '0;
+      outstanding <= '0;
+      results_issued <= '0;
+      first_emission <= 1'b0;
+      last_emission <= 1'b0;
+      emission <= '0;
+      arm_previous <= 1'b0;
+    end else begin
+      pixel_armed <= arm || bank_busy;
+      arm_previous <= arm;
+      phase <= phase + PHASE_WIDTH'(1);
+
+      if (pass_start) begin
+        bank_busy <= 1'b1;
+        pass_running <= 1'b1;
+        pixel_pass <= 1'b1;
+        phase <= '0;
+        issued <= '0;
+        first_emission <= emission == 8'd0;
+        last_emission <= {1'b0, emission} + 9'd1 >= ensemble_length;
+      end
+
+      if (issue) begin
+        issued <= issued + 12'd1;
+        if (last_emission)
+          results_issued <= results_issued + 6'd1;
+      end
+
+      if (issue && !pixel_done)
+        outstanding <= outstanding + COUNT_WIDTH'(1);
+      else if (pixel_done && !issue)
+        outstanding <= outstanding - COUNT_WIDTH'(1);
+
+      if (pixel_pass && all_issued && !pixel_valid && schedule == '0)
+        pixel_pass <= 1'b0;
+
+      if (pass_end) begin
+        pass_running <= 1'b0;
+        emission <= last_emission ? 8'd0 : emission + 8'd1;
+      end else if (arm && !arm_previous && !bank_busy) begin
+        emission <= '0;
+      end
+
+      if (bank_busy && !pass_running && !window_full)
+        bank_busy <= 1'b0;
+    end
+  end
+
+  // dropped flag of the ensemble
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_flag <= 1'b0;
+      result_dropped <= 1'b0;
+    end else begin
+      if (pass_start && emission == 8'd0)
+        dropped_flag <= trigger_dropped;
+      else if (trigger_dropped)
+        dropped_flag <= 1'b1;
+
+      if (pass_start && {1'b0, emission} + 9'd1 >= ensemble_length)
+        result_dropped <= dropped_flag || trigger_dropped;
+    end
+  end
+
+  // pixel position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      position_x <= '0;
+      position_z <= '0;
+    end else if (pass_start) begin
+      column <= '0;
+      position_x <= origin_x;
+      position_z <= origin_z;
+    end else if (issue) begin
+      column <= column + 5'd1;
+      if (column == 5'd31) begin
+        position_x <= origin_x;
+        position_z <= position_z + step_z;
+      end else begin
+        position_x <= position_x + step_x;
+      end
+    end
+  end
+
+  // transmit delay
+  // One multiplier forms z*cos and x*sin on alternate cycles from registered factors.
+  // The position changes only when a pixel is issued, and both products hold the new
+  // position three cycles later, in time for the next issue decision, so these stages
+  // run without a valid. A product is written one cycle after its factors, when
+  // multiply_x has already toggled.
+  assign product = $signed(factor_position) * $signed(factor_angle);
+  assign path = {product_z[31], product_z} + {product_x[31], product_x};
+  assign delay = 18'($signed(path) >>> 14) - delay_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      multiply_x <= 1'b0;
+    else
+      multiply_x <= !multiply_x;
+  end
+
+  always_ff @(posedge clk) begin
+    factor_position <= multiply_x ? position_x : position_z;
+    factor_angle <= multiply_x ? sin_theta : cos_theta;
+    if (multiply_x)
+      product_z <= product;
+    else
+      product_x <= product;
+  end
+
+  // pixel port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+      pixel_x <= '0;
+      pixel_z <= '0;
+      pixel_tx_delay <= '0;
+    end else begin
+      pixel_valid <= issue;
+      if (issue) begin
+        pixel_x <= position_x;
+        pixel_z <= position_z;
+        pixel_tx_delay <= delay;
+      end
+    end
+  end
+
+  // partial sum schedule
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      schedule <= '0;
+    else
+      schedule <= {schedule[PARTITION_LATENCY-2:0], pixel_valid};
+  end
+
+  assign take = schedule[PARTITION_LATENCY-1];
+
+  // pass checks
+  always_ff @(posedge clk) begin
+    assert (!pixel_done || outstanding != '0);
+    assert (!issue || pixel_done || outstanding != '1);
+    assert (!pass_start || !pass_running);
+    assert (!pixel_valid || pixel_pass);
+  end
+
+endmodule
