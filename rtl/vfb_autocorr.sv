@@ -33,15 +33,16 @@ module vfb_autocorr (
   logic [191:0]     sums_old;
   logic [191:0]     sums_new;
 
+  logic [15:0] previous1;
+  logic [15:0] previous2;
   logic [15:0] operand_a1;
-  logic [15:0] operand_b1;
+  logic [16:0] operand_b1;
   logic [15:0] operand_a2;
-  logic [15:0] operand_b2;
+  logic [16:0] operand_b2;
   logic [31:0] product1;
   logic [31:0] product2;
   logic [47:0] stored1;
   logic [47:0] stored2;
-  logic        subtract;
   logic [47:0] base1;
   logic [47:0] base2;
   logic [47:0] accumulate1;
@@ -51,11 +52,8 @@ module vfb_autocorr (
   logic [47:0] r2_acc_re;
   logic [47:0] r2_acc_im;
 
-  function automatic logic [47:0] accumulate(input logic [47:0] base, input logic [31:0] product,
-                                             input logic negate);
-    logic [47:0] addend;
-    addend = {{16{product[31]}}, product} ^ {48{negate}};
-    return base + addend + {47'd0, negate};
+  function automatic logic [16:0] factor(input logic [15:0] value, input logic negate);
+    return negate ? -{value[15], value} : {value[15], value};
   endfunction
 
   // Stage k is high k cycles after the read command reaches the macro pins. A macro
@@ -124,14 +122,18 @@ module vfb_autocorr (
 
   assign sums_old = {state_word[3], state_word[2], state_word[1]};
 
-  // Each unit takes its four operand pairs one a cycle in stages 2 to 5: re*re', re*im',
+  // Each unit takes its four operand pairs one a cycle in stages 2 to 5: re*re', -re*im',
   // im*re' and im*im'. The real parts of the lines arrive two cycles ahead of the
-  // imaginary parts, which sets this order.
+  // imaginary parts, which sets this order. The negated factor needs 17 bits for -(-32768),
+  // and the product still fits 32 bits.
+  assign previous1 = stage[2] || stage[4] ? state_word[0][15:0] : state_word[0][31:16];
+  assign previous2 = stage[2] || stage[4] ? state_word[0][47:32] : state_word[0][63:48];
+
   always_ff @(posedge clk) begin
     operand_a1 <= stage[2] || stage[3] ? r1_re : r1_im;
-    operand_b1 <= stage[2] || stage[4] ? state_word[0][15:0] : state_word[0][31:16];
+    operand_b1 <= factor(previous1, stage[3]);
     operand_a2 <= stage[2] || stage[3] ? r2_re : r2_im;
-    operand_b2 <= stage[2] || stage[4] ? state_word[0][47:32] : state_word[0][63:48];
+    operand_b2 <= factor(previous2, stage[3]);
     product1 <= $signed(operand_a1) * $signed(operand_b1);
     product2 <= $signed(operand_a2) * $signed(operand_b2);
   end
@@ -147,7 +149,7 @@ module vfb_autocorr (
     end
   end
 
-  // accumulation in stages 4 to 7, re*im' subtracted
+  // accumulation in stages 4 to 7
   always_comb begin
     if (stage[4] || stage[5]) begin
       base1 = stored1;
@@ -161,9 +163,8 @@ module vfb_autocorr (
     end
   end
 
-  assign subtract = stage[5];
-  assign accumulate1 = accumulate(base1, product1, subtract);
-  assign accumulate2 = accumulate(base2, product2, subtract);
+  assign accumulate1 = base1 + {{16{product1[31]}}, product1};
+  assign accumulate2 = base2 + {{16{product2[31]}}, product2};
 
   always_ff @(posedge clk) begin
     if (stage[4] || stage[7]) begin

@@ -154,7 +154,12 @@ module vfb_capture (
   end
 
   assign skip_locked = armed_sync || start_pending || window_active;
-  assign clock_request = ready || taken || start_pending || window_active || window_full || write_enable;
+
+  // The gate is already open while a trigger can be taken. With SKIP at 0, beat 0 can
+  // reach the input register in the same cycle as a late synchronized trigger, too early
+  // for a gate opened by the trigger itself.
+  assign clock_request = ready || taken || start_pending || window_active || window_full
+                      || write_enable;
 
   // window checks
   always_ff @(posedge clk) begin

@@ -173,10 +173,9 @@ module vfb_sequencer #(
 
   // transmit delay
   // One multiplier forms z*cos and x*sin on alternate cycles from registered factors.
-  // The position changes only when a pixel is issued, and both products hold the new
-  // position three cycles later, in time for the next issue decision, so these stages
-  // run without a valid. A product is written one cycle after its factors, when
-  // multiply_x has already toggled.
+  // Both products follow a new position within three cycles, in time for the next issue
+  // decision, so these stages run without a valid. A product lands one cycle after its
+  // factors, when multiply_x has already toggled.
   assign product = $signed(factor_position) * $signed(factor_angle);
   assign path = {product_z[31], product_z} + {product_x[31], product_x};
   assign delay = 18'($signed(path) >>> 14) - delay_offset;

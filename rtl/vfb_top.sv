@@ -28,7 +28,7 @@ module vfb_top (
 
   // Must equal the default LANES of vfb_subaperture and its PARTITION_LATENCY, because
   // the partitions are instantiated without overrides.
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int SLOT = 8 / LANES;
   localparam int PARTITION_LATENCY = 20 + SLOT;
 
@@ -50,6 +50,8 @@ module vfb_top (
   // crossings into the core
   logic       window_full_sync;
   logic       dropped_sync;
+  logic [1:0] settle;
+  logic       toggles_primed;
   logic       dropped_seen;
   logic       trigger_dropped;
   logic [4:0] pending_sync;
@@ -223,7 +225,8 @@ module vfb_top (
   assign core_gate_request = arm || bank_busy || pass_running || window_full_sync
                           || trigger_dropped || fifo_not_empty || core_port_busy
                           || |pending_sync || mbist_mode_sync || mbist_mode_q
-                          || start_toggle_sync != start_seen || mbist_start_q || bist_enable;
+                          || start_toggle_sync != start_seen || mbist_start_q || bist_enable
+                          || !toggles_primed;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n)
@@ -354,19 +357,31 @@ module vfb_top (
   end
 
   // handshakes seen by the gated core
-  assign trigger_dropped = dropped_sync != dropped_seen;
+  // The toggles from the capture unit and the TAP keep their value through a core reset,
+  // so the seen copies take them over without an event until the synchronizers have
+  // settled after the reset.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      settle <= '0;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign trigger_dropped = toggles_primed && dropped_sync != dropped_seen;
 
   always_ff @(posedge core_gated_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      toggles_primed <= 1'b0;
       dropped_seen <= 1'b0;
       start_seen <= 1'b0;
       mbist_mode_q <= 1'b0;
       mbist_start_q <= 1'b0;
     end else begin
+      toggles_primed <= settle[1];
       dropped_seen <= dropped_sync;
       start_seen <= start_toggle_sync;
       mbist_mode_q <= mbist_mode_sync;
-      mbist_start_q <= start_toggle_sync != start_seen;
+      mbist_start_q <= toggles_primed && start_toggle_sync != start_seen;
     end
   end
 

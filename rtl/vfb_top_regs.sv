@@ -77,7 +77,8 @@ module vfb_top_regs #(
     case (address)
       ID:           register_data = {16'h5646, 8'h00, 8'(LANES)};
       CONTROL:      register_data = {31'd0, arm};
-      STATUS:       register_data = {16'd0, emission, 4'd0, last_refused, bank_busy, pass_running, arm};
+      STATUS:       register_data = {16'd0, emission, 4'd0, last_refused, bank_busy, pass_running,
+                                     arm};
       ENSEMBLE:     register_data = {23'd0, ensemble_length};
       APERTURE:     register_data = {28'd0, aperture};
       LINE_SHIFT:   register_data = {28'd0, line_shift};
