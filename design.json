@@ -102,6 +102,7 @@
   "spec": "doc/specification.rst",
   "model": "model/vfb_model.py",
   "macros": [
+    "vfb_subaperture",
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"
   ],

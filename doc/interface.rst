@@ -476,7 +476,7 @@ Top registers (hop count 0)
    * - 0x00
      - ``ID``
      - core
-     - 0x5646_0002
+     - 0x5646_0001
      - bits 31:16 0x5646, bits 15:8 node type 0 (top), bits 7:0 ``LANES``
    * - 0x01
      - ``CONTROL``
@@ -559,7 +559,7 @@ All partition registers are in the partition's core domain.
      - Fields
    * - 0x00
      - ``ID``
-     - 0x5646_01xx
+     - 0x5646_0101
      - bits 31:16 0x5646, bits 15:8 node type 1 (partition), bits 7:0 ``LANES``
    * - 0x01 to 0x08
      - ``CHANNEL_X0`` to ``CHANNEL_X7``
@@ -641,10 +641,9 @@ its own clock at the top. The partitions take the released resets. In ``shift`` 
    * - ``core_rst_n``
      - sequencer, pass, pixel state pipeline, velocity unit, result FIFO and port,
        core registers of both levels, ``bank_busy``, BIST engines
-     - capture sees ``bank_busy`` fall and may open the next window; a ring access in
-       progress is acknowledged by the core's reset value of its acknowledge, so the frame
-       is served with status 0 for a read of a cleared register or is refused for a write
-       arriving while armed
+     - capture sees ``bank_busy`` fall and may open the next window; a ring access that
+       the core has already performed returns that access's outcome, and one not yet
+       performed is performed after the reset, on the reset values
      - 4 ``core_clk`` cycles
    * - ``capture_rst_n``
      - capture unit, beat counter, window, ``SKIP``

@@ -12,6 +12,25 @@ The block is built in IHP SG13G2 as a top level, ``vfb_top``, that holds four ha
 copies of one sub-aperture partition, ``vfb_subaperture``. Each partition serves eight
 channels. Ports, registers and the ring protocol are in the interface manual.
 
+Size and lane count
+-------------------
+
+``LANES`` is a parameter of ``vfb_subaperture`` with the legal values 1 and 2, and it
+is set to the value whose synthesized partition is nearest 18,000 cells. The first
+synthesis in the project's flow gave the partition 55,920 cells at ``LANES = 2`` (52,067
+logic cells, 3,784 flops, 59 clock gates, 10 ties, with 2,838 buffers counted apart) and
+30,034 cells at ``LANES = 1`` (27,523 logic cells, 2,442 flops, 59 clock gates, 10 ties,
+with 1,551 buffers apart). ``LANES`` is therefore 1. Each lane needs ten multipliers
+(two squares, four rotation products and four weight products), so no lane count reaches
+the estimate of 18,000.
+
+``LANES = 1`` has three consequences. A pixel takes 8 core cycles, so a pass of 2,048
+pixels takes 16,384 cycles (159.1 us) and the shortest emission interval is about
+185.3 us plus 0.1 us per skipped sample. The throughput figure, core cycles per pixel
+times lanes, is 8 against the limit of 8.16. The fixed latency from a slot's first bank
+address to the registered partial sum is 13 cycles, over the requirement's limit of 10,
+and that requirement stays listed as a miss.
+
 Units and formats
 -----------------
 
@@ -308,9 +327,13 @@ result FIFO (32 words). The sequencer issues a pixel only when the FIFO has room
 pixel in flight, so ``result_ready`` low stalls the pass without loss. The pass ends when
 the last pixel has left the state pipeline; the core then clears ``bank_busy``.
 
-A pass of 2,048 pixels takes 8,192 cycles at ``LANES = 2`` (79.5 us), so the shortest
-emission interval is 25.6 us + 79.5 us + about 0.2 us of handshakes, about 105.3 us, plus
-0.1 us per skipped sample. At ``LANES = 1`` it is about 184.9 us plus the skip.
+A pass of 2,048 pixels takes 16,384 cycles at ``LANES = 1`` (159.1 us). Around it come
+about 0.6 us of handshakes and drain: the window-full request and its synchronizer
+(about 55 ns), the lead of ``pixel_pass`` (40 ns), the 43 cycles from the last pixel's
+issue to its state write (420 ns), and ``bank_busy`` back through the capture
+synchronizer (75 ns). The shortest emission interval is therefore 25.6 us + 159.1 us +
+0.6 us, about 185.3 us, plus 0.1 us per skipped sample. At ``LANES = 2`` the pass is
+79.5 us and the interval about 105.7 us plus the skip.
 
 Clocks, resets and gating
 -------------------------

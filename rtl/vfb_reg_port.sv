@@ -35,11 +35,10 @@ module vfb_reg_port (
   end
 
   // outcome of the access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_read_data <= '0;
-      held_status <= '0;
-    end else if (access) begin
+  // No reset here: a reset can arrive while the ring node still sees the acknowledge
+  // of an access already made, and the node must then take that access's outcome.
+  always_ff @(posedge clk) begin
+    if (access) begin
       held_read_data <= read_data;
       held_status <= {undecoded, refused};
     end

@@ -1,0 +1,49 @@
+First synthesis and the choice of LANES
+=======================================
+
+The partition was synthesized in the project's flow (``make synth-partition``: Yosys
+with ``ABC_AREA = 1``, hierarchical, clock gates inferred onto ``sg13g2_slgcp_1``, slow
+corner at 9.71 ns) once with ``LANES = 2`` and once with ``LANES = 1``, on commit
+``a0514ed``'s RTL. Cell counts from ``synth_cells.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Logic
+     - Flops
+     - Clock gates
+     - Ties
+     - Cells without buffers
+     - Buffers
+     - Macros
+   * - 2
+     - 52,067
+     - 3,784
+     - 59
+     - 10
+     - 55,920
+     - 2,838
+     - 2
+   * - 1
+     - 27,523
+     - 2,442
+     - 59
+     - 10
+     - 30,034
+     - 1,551
+     - 2
+
+``LANES = 1`` is the nearer to the plan's 18,000 cells, so it was chosen. Neither value
+reaches the estimate: each lane holds ten multipliers (the squares of the delay, four
+rotation products and four weight products), about 1,000 cells each at 9.71 ns, and the
+coefficient table adds about 1,250 cells a lane. The choice costs the fixed-latency
+requirement (13 cycles against 10) and doubles the pass time. Synthesis of the
+partition took 12 minutes at ``LANES = 1``, almost all of it in ABC.
+
+A quick Yosys count of the top's own logic, with the partitions and SRAMs as black
+boxes, gave 23,980 cells against the plan's 16,000. The two arctangent units (6,571
+cells), the state read-modify-write with its 48-bit accumulators (5,426) and the 32-word
+result FIFO (3,587) account for most of it.
+
+Not run here: the top's synthesis in the flow, which needs the partition's views.

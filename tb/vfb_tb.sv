@@ -1,0 +1,1495 @@
+`timescale 1ns / 1ps
+
+module vfb_tb;
+
+  localparam real CAPTURE_PERIOD = 25.0;
+  localparam real RING_PERIOD = 40.0;
+  localparam real TCK_PERIOD = 40.0;
+  localparam real CAPTURE_DRIVE = 0.2;
+  localparam real RING_DRIVE = 2.0;
+
+  localparam int SCRIPT_MAX = 4096;
+  localparam int EMISSION_WORDS = 8192;
+  localparam int EMISSION_MAX = 32;
+  localparam int EXPECT_MAX = 16384;
+  localparam int RING_TIMEOUT = 1000;
+  localparam int RESULT_TIMEOUT = 80000;
+  localparam int EMISSION_TIMEOUT = 60000;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam logic [6:0] TOP_ID = 7'h00;
+  localparam logic [6:0] TOP_CONTROL = 7'h01;
+  localparam logic [6:0] TOP_STATUS = 7'h02;
+  localparam logic [6:0] TOP_ENSEMBLE = 7'h03;
+  localparam logic [6:0] TOP_APERTURE = 7'h04;
+  localparam logic [6:0] TOP_LINE_SHIFT = 7'h05;
+  localparam logic [6:0] TOP_ANGLE = 7'h08;
+  localparam logic [6:0] TOP_REGION = 7'h0A;
+  localparam logic [6:0] TOP_DROPPED = 7'h0B;
+  localparam logic [6:0] TOP_SKIP = 7'h10;
+  localparam logic [6:0] PART_ID = 7'h00;
+  localparam logic [6:0] PART_CHANNEL_X3 = 7'h04;
+  localparam logic [6:0] PART_DEMOD = 7'h09;
+  localparam logic [6:0] PART_STATUS = 7'h0B;
+  localparam logic [6:0] PART_APOD_TABLE31 = 7'h3F;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h1564_6001;
+
+  real core_period = 9.71;
+  real handshake_ns = 1000.0;
+  string test_name = "";
+  string case_name = "";
+  int seed = 1;
+  string phase = "power-up";
+  bit failed = 0;
+  int error_count = 0;
+  int result_errors = 0;
+
+  logic core_clk = 1'b0;
+  logic capture_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic capture_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+  logic capture_valid = 1'b0;
+  logic [255:0] capture_data = '0;
+  logic result_ready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = 8'h00;
+  logic trigger = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [79:0] scan_in = '0;
+
+  wire result_valid;
+  wire [47:0] result_data;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  wire tdo;
+  wire [79:0] scan_out;
+
+  vfb_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .capture_clk   (capture_clk),
+    .capture_rst_n (capture_rst_n),
+    .capture_valid (capture_valid),
+    .capture_data  (capture_data),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .trigger       (trigger),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // case files
+  logic [63:0] script_words [0:SCRIPT_MAX-1];
+  logic [31:0] echo_words [0:EMISSION_MAX*EMISSION_WORDS-1];
+  logic [47:0] expect_words [0:EXPECT_MAX-1];
+  logic [31:0] meta_words [0:5];
+  logic [31:0] mbist_words [0:4];
+  int emission_total = 0;
+  int script_length = 0;
+  int expect_length = 0;
+  int case_skip = 0;
+  int case_pixels = 0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL test=%s phase=%s time=%0.3f ns: %s", test_name, phase, $realtime, message);
+    end
+    $finish;
+
+    // $finish takes effect at the end of the time step, so hold the caller here
+    forever #(1000.0);
+  endtask
+
+  // a check that lets the run go on, so a sweep reports every failing cycle
+  task automatic check_error(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("vfb_tb: error in phase %s at %0.3f ns: %s", phase, $realtime, message);
+  endtask
+
+  function automatic int count_words(input string path);
+    int handle;
+    int count;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) return -1;
+    count = 0;
+    while ($fgets(line, handle) != 0) begin
+      if (line.len() > 0 && line.substr(0, 0) != "/" && line.substr(0, 0) != "\n") count++;
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  task automatic load_words(input string path, input int expected);
+    int count;
+    count = count_words(path);
+    if (count < 0) fail({"missing ", path});
+    if (count != expected) fail($sformatf("%s holds %0d words, expected %0d", path, count, expected));
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    load_words({folder, "meta.hex"}, 6);
+    $readmemh({folder, "meta.hex"}, meta_words);
+    emission_total = int'(meta_words[0]);
+    script_length = int'(meta_words[1]);
+    expect_length = int'(meta_words[2]);
+    case_skip = int'(meta_words[3]);
+    case_pixels = int'(meta_words[4]);
+    if (emission_total > EMISSION_MAX || script_length > SCRIPT_MAX || script_length < 1 ||
+        expect_length > EXPECT_MAX || case_pixels < 32)
+      fail("case does not fit the bench arrays");
+    load_words({folder, "script.hex"}, script_length);
+    $readmemh({folder, "script.hex"}, script_words, 0, script_length - 1);
+    if (script_words[script_length-1][63:56] != 8'hFF) fail("script.hex does not end with an end word");
+    if (emission_total > 0) begin
+      load_words({folder, "echo.hex"}, emission_total * EMISSION_WORDS);
+      $readmemh({folder, "echo.hex"}, echo_words, 0, emission_total * EMISSION_WORDS - 1);
+    end
+    if (expect_length > 0) begin
+      load_words({folder, "expect.hex"}, expect_length);
+      $readmemh({folder, "expect.hex"}, expect_words, 0, expect_length - 1);
+    end
+    $display("vfb_tb: case %s, %0d emissions, %0d script words, %0d results, skip %0d",
+             name, emission_total, script_length, expect_length, case_skip);
+  endtask
+
+  // clocks
+  real core_phase = 1.37;
+  real capture_phase = 6.11;
+  real ring_phase = 17.29;
+  real tck_phase = 29.83;
+
+  task automatic start_clocks;
+    fork
+      begin
+        #(core_phase);
+        forever begin
+          core_clk = 1'b1;
+          #(core_period / 2.0);
+          core_clk = 1'b0;
+          #(core_period / 2.0);
+        end
+      end
+      begin
+        #(capture_phase);
+        forever begin
+          capture_clk = 1'b1;
+          #(CAPTURE_PERIOD / 2.0);
+          capture_clk = 1'b0;
+          #(CAPTURE_PERIOD / 2.0);
+        end
+      end
+      begin
+        #(ring_phase);
+        forever begin
+          ring_clk = 1'b1;
+          #(RING_PERIOD / 2.0);
+          ring_clk = 1'b0;
+          #(RING_PERIOD / 2.0);
+        end
+      end
+      begin
+        #(tck_phase);
+        forever begin
+          tck = 1'b1;
+          #(TCK_PERIOD / 2.0);
+          tck = 1'b0;
+          #(TCK_PERIOD / 2.0);
+        end
+      end
+    join_none
+  endtask
+
+  // reset edges are placed away from the bench's own sampling and drive points
+  function automatic real reset_phase();
+    real fraction;
+    fraction = 0.1 + 0.3 * real'($urandom_range(1000)) / 1000.0;
+    if ($urandom_range(1) == 1) fraction = fraction + 0.5;
+    return fraction;
+  endfunction
+
+  // register shadows
+  logic [31:0] shadow [0:4][0:127];
+  bit armed = 0;
+  int lanes = 2;
+
+  task automatic reset_core_shadows;
+    for (int a = 0; a < 128; a++) begin
+      if (a != int'(TOP_SKIP)) shadow[0][a] = 32'h0;
+      for (int h = 1; h <= 4; h++) shadow[h][a] = 32'h0;
+    end
+    shadow[0][TOP_ENSEMBLE] = 32'd8;
+    shadow[0][TOP_APERTURE] = 32'hF;
+    shadow[0][TOP_ANGLE] = 32'h0000_4000;
+    armed = 0;
+  endtask
+
+  function automatic int region_pixels();
+    int rows;
+    rows = int'(shadow[0][TOP_REGION][5:0]);
+    if (rows == 0) rows = 64;
+    return rows * 32;
+  endfunction
+
+  function automatic real pass_ns();
+    return real'(region_pixels() * (8 / lanes)) * core_period;
+  endfunction
+
+  // result sink
+  int ready_mode = READY_HIGH;
+  logic [47:0] result_queue [$];
+  realtime result_times [$];
+  bit sink_pending_valid = 0;
+  bit sink_pending_ready = 0;
+  logic [47:0] sink_pending_data = '0;
+  bit sink_reset_hit = 1;
+  bit sink_in_reset = 0;
+  bit result_seen = 0;
+  int results_taken = 0;
+
+  always @(negedge core_rst_n) sink_reset_hit = 1;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n && sink_in_reset && result_valid) fail("result_valid high during core reset");
+    if (!sink_reset_hit && core_rst_n) begin
+      if (sink_pending_valid && sink_pending_ready) begin
+        result_queue.push_back(sink_pending_data);
+        result_times.push_back($realtime);
+        results_taken++;
+      end else if (sink_pending_valid && (!result_valid || result_data != sink_pending_data)) begin
+        fail($sformatf("result word %h changed while result_ready was low", sink_pending_data));
+      end
+    end
+    if (core_rst_n && !sink_reset_hit && result_valid) result_seen = 1;
+    sink_pending_valid = result_valid;
+    sink_pending_data = result_data;
+    case (ready_mode)
+      READY_HIGH: result_ready = 1'b1;
+      READY_LOW: result_ready = 1'b0;
+      default: result_ready = 1'($urandom_range(1));
+    endcase
+    sink_pending_ready = result_ready;
+    sink_in_reset = !core_rst_n;
+    sink_reset_hit = !core_rst_n;
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // ring driver
+  int ring_cycle = 0;
+  int ring_edges = 0;
+  int ring_reset_count = 0;
+  logic [7:0] ring_rx_bytes [$];
+  int ring_rx_cycles [$];
+  bit ring_gap_mode = 0;
+  bit ring_frame_sent = 0;
+
+  always @(negedge ring_rst_n) ring_reset_count++;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_edges = 0;
+    else if (ring_edges < 1000) ring_edges++;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      if (ring_out_valid && ring_reset_count > 0) fail("ring_out_valid high during ring reset");
+      ring_rx_bytes.delete();
+      ring_rx_cycles.delete();
+    end else if (ring_out_valid) begin
+      ring_rx_bytes.push_back(ring_out_data);
+      ring_rx_cycles.push_back(ring_cycle);
+    end
+  end
+
+  // one frame at a time, sent by the ring agent below
+  logic [7:0] ring_request_frame [7];
+  logic [7:0] ring_reply [7];
+  bit ring_returned = 0;
+  bit ring_request = 0;
+  bit ring_done = 0;
+
+  task automatic ring_frame(input logic [7:0] hop, input logic [7:0] command, input logic [31:0] data,
+                            output logic [7:0] reply [7], output bit returned);
+    ring_request_frame = '{hop, command, data[31:24], data[23:16], data[15:8], data[7:0], 8'h00};
+    ring_done = 0;
+    ring_request = 1;
+    wait (ring_done);
+    reply = ring_reply;
+    returned = ring_returned;
+  endtask
+
+  initial begin
+    forever begin
+      wait (ring_request);
+      ring_request = 0;
+      ring_frame_body();
+      ring_done = 1;
+    end
+  end
+
+  task automatic ring_frame_body;
+    logic [7:0] frame [7];
+    logic [7:0] hop;
+    logic [7:0] command;
+    int sent;
+    int waited;
+    int start_resets;
+    frame = ring_request_frame;
+    hop = frame[0];
+    command = frame[1];
+    for (int i = 0; i < 7; i++) ring_reply[i] = 8'h00;
+    ring_returned = 0;
+    ring_frame_sent = 0;
+    start_resets = ring_reset_count;
+    if (ring_rx_bytes.size() != 0) fail("ring_out carried bytes while no frame was in the ring");
+    sent = 0;
+    while (sent < 7) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE);
+      if (ring_reset_count != start_resets) begin
+        ring_in_valid = 1'b0;
+        return;
+      end
+      if (!ring_rst_n || ring_edges < 3 || (ring_gap_mode && sent > 0 && $urandom_range(3) == 0)) begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'($urandom);
+      end else begin
+        ring_in_valid = 1'b1;
+        ring_in_data = frame[sent];
+        sent++;
+      end
+    end
+    @(posedge ring_clk);
+    #(RING_DRIVE);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+    ring_frame_sent = 1;
+    waited = 0;
+    while (ring_rx_bytes.size() < 7) begin
+      @(posedge ring_clk);
+      if (ring_reset_count != start_resets) return;
+      waited++;
+      if (waited > RING_TIMEOUT)
+        fail($sformatf("ring frame hop %0d command %h did not return", hop, command));
+    end
+    if (ring_rx_cycles[6] - ring_rx_cycles[0] != 6)
+      fail("the seven bytes of a returned frame were not in consecutive cycles");
+    for (int i = 0; i < 7; i++) begin
+      ring_reply[i] = ring_rx_bytes.pop_front();
+      void'(ring_rx_cycles.pop_front());
+    end
+    if (ring_rx_bytes.size() != 0) fail("ring_out returned more than one frame");
+    ring_returned = 1;
+  endtask
+
+  function automatic logic [31:0] reply_data(input logic [7:0] reply [7]);
+    return {reply[2], reply[3], reply[4], reply[5]};
+  endfunction
+
+  function automatic string reply_text(input logic [7:0] reply [7]);
+    return $sformatf("%h %h %h%h%h%h %h", reply[0], reply[1], reply[2], reply[3], reply[4], reply[5], reply[6]);
+  endfunction
+
+  task automatic note_served_write(input logic [7:0] hop, input logic [6:0] address, input logic [31:0] data);
+    if (hop > 4) return;
+    shadow[hop[2:0]][address] = data;
+    if (hop == 0 && address == TOP_CONTROL) armed = data[0];
+  endtask
+
+  task automatic ring_write(input logic [7:0] hop, input logic [6:0] address, input logic [31:0] data);
+    logic [7:0] reply [7];
+    bit returned;
+    ring_frame(hop, {1'b1, address}, data, reply, returned);
+    if (!returned) fail("ring write lost");
+    if (reply[0] != 8'hFF || reply[1] != {1'b1, address} || reply[6][2:0] != 3'b001 || reply_data(reply) != data)
+      fail($sformatf("write hop %0d address %h data %h: reply %s, expected served", hop, address, data, reply_text(reply)));
+    note_served_write(hop, address, data);
+  endtask
+
+  task automatic ring_write_refused(input logic [7:0] hop, input logic [6:0] address, input logic [31:0] data);
+    logic [7:0] reply [7];
+    bit returned;
+    ring_frame(hop, {1'b1, address}, data, reply, returned);
+    if (!returned) fail("ring write lost");
+    if (reply[0] != 8'hFF || reply[1] != {1'b1, address} || reply[6][1] != 1'b1 || reply[6][2] != 1'b0)
+      fail($sformatf("write hop %0d address %h data %h: reply %s, expected refused", hop, address, data, reply_text(reply)));
+  endtask
+
+  task automatic ring_read(input logic [7:0] hop, input logic [6:0] address, output logic [31:0] data);
+    logic [7:0] reply [7];
+    bit returned;
+    ring_frame(hop, {1'b0, address}, 32'h0, reply, returned);
+    if (!returned) fail("ring read lost");
+    if (reply[0] != 8'hFF || reply[1] != {1'b0, address} || reply[6][2:0] != 3'b001)
+      fail($sformatf("read hop %0d address %h: reply %s, expected served", hop, address, reply_text(reply)));
+    data = reply_data(reply);
+  endtask
+
+  task automatic ring_read_expect(input logic [7:0] hop, input logic [6:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    ring_read(hop, address, data);
+    if (data != expected)
+      fail($sformatf("read hop %0d address %h returned %h, expected %h", hop, address, data, expected));
+  endtask
+
+  // capture front end
+  typedef enum int {EMISSION_NONE, EMISSION_WAIT, EMISSION_WINDOW} emission_state_t;
+  emission_state_t emission_state = EMISSION_NONE;
+  int emission_index = 0;
+  int emission_period = 0;
+  int emission_skip = 0;
+  bit emission_done = 0;
+  bit emission_aborted = 0;
+  int window_sample = -1;
+  realtime emission_earliest = 0.0;
+  realtime next_emission_earliest = 0.0;
+  realtime window_end_time = 0.0;
+  realtime trigger_offset = 12.5;
+  int trigger_hold = 8;
+  bit stray_trigger_request = 0;
+  bit stray_trigger_fired = 0;
+  int device_skip = 0;
+  bit gap_mode = 0;
+  int gap_left = 0;
+  int gap_next = 0;
+  int gaps_sent [4] = '{0, 0, 0, 0};
+  int beat = 0;
+  int period_count = 0;
+  int capture_edges = 0;
+  int capture_resets = 0;
+
+  always @(negedge capture_rst_n) capture_resets++;
+
+  task automatic fire_trigger;
+    realtime delay;
+    delay = trigger_offset - CAPTURE_DRIVE;
+    fork
+      begin
+        #(delay);
+        trigger = 1'b1;
+        #(real'(trigger_hold) * CAPTURE_PERIOD);
+        trigger = 1'b0;
+      end
+    join_none
+  endtask
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int w = 0; w < 8; w++) value[32*w +: 32] = $urandom;
+    return value;
+  endfunction
+
+  always @(posedge capture_clk) begin
+    int sample;
+    if (!capture_rst_n) capture_edges = 0;
+    else if (capture_edges < 1000) capture_edges++;
+    #(CAPTURE_DRIVE);
+    sample = -1;
+    if (!capture_rst_n || capture_edges < 3) begin
+      if (!capture_rst_n) begin
+        device_skip = 0;
+        shadow[0][TOP_SKIP] = 32'h0;
+        if (emission_state == EMISSION_WINDOW) begin
+          emission_aborted = 1;
+          emission_state = EMISSION_NONE;
+          window_sample = -1;
+        end
+      end
+      capture_valid = !capture_rst_n ? 1'($urandom_range(1)) : 1'b0;
+      capture_data = random_beat();
+      beat = 0;
+      gap_left = 0;
+    end else if (gap_left > 0) begin
+      gap_left--;
+      capture_valid = 1'b0;
+      capture_data = random_beat();
+    end else begin
+      capture_valid = 1'b1;
+      capture_data = random_beat();
+      if (emission_state == EMISSION_WINDOW) begin
+        sample = period_count - emission_period - 1 - emission_skip;
+        if (sample >= 0 && sample < 256) begin
+          for (int w = 0; w < 8; w++)
+            capture_data[32*w +: 32] = echo_words[emission_index*EMISSION_WORDS + sample*32 + 4*w + beat];
+          window_sample = sample;
+        end
+      end
+      if (beat == 1) begin
+        if (emission_state == EMISSION_WAIT && $realtime >= emission_earliest) begin
+          emission_state = EMISSION_WINDOW;
+          emission_period = period_count;
+          emission_skip = device_skip;
+          window_sample = -1;
+          fire_trigger();
+        end else if (stray_trigger_request) begin
+          stray_trigger_request = 0;
+          stray_trigger_fired = 1;
+          fire_trigger();
+        end
+      end
+      if (beat == 3) begin
+        if (emission_state == EMISSION_WINDOW && sample == 255) begin
+          emission_done = 1;
+          emission_state = EMISSION_NONE;
+          window_end_time = $realtime + CAPTURE_PERIOD;
+          window_sample = -1;
+        end
+        beat = 0;
+        period_count++;
+        if (gap_mode) begin
+          gap_left = gap_next;
+          gaps_sent[gap_next % 4]++;
+          gap_next = (gap_next + 1) % 9;
+        end
+      end else begin
+        beat++;
+      end
+    end
+  end
+
+  // trigger placement
+  bit placement_sweep = 0;
+  int placement_next = 0;
+  realtime placement_offsets [6] = '{0.5, 24.5, 25.5, 49.5, 12.5, 37.5};
+  int placement_holds [6] = '{8, 9, 8, 12, 8, 10};
+
+  task automatic choose_trigger_placement;
+    if (placement_sweep) begin
+      trigger_offset = placement_offsets[placement_next % 6];
+      trigger_hold = placement_holds[placement_next % 6];
+      placement_next++;
+    end else begin
+      trigger_offset = 2.0 + 46.0 * real'($urandom_range(1000)) / 1000.0;
+      trigger_hold = 8 + $urandom_range(4);
+    end
+  endtask
+
+  task automatic stray_trigger;
+    trigger_offset = 2.0 + 46.0 * real'($urandom_range(1000)) / 1000.0;
+    trigger_hold = 8 + $urandom_range(4);
+    stray_trigger_fired = 0;
+    stray_trigger_request = 1;
+    while (!stray_trigger_fired) @(posedge capture_clk);
+    #(real'(trigger_hold + 2) * CAPTURE_PERIOD);
+  endtask
+
+  // reset pulses
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    #(core_period * reset_phase());
+    core_rst_n = 1'b0;
+    reset_core_shadows();
+    #(core_period * real'(cycles));
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_capture_reset(input int cycles);
+    @(posedge capture_clk);
+    #(CAPTURE_PERIOD * reset_phase());
+    capture_rst_n = 1'b0;
+    #(CAPTURE_PERIOD * real'(cycles));
+    capture_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input int cycles);
+    @(posedge ring_clk);
+    #(RING_PERIOD * reset_phase());
+    ring_rst_n = 1'b0;
+    #(RING_PERIOD * real'(cycles));
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_tap_reset(input int cycles);
+    @(posedge tck);
+    #(TCK_PERIOD * reset_phase());
+    trst_n = 1'b0;
+    #(TCK_PERIOD * real'(cycles));
+    trst_n = 1'b1;
+  endtask
+
+  // script player
+  int expect_pointer = 0;
+  int emissions_played = 0;
+  bit script_abort = 0;
+  bit dropped_ensemble [0:255];
+  int hook_word = -1;
+  int play_number = 0;
+  realtime collect_first_time = 0.0;
+  realtime collect_last_time = 0.0;
+  int collect_count = 0;
+
+  task automatic run_emission(input int index);
+    int waited;
+    bit window_reset_done;
+    if (index >= emission_total) fail($sformatf("emission %0d is not in echo.hex", index));
+    window_reset_done = 0;
+    do begin
+      choose_trigger_placement();
+      emission_index = index;
+      emission_done = 0;
+      emission_aborted = 0;
+      emission_earliest = next_emission_earliest;
+      emission_state = EMISSION_WAIT;
+      waited = 0;
+      while (!emission_done && !emission_aborted) begin
+        @(posedge capture_clk);
+        waited++;
+        if (waited > EMISSION_TIMEOUT) fail($sformatf("emission %0d was never sent", index));
+        if (test_name == "reset_capture" && play_number == 0 && emissions_played == 0 &&
+            !window_reset_done && window_sample >= 100) begin
+          window_reset_done = 1;
+          phase = "capture reset in mid-window";
+          pulse_capture_reset(4 + $urandom_range(2));
+        end
+      end
+    end while (emission_aborted);
+    next_emission_earliest = window_end_time + pass_ns() + handshake_ns;
+    emissions_played++;
+    emission_hook();
+  endtask
+
+  task automatic emission_hook;
+    if (test_name == "ring" && play_number == 0 && emissions_played == 1) begin
+      phase = "trigger during a pass";
+      #(500.0);
+      stray_trigger();
+      dropped_ensemble[(emissions_played - 1) / int'(shadow[0][TOP_ENSEMBLE][8:0])] = 1;
+    end
+    if (test_name == "reset_capture" && play_number == 0 && emissions_played == emission_total) begin
+      phase = "capture reset in mid-pass";
+      #(400.0);
+      pulse_capture_reset(4);
+    end
+  endtask
+
+  function automatic logic [47:0] expected_word(input int index);
+    logic [47:0] word;
+    word = expect_words[index];
+    if (dropped_ensemble[(index / case_pixels) % 256]) word[43] = 1'b1;
+    return word;
+  endfunction
+
+  task automatic report_state;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    ring_read(0, TOP_STATUS, status);
+    ring_read(0, TOP_DROPPED, dropped);
+    $display("vfb_tb: STATUS %h, DROPPED %0d, %0d emissions sent, last window ended at %0.3f ns",
+             status, dropped, emissions_played, window_end_time);
+  endtask
+
+  task automatic collect(input int count);
+    int waited;
+    logic [47:0] word;
+    logic [47:0] expected;
+    realtime taken;
+    collect_count = 0;
+    for (int i = 0; i < count; i++) begin
+      waited = 0;
+      while (result_queue.size() == 0) begin
+        @(posedge core_clk);
+        if (script_abort) return;
+        waited++;
+        if (waited > RESULT_TIMEOUT) begin
+          report_state();
+          fail($sformatf("result %0d of %0d did not arrive", expect_pointer, expect_length));
+        end
+      end
+      word = result_queue.pop_front();
+      taken = result_times.pop_front();
+      if (expect_pointer >= expect_length) fail($sformatf("result word %h beyond expect.hex", word));
+      expected = expected_word(expect_pointer);
+      if (word !== expected) begin
+        result_errors++;
+        error_count++;
+        $display("vfb_tb: result %0d is %h (pixel %0d dropped %b magnitude %0d lateral %h axial %h), expected %h",
+                 expect_pointer, word, word[42:32], word[43], word[47:44], word[31:16], word[15:0], expected);
+        if (result_errors >= 8) fail("result words differ from expect.hex");
+      end
+      if (collect_count == 0) collect_first_time = taken;
+      collect_last_time = taken;
+      collect_count++;
+      expect_pointer++;
+      if (expect_pointer == hook_word) collect_hook();
+      if (script_abort) return;
+    end
+    if (result_errors > 0) fail("result words differ from expect.hex");
+  endtask
+
+  task automatic collect_hook;
+    if (test_name == "reset_core") core_reset_mid_pass();
+    if (test_name == "ring") ring_reset_mid_pass();
+  endtask
+
+  bit script_request = 0;
+  bit script_done = 0;
+  bit script_emissions_only = 0;
+
+  task automatic play_script(input bit emissions_only);
+    script_emissions_only = emissions_only;
+    script_done = 0;
+    script_request = 1;
+    wait (script_done);
+  endtask
+
+  initial begin
+    forever begin
+      wait (script_request);
+      script_request = 0;
+      play_script_body(script_emissions_only);
+      script_done = 1;
+    end
+  end
+
+  task automatic play_script_body(input bit emissions_only);
+    logic [63:0] word;
+    logic [7:0] opcode;
+    logic [7:0] hop;
+    logic [6:0] address;
+    logic [31:0] data;
+    expect_pointer = 0;
+    emissions_played = 0;
+    script_abort = 0;
+    for (int i = 0; i < 256; i++) dropped_ensemble[i] = 0;
+    for (int pc = 0; pc < script_length; pc++) begin
+      word = script_words[pc];
+      opcode = word[63:56];
+      hop = word[55:48];
+      address = word[46:40];
+      data = word[31:0];
+      if (opcode == 8'hFF) break;
+      case (opcode)
+        8'h01: if (!emissions_only) begin
+          ring_write(hop, address, data);
+          if (hop == 0 && address == TOP_SKIP) device_skip = int'(data[15:0]);
+          if (hop == 0 && address == TOP_CONTROL && data[0]) after_arm_hook();
+        end
+        8'h02: if (!emissions_only) ring_read_expect(hop, address, data);
+        8'h03: run_emission(int'(data));
+        8'h04: collect(int'(data));
+        8'h05: wait_core(int'(data));
+        8'h06: if (!emissions_only) ring_write_refused(hop, address, data);
+        default: fail($sformatf("script word %0d has unknown opcode %h", pc, opcode));
+      endcase
+      if (script_abort) return;
+    end
+    if (expect_pointer != expect_length)
+      fail($sformatf("script collected %0d results, expect.hex holds %0d", expect_pointer, expect_length));
+    play_number++;
+  endtask
+
+  task automatic check_no_more_results(input real idle_ns);
+    #(idle_ns);
+    if (result_queue.size() != 0)
+      fail($sformatf("%0d result words more than expected, first %h", result_queue.size(), result_queue[0]));
+  endtask
+
+  task automatic check_counters(input int dropped);
+    logic [31:0] data;
+    ring_read_expect(0, TOP_DROPPED, dropped);
+    ring_read(0, TOP_STATUS, data);
+    if (data[2:1] != 2'b00) fail($sformatf("STATUS %h shows a pass or a busy bank after the last result", data));
+    if (data[0] != armed) fail($sformatf("STATUS %h armed bit differs from CONTROL", data));
+    if (data[15:8] != 8'h00) fail($sformatf("STATUS %h shows an emission index after complete ensembles", data));
+  endtask
+
+  // tap driver
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    bit unused;
+    repeat (cycles) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_logic;
+    bit unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic shift_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic load_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    shift_ir(instruction, captured);
+    if (captured != 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic check_idcode;
+    logic [255:0] data_out;
+    shift_dr(32, '0, data_out);
+    if (data_out[31:0] != IDCODE) fail($sformatf("IDCODE %h, expected %h", data_out[31:0], IDCODE));
+  endtask
+
+  task automatic mbist_control(input logic [1:0] value, input logic [1:0] previous);
+    logic [255:0] data_out;
+    load_instruction(IR_MBIST_CTRL);
+    shift_dr(2, {254'h0, value}, data_out);
+    if (data_out[1:0] != previous)
+      fail($sformatf("MBIST_CTRL read back %b, expected the last update %b", data_out[1:0], previous));
+  endtask
+
+  task automatic mbist_run;
+    logic [255:0] data_out;
+    int polls;
+    mbist_control(2'b11, 2'b01);
+    load_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      shift_dr(165, '0, data_out);
+      if (polls == 0 && data_out[4:0] != 5'b00000)
+        fail($sformatf("done bits %b right after start", data_out[4:0]));
+      polls++;
+      if (polls > 200) fail($sformatf("memory BIST not done, done bits %b", data_out[4:0]));
+    end while (data_out[4:0] != 5'b11111);
+    for (int i = 0; i < 5; i++) begin
+      if (data_out[5 + 32*i +: 32] != mbist_words[i])
+        fail($sformatf("signature %0d is %h, expected %h", i, data_out[5 + 32*i +: 32], mbist_words[i]));
+    end
+    $display("vfb_tb: memory BIST done after %0d polls", polls);
+    mbist_control(2'b01, 2'b11);
+  endtask
+
+  // power-up
+  task automatic power_up;
+    #1.0;
+    core_rst_n = 1'b0;
+    capture_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    reset_core_shadows();
+    fork
+      begin
+        repeat (6 + $urandom_range(3)) @(posedge core_clk);
+        #(core_period * reset_phase());
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (5 + $urandom_range(3)) @(posedge capture_clk);
+        #(CAPTURE_PERIOD * reset_phase());
+        capture_rst_n = 1'b1;
+      end
+      begin
+        repeat (5 + $urandom_range(3)) @(posedge ring_clk);
+        #(RING_PERIOD * reset_phase());
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (5 + $urandom_range(3)) @(posedge tck);
+        #(TCK_PERIOD * reset_phase());
+        trst_n = 1'b1;
+        tap_reset_logic();
+      end
+    join
+    wait_core(4);
+  endtask
+
+  task automatic read_lanes;
+    logic [31:0] data;
+    ring_read(0, TOP_ID, data);
+    if (data[31:8] != 24'h5646_00) fail($sformatf("top ID %h", data));
+    lanes = int'(data[7:0]);
+    if (lanes != 1 && lanes != 2) fail($sformatf("top ID %h gives LANES %0d", data, lanes));
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(8'(hop), PART_ID, data);
+      if (data != {24'h5646_01, 8'(lanes)}) fail($sformatf("partition %0d ID %h, top LANES %0d", hop - 1, data, lanes));
+    end
+  endtask
+
+  // test hooks
+  task automatic after_arm_hook;
+    logic [31:0] data;
+    logic [7:0] reply [7];
+    bit returned;
+    if (test_name != "ring" || play_number != 0) return;
+    phase = "ring accesses while armed";
+
+    // refused while armed
+    ring_write_refused(0, TOP_LINE_SHIFT, shadow[0][TOP_LINE_SHIFT] ^ 32'h5);
+    ring_read_expect(0, TOP_LINE_SHIFT, shadow[0][TOP_LINE_SHIFT]);
+    ring_write_refused(0, TOP_SKIP, shadow[0][TOP_SKIP] ^ 32'h3);
+    ring_read_expect(0, TOP_SKIP, shadow[0][TOP_SKIP]);
+    ring_read(0, TOP_STATUS, data);
+    if (data[0] != 1'b1 || data[3] != 1'b1 || data[15:8] != 8'h00)
+      fail($sformatf("STATUS %h after a refused write while armed", data));
+    ring_write_refused(3, PART_DEMOD, shadow[3][PART_DEMOD] ^ 32'h1);
+    ring_read_expect(3, PART_DEMOD, shadow[3][PART_DEMOD]);
+    ring_read(3, PART_STATUS, data);
+    if (data[3] != 1'b1) fail($sformatf("partition STATUS %h after a refused write", data));
+
+    // never refused
+    ring_write(0, TOP_ID, 32'h0);
+    ring_read_expect(0, TOP_ID, {24'h5646_00, 8'(lanes)});
+    ring_write(0, TOP_CONTROL, 32'h1);
+    ring_read(0, TOP_STATUS, data);
+    if (data[0] != 1'b1 || data[3] != 1'b0) fail($sformatf("STATUS %h after a served write while armed", data));
+
+    // undecoded and unaddressed frames
+    ring_frame(0, {1'b0, 7'h0C}, 32'h0, reply, returned);
+    if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b101 || reply_data(reply) != 32'h0)
+      fail($sformatf("read of an undecoded top address: reply %s", reply_text(reply)));
+    ring_frame(2, {1'b0, 7'h1F}, 32'h0, reply, returned);
+    if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b101 || reply_data(reply) != 32'h0)
+      fail($sformatf("read of an undecoded partition address: reply %s", reply_text(reply)));
+    ring_frame(5, {1'b1, TOP_LINE_SHIFT}, 32'hA5C3_0F96, reply, returned);
+    if (!returned || reply[0] != 8'h00 || reply[1] != {1'b1, TOP_LINE_SHIFT} || reply_data(reply) != 32'hA5C3_0F96 ||
+        reply[6] != 8'h00)
+      fail($sformatf("frame with hop count 5: reply %s, expected it unchanged with count 0", reply_text(reply)));
+    ring_read_expect(0, TOP_LINE_SHIFT, shadow[0][TOP_LINE_SHIFT]);
+  endtask
+
+  task automatic core_reset_mid_pass;
+    logic [7:0] reply [7];
+    bit returned;
+    phase = "core reset in mid-pass";
+
+    // the read's request waits at the core while the reset is asserted
+    @(posedge core_clk);
+    #(core_period * reset_phase());
+    core_rst_n = 1'b0;
+    reset_core_shadows();
+    ring_frame_sent = 0;
+    fork
+      ring_frame(0, {1'b0, TOP_ENSEMBLE}, 32'h0, reply, returned);
+      begin
+        wait (ring_frame_sent);
+        @(posedge ring_clk);
+        @(posedge core_clk);
+        #(core_period * reset_phase());
+        core_rst_n = 1'b1;
+      end
+    join
+    if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001 || reply_data(reply) != 32'd8)
+      fail($sformatf("read of ENSEMBLE across a core reset: reply %s, expected served with 8", reply_text(reply)));
+    result_queue.delete();
+    result_times.delete();
+    script_abort = 1;
+  endtask
+
+  task automatic ring_reset_mid_pass;
+    logic [7:0] reply [7];
+    bit returned;
+    logic [31:0] data;
+    if (play_number != 1) return;
+    phase = "ring reset in mid-pass";
+    fork
+      ring_frame(0, {1'b0, TOP_STATUS}, 32'h0, reply, returned);
+      begin
+        repeat (2 + $urandom_range(20)) @(posedge ring_clk);
+        pulse_ring_reset(4 + $urandom_range(2));
+      end
+    join
+    if (returned && (reply[0] != 8'hFF || reply[6][2:0] != 3'b001))
+      fail($sformatf("read of STATUS around a ring reset: reply %s", reply_text(reply)));
+    ring_read(0, TOP_STATUS, data);
+    if (data[0] != 1'b1) fail($sformatf("STATUS %h after a ring reset while armed", data));
+    ring_read_expect(0, TOP_ID, {24'h5646_00, 8'(lanes)});
+    phase = "replay after the ring reset";
+  endtask
+
+  // tests
+  task automatic test_workload;
+    real pixel_cycles;
+    phase = "workload";
+
+    // about 0.6 us of handshakes and drain; the wait for beat 1 comes on top
+    handshake_ns = 600.0;
+    play_script(0);
+    check_counters(0);
+    check_no_more_results(2000.0);
+    pixel_cycles = (collect_last_time - collect_first_time) / real'(collect_count - 1) / core_period;
+    $display("FIGURE pixel_cycles %0.3f", pixel_cycles);
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  task automatic test_idle;
+    logic [31:0] data;
+    phase = "idle";
+    play_script(0);
+    if (result_seen) fail("a result appeared with no emission");
+    ring_read(0, TOP_STATUS, data);
+    if (data[2:0] != 3'b001) fail($sformatf("STATUS %h while armed and idle", data));
+    ring_read_expect(0, TOP_DROPPED, 32'h0);
+    check_no_more_results(1000.0);
+  endtask
+
+  task automatic test_script_only;
+    phase = test_name;
+    play_script(0);
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  task automatic test_mbist;
+    logic [255:0] data_out;
+    phase = "tap";
+    load_words("tests/cases/mbist.hex", 5);
+    $readmemh("tests/cases/mbist.hex", mbist_words);
+
+    // idcode and bypass
+    check_idcode();
+    load_instruction(IR_IDCODE);
+    check_idcode();
+    load_instruction(IR_BYPASS);
+    shift_dr(16, 256'hB38D, data_out);
+    if (data_out[15:0] != 16'h671A) fail($sformatf("BYPASS shifted out %h, expected 671a", data_out[15:0]));
+    load_instruction(4'b0101);
+    shift_dr(16, 256'h4E27, data_out);
+    if (data_out[15:0] != 16'h9C4E) fail($sformatf("an unlisted instruction shifted out %h, expected 9c4e", data_out[15:0]));
+
+    // march c- twice
+    phase = "memory BIST";
+    load_instruction(IR_MBIST_STATUS);
+    shift_dr(165, '0, data_out);
+    if (data_out[4:0] != 5'b00000) fail($sformatf("done bits %b before any start", data_out[4:0]));
+    mbist_control(2'b01, 2'b00);
+    tap_idle(10);
+    mbist_run();
+    mbist_run();
+
+    // leave mbist mode
+    mbist_control(2'b00, 2'b01);
+    tap_idle(10);
+    mbist_control(2'b00, 2'b00);
+    pulse_tap_reset(4);
+    tap_reset_logic();
+    check_idcode();
+    mbist_control(2'b00, 2'b00);
+    tap_idle(10);
+    load_instruction(IR_IDCODE);
+    check_idcode();
+
+    phase = "functional use after memory BIST";
+    play_script(0);
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  task automatic test_trigger;
+    phase = "trigger placement";
+    placement_sweep = 1;
+    play_script(0);
+    play_script(1);
+    play_script(1);
+    if (placement_next < 6) fail("fewer than six trigger placements were used");
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  task automatic test_reset_core;
+    logic [31:0] data;
+    phase = "script before the core reset";
+    hook_word = expect_length - case_pixels + 10;
+    play_script(0);
+    if (!script_abort) fail("the core reset was never applied");
+    hook_word = -1;
+    phase = "after the core reset";
+    ring_read(0, TOP_STATUS, data);
+    if (data[15:0] != 16'h0) fail($sformatf("STATUS %h after core reset", data));
+    ring_read_expect(0, TOP_CONTROL, 32'h0);
+    ring_read_expect(0, TOP_DROPPED, 32'h0);
+    ring_read_expect(1, PART_DEMOD, 32'h0);
+    play_script(0);
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  task automatic test_reset_capture;
+    phase = "script with capture resets";
+    play_script(0);
+    if (capture_resets < 3) fail("the capture resets were not all applied");
+    phase = "after the capture resets";
+    ring_read_expect(0, TOP_SKIP, 32'h0);
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  task automatic test_ring;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+    phase = "script with a dropped trigger";
+    ring_gap_mode = 1;
+    play_script(0);
+    if (!dropped_ensemble[0]) fail("no trigger was dropped");
+    ring_read_expect(0, TOP_DROPPED, 32'h1);
+
+    phase = "replay with a ring reset";
+    hook_word = expect_length - case_pixels + 5;
+    play_script(1);
+    hook_word = -1;
+    ring_read_expect(0, TOP_DROPPED, 32'h1);
+    check_no_more_results(1000.0);
+
+    // idle and disarmed
+    phase = "register access while idle and disarmed";
+    ring_write(0, TOP_CONTROL, 32'h0);
+    do ring_read(0, TOP_STATUS, data); while (data[2:0] != 3'b000);
+    #(3000.0);
+    for (int hop = 1; hop <= 4; hop++) begin
+      previous = shadow[hop][PART_APOD_TABLE31];
+      value = {20'h0, 12'($urandom)};
+      if (value == previous) value = value ^ 32'h1;
+      #(real'($urandom_range(2000)));
+      ring_write(8'(hop), PART_APOD_TABLE31, value);
+      #(real'($urandom_range(2000)));
+      ring_read_expect(8'(hop), PART_APOD_TABLE31, value);
+      ring_read(8'(hop), PART_STATUS, data);
+      if (data[3] != 1'b0) fail($sformatf("partition STATUS %h after a served write", data));
+    end
+    value = shadow[0][TOP_LINE_SHIFT] ^ 32'h9;
+    ring_write(0, TOP_LINE_SHIFT, value);
+    ring_read_expect(0, TOP_LINE_SHIFT, value);
+    ring_read(0, TOP_STATUS, data);
+    if (data[3:0] != 4'b0000) fail($sformatf("STATUS %h while idle and disarmed", data));
+  endtask
+
+  task automatic test_stall;
+    phase = "result_ready low across the end of the pass";
+    ready_mode = READY_LOW;
+    fork
+      play_script(0);
+      begin
+        wait (emissions_played == emission_total);
+        #(pass_ns() + 3000.0);
+        if (!result_valid) fail("no result offered while result_ready was low");
+        if (result_queue.size() != 0) fail("a result was taken while result_ready was low");
+        ready_mode = READY_RANDOM;
+      end
+    join
+    check_no_more_results(1000.0);
+
+    phase = "trigger after a long idle period";
+    #(100000.0);
+    play_script(1);
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  task automatic test_beats;
+    phase = "idle gaps between sample periods";
+    gap_mode = 1;
+    play_script(0);
+    play_script(1);
+    for (int i = 0; i < 4; i++)
+      if (gaps_sent[i] == 0) fail($sformatf("no gap of length %0d modulo 4 was sent", i));
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  // random stimulus for reset_min
+  bit random_stop = 0;
+  bit random_triggers = 0;
+
+  always @(posedge capture_clk) begin
+    if (random_triggers && !stray_trigger_request && $urandom_range(400) == 0) begin
+      trigger_offset = 2.0 + 46.0 * real'($urandom_range(1000)) / 1000.0;
+      trigger_hold = 8 + $urandom_range(4);
+      stray_trigger_request = 1;
+    end
+  end
+
+  task automatic random_ring_traffic;
+    logic [7:0] reply [7];
+    bit returned;
+    logic [7:0] hop;
+    logic [6:0] address;
+    logic [31:0] data;
+    while (!random_stop) begin
+      hop = 8'($urandom_range(4));
+      data = $urandom;
+      case ($urandom_range(5))
+        0: begin address = TOP_CONTROL; data = 32'h1; hop = 0; end
+        1: begin address = TOP_ENSEMBLE; data = 32'd2 + 32'($urandom_range(1)); hop = 0; end
+        2: begin address = TOP_REGION; data = 32'd1; hop = 0; end
+        3: address = 7'($urandom_range(11));
+        4: begin address = (hop == 0) ? TOP_SKIP : PART_APOD_TABLE31; data = 32'($urandom_range(15)); end
+        default: address = PART_DEMOD;
+      endcase
+      ring_frame(hop, {1'($urandom_range(1)), address}, data, reply, returned);
+      if (returned && (reply[0] != 8'hFF || reply[6][1:0] == 2'b00))
+        fail($sformatf("random access hop %0d address %h: reply %s", hop, address, reply_text(reply)));
+      #(real'($urandom_range(3000)));
+    end
+  endtask
+
+  task automatic apply_minimum_reset(input int kind);
+    case (kind)
+      0: pulse_core_reset(4);
+      1: pulse_capture_reset(4);
+      2: pulse_ring_reset(4);
+      3: pulse_tap_reset(4);
+      default: fork
+        pulse_core_reset(4);
+        pulse_capture_reset(4);
+        pulse_ring_reset(4);
+        pulse_tap_reset(4);
+      join
+    endcase
+  endtask
+
+  task automatic measure_access(input logic [7:0] hop, input logic [7:0] command, input logic [31:0] data,
+                                output int length);
+    logic [7:0] reply [7];
+    bit returned;
+    int start;
+    start = ring_cycle;
+    ring_frame(hop, command, data, reply, returned);
+    if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001)
+      fail($sformatf("access hop %0d command %h: reply %s", hop, command, reply_text(reply)));
+    length = ring_cycle - start;
+  endtask
+
+  task automatic sweep_core_reset;
+    logic [7:0] reply [7];
+    bit returned;
+    int length;
+    phase = "core reset in each cycle of a top register read";
+    ring_write(0, TOP_ENSEMBLE, 32'd3);
+    measure_access(0, {1'b0, TOP_ENSEMBLE}, 32'h0, length);
+    for (int c = 0; c <= length; c++) begin
+      ring_write(0, TOP_ENSEMBLE, 32'd3);
+      fork
+        ring_frame(0, {1'b0, TOP_ENSEMBLE}, 32'h0, reply, returned);
+        begin
+          repeat (c) @(posedge ring_clk);
+          pulse_core_reset(4);
+        end
+      join
+      if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001 ||
+          (reply_data(reply) != 32'd3 && reply_data(reply) != 32'd8))
+        check_error($sformatf("read of ENSEMBLE with a core reset in ring cycle %0d: reply %s", c, reply_text(reply)));
+    end
+  endtask
+
+  task automatic sweep_ring_reset;
+    logic [7:0] reply [7];
+    bit returned;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    int length;
+    phase = "ring reset in each cycle of a partition register write";
+    previous = 32'h0000_0ABC;
+    ring_write(2, PART_CHANNEL_X3, previous);
+    measure_access(2, {1'b1, PART_CHANNEL_X3}, previous, length);
+    for (int c = 0; c <= length; c++) begin
+      value = {16'h0, 16'($urandom)};
+      fork
+        ring_frame(2, {1'b1, PART_CHANNEL_X3}, value, reply, returned);
+        begin
+          repeat (c) @(posedge ring_clk);
+          pulse_ring_reset(4);
+        end
+      join
+      if (returned && (reply[0] != 8'hFF || reply[6][2:0] != 3'b001))
+        check_error($sformatf("write with a ring reset in ring cycle %0d: reply %s", c, reply_text(reply)));
+      ring_read(2, PART_CHANNEL_X3, data);
+      if (data != value && data != previous)
+        check_error($sformatf("CHANNEL_X3 %h after a ring reset in ring cycle %0d, expected %h or %h", data, c, previous, value));
+      previous = data;
+    end
+    shadow[2][PART_CHANNEL_X3] = previous;
+  endtask
+
+  task automatic sweep_capture_reset;
+    logic [7:0] reply [7];
+    bit returned;
+    logic [31:0] value;
+    logic [31:0] data;
+    int length;
+    phase = "capture reset in each cycle of a SKIP write";
+    measure_access(0, {1'b1, TOP_SKIP}, 32'd5, length);
+    for (int c = 0; c <= length; c++) begin
+      value = 32'($urandom_range(15, 1));
+      fork
+        ring_frame(0, {1'b1, TOP_SKIP}, value, reply, returned);
+        begin
+          repeat (c) @(posedge ring_clk);
+          pulse_capture_reset(4);
+        end
+      join
+      if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001)
+        check_error($sformatf("SKIP write with a capture reset in ring cycle %0d: reply %s", c, reply_text(reply)));
+      ring_read(0, TOP_SKIP, data);
+      if (data != value && data != 32'h0)
+        check_error($sformatf("SKIP %h after a capture reset in ring cycle %0d, expected %h or 0", data, c, value));
+      device_skip = int'(data[15:0]);
+    end
+  endtask
+
+  task automatic test_reset_min;
+    string names [5] = '{"core", "capture", "ring", "tap", "all"};
+    phase = "random start state";
+    ring_write(0, TOP_REGION, 32'd1);
+    ring_write(0, TOP_ENSEMBLE, 32'd2);
+    ring_write(0, TOP_CONTROL, 32'd1);
+    random_triggers = 1;
+    ready_mode = READY_RANDOM;
+    for (int kind = 0; kind < 5; kind++) begin
+      phase = {"minimum ", names[kind], " reset from a random state"};
+      random_stop = 0;
+      fork
+        random_ring_traffic();
+        begin
+          #(5000.0 + real'($urandom_range(40000)));
+          apply_minimum_reset(kind);
+          random_stop = 1;
+        end
+      join
+      if (kind >= 3) begin
+        tap_reset_logic();
+        check_idcode();
+      end
+      ring_read_expect(0, TOP_ID, {24'h5646_00, 8'(lanes)});
+    end
+    random_triggers = 0;
+    stray_trigger_request = 0;
+    #(3000.0);
+    ring_write(0, TOP_CONTROL, 32'h0);
+
+    sweep_core_reset();
+    sweep_ring_reset();
+    sweep_capture_reset();
+
+    phase = "small ensemble after the resets";
+    pulse_core_reset(4);
+    ready_mode = READY_HIGH;
+    #(5000.0);
+    result_queue.delete();
+    result_times.delete();
+    next_emission_earliest = $realtime;
+    play_script(0);
+    check_counters(0);
+    check_no_more_results(2000.0);
+  endtask
+
+  // watchdog
+  task automatic start_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail("watchdog expired");
+      end
+    join_none
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.71;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if (test_name == "reset_min") begin
+      core_phase = 0.5 + real'($urandom_range(900)) / 100.0;
+      capture_phase = 0.5 + real'($urandom_range(2400)) / 100.0;
+      ring_phase = 0.5 + real'($urandom_range(3900)) / 100.0;
+      tck_phase = 0.5 + real'($urandom_range(3900)) / 100.0;
+    end
+    case_name = "small";
+    if (test_name == "workload" || test_name == "idle" || test_name == "half" || test_name == "motion")
+      case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    load_case(case_name);
+
+    watchdog_ns = 3.0e6;
+    if (test_name == "workload") watchdog_ns = 4.0e6;
+    if (test_name == "reset_min") watchdog_ns = 6.0e6;
+    start_watchdog(watchdog_ns);
+    start_clocks();
+    power_up();
+    read_lanes();
+    $display("vfb_tb: test %s, core period %0.3f ns, LANES %0d", test_name, core_period, lanes);
+
+    if (test_name == "workload") test_workload();
+    else if (test_name == "idle") test_idle();
+    else if (test_name == "half" || test_name == "motion") test_script_only();
+    else if (test_name == "mbist") test_mbist();
+    else if (test_name == "trigger") test_trigger();
+    else if (test_name == "reset_core") test_reset_core();
+    else if (test_name == "reset_capture") test_reset_capture();
+    else if (test_name == "ring") test_ring();
+    else if (test_name == "reset_min") test_reset_min();
+    else if (test_name == "stall") test_stall();
+    else if (test_name == "beats") test_beats();
+    else fail({"unknown test ", test_name});
+
+    if (!failed && error_count == 0) begin
+      $display("vfb_tb: %0d results checked, %0.1f us simulated", results_taken, $realtime / 1000.0);
+      $display("BENCH PASS");
+    end else begin
+      fail($sformatf("%0d errors", error_count));
+    end
+    $finish;
+  end
+
+endmodule
