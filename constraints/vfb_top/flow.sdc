@@ -1,0 +1,200 @@
+# clocks
+create_clock -name core_clk -period 9.71 [get_ports core_clk]
+create_clock -name capture_clk -period 25.0 [get_ports capture_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+create_clock -name tck -period 40.0 [get_ports tck]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# capture bus
+set capture [at_mean_arrival capture_clk]
+set capture_inputs [get_ports {capture_valid capture_data*}]
+set_input_delay {*}$capture -max 11.0 $capture_inputs
+set_input_delay {*}$capture -min 0.0 $capture_inputs
+
+# result stream
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 4.9 [get_ports result_ready]
+set_input_delay {*}$core -min 0.0 [get_ports result_ready]
+set result_outputs [get_ports {result_valid result_data*}]
+set_output_delay {*}$core -max 4.4 $result_outputs
+set_output_delay {*}$core -min 0.0 $result_outputs
+
+# register ring
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 18.0 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 18.0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
+
+# test access port
+# tdo leaves on the falling edge of tck, so it has half a period before its budget
+set tap [at_mean_arrival tck]
+set tap_budget [expr {0.4 * [get_property [get_clocks tck] period]}]
+set_input_delay {*}$tap -max $tap_budget [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max $tap_budget [get_ports tdo]
+set_output_delay {*}$tap -min 0.0 [get_ports tdo]
+
+# scan ports
+# the flow stitches the chains, so each scan port is timed on the clock of the chain it
+# meets, and a port that meets no register in this mode goes on core_clk
+proc chain_clock {port} {
+  foreach clock [all_clocks] {
+    if {[llength [find_timing_paths -from $port -to $clock -unconstrained]]
+        || [llength [find_timing_paths -from $clock -to $port -unconstrained]]} {
+      return $clock
+    }
+  }
+  return [get_clocks core_clk]
+}
+
+set scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  dict lappend scan_inputs [get_name [chain_clock $port]] $port
+}
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  dict lappend scan_outputs [get_name [chain_clock $port]] $port
+}
+dict for {clock ports} $scan_inputs {
+  set outside [at_mean_arrival $clock]
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget $ports
+  set_input_delay {*}$outside -min 0.0 $ports
+}
+dict for {clock ports} $scan_outputs {
+  set outside [at_mean_arrival $clock]
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set_output_delay {*}$outside -max $budget $ports
+  set_output_delay {*}$outside -min 0.0 $ports
+}
+
+# test controls in the flow
+# scan_en and test_mode stay free here so that shift paths get hold repair, and as they
+# change only while the clocks stand they are bounded rather than timed against one clock
+# (the sign-off modes hold them by case analysis)
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set test_controls [get_ports {scan_en test_mode}]
+  set_input_delay 0.0 -clock core_clk $test_controls
+  # a bound of half a shift period, and no hold check
+  set_max_delay -ignore_clock_latency 20.0 -from $test_controls
+  set_false_path -hold -from $test_controls
+}
+
+# asynchronous pins
+# each asynchronous pin gets a zero input delay on the plain clock of its synchronizer, so
+# that its bound starts at the pin and not at a register's clock arrival
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock capture_clk [get_ports {capture_rst_n trigger}]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
+set_input_delay 0.0 -clock tck [get_ports trst_n]
+
+# outside shift mode each reset pin drives only the two stages of its synchronizer, so
+# assertion is bounded to a cycle of that clock and release is resynchronized
+set_max_delay -ignore_clock_latency 9.71 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+# capture reset pin, bounded to a capture cycle
+set_max_delay -ignore_clock_latency 25.0 -from [get_ports capture_rst_n]
+set_false_path -hold -from [get_ports capture_rst_n]
+# ring reset pin, bounded to a ring cycle
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+# test reset pin, bounded to a tck cycle
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# trigger and capture branch
+set capture_sync [get_pins {u_capture/u_sync/stage1_q*/D}]
+# the trigger is bounded to a fifth of a beat, so the beat in which the synchronizer sees
+# it follows the beat in which it rose at the pin
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports trigger] -to $capture_sync
+set_false_path -hold -from [get_ports trigger] -to $capture_sync
+# arm and bank_busy are core levels taken by the same synchronizer
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks core_clk] -to $capture_sync
+set_false_path -hold -from [get_clocks core_clk] -to $capture_sync
+
+# capture to core
+set window_sync [get_pins {u_capture_to_core_sync/stage1_q*/D}]
+# the window-full request and the dropped-trigger toggle are levels taken by a synchronizer
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks capture_clk] -to $window_sync
+set_false_path -hold -from [get_clocks capture_clk] -to $window_sync
+
+# ring to core and capture
+set pending [get_pins {u_ring_node/pending*/Q u_subaperture*/ring_pending}]
+set pending_sync [get_pins {u_pending_sync/stage1_q*/D}]
+# the pending levels of all five ring nodes reach the core gate through a synchronizer
+set_max_delay -ignore_clock_latency 9.71 -through $pending -to $pending_sync
+set_false_path -hold -through $pending -to $pending_sync
+
+set core_request_sync [get_pins {u_top_regs/u_port/u_request_sync/stage1_q*/D}]
+# the request level to the core owner is taken by a two-flop synchronizer
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks ring_clk] -to $core_request_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $core_request_sync
+
+set capture_request_sync [get_pins {u_capture_regs/u_port/u_request_sync/stage1_q*/D}]
+# the request level to the capture owner is taken by a two-flop synchronizer
+set_max_delay -ignore_clock_latency 25.0 -from [get_clocks ring_clk] -to $capture_request_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $capture_request_sync
+
+set ring_held [get_cells {u_ring_node/address* u_ring_node/write*}]
+# address and write data stand still from before a request rises until the acknowledge
+# has fallen, and each owner reads them two synchronizer stages after its request
+set_max_delay -ignore_clock_latency 9.71 -from $ring_held -to [get_clocks core_clk]
+set_false_path -hold -from $ring_held -to [get_clocks core_clk]
+# the same held words into the capture owner
+set_max_delay -ignore_clock_latency 25.0 -from $ring_held -to [get_clocks capture_clk]
+set_false_path -hold -from $ring_held -to [get_clocks capture_clk]
+
+# core and capture to ring
+set acknowledge_sync [get_pins {u_ring_node/u_acknowledge_sync/stage1_q*/D}]
+# the core owner's acknowledge level is taken by a two-flop synchronizer
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks core_clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
+# the capture owner's acknowledge into the same synchronizer
+set_max_delay -ignore_clock_latency 25.0 -from [get_clocks capture_clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks capture_clk] -to $acknowledge_sync
+
+set core_held [get_cells {u_top_regs/u_port/held_*}]
+# read data and status are loaded a cycle before the acknowledge rises and stay until the
+# next access, which cannot start before the acknowledge has fallen
+set_max_delay -ignore_clock_latency 9.71 -from $core_held -to [get_clocks ring_clk]
+set_false_path -hold -from $core_held -to [get_clocks ring_clk]
+
+set capture_held [get_cells {u_capture_regs/u_port/held_*}]
+# the capture owner's read data and status, held in the same way
+set_max_delay -ignore_clock_latency 25.0 -from $capture_held -to [get_clocks ring_clk]
+set_false_path -hold -from $capture_held -to [get_clocks ring_clk]
+
+# test access port to core
+set bist_sync [get_pins {u_mbist_sync/stage1_q*/D}]
+# mbist_mode and the start toggle are tck levels taken by a two-flop synchronizer
+set_max_delay -ignore_clock_latency 9.71 -from [get_clocks tck] -to $bist_sync
+set_false_path -hold -from [get_clocks tck] -to $bist_sync
+
+# core to test access port
+set done [get_pins {u_mbist/done*/Q u_subaperture*/mbist_done}]
+set done_sync [get_pins {u_tap/u_done_sync/stage1_q*/D}]
+# the done levels of all five engines are taken by a two-flop synchronizer
+set_max_delay -ignore_clock_latency 9.71 -through $done -to $done_sync
+set_false_path -hold -through $done -to $done_sync
+
+set signature [get_pins {u_mbist/signature*/Q u_subaperture*/mbist_signature*}]
+# a signature stands still once its done level is high, and Capture-DR takes it only
+# where the synchronized done is high
+set_max_delay -ignore_clock_latency 9.71 -through $signature -to [get_clocks tck]
+set_false_path -hold -through $signature -to [get_clocks tck]

@@ -1,0 +1,82 @@
+# shift clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name capture_clk -period 40.0 [get_ports capture_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+create_clock -name tck -period 40.0 [get_ports tck]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan shift
+# test_mode opens the root gates, parks the macros and hands each reset to its pin
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ports, 40% of the shift period each way
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 16.0 [get_ports {result_ready core_rst_n}]
+set_input_delay {*}$core -min 0.0 [get_ports {result_ready core_rst_n}]
+set_output_delay {*}$core -max 16.0 [get_ports {result_valid result_data*}]
+set_output_delay {*}$core -min 0.0 [get_ports {result_valid result_data*}]
+
+set capture [at_mean_arrival capture_clk]
+set capture_inputs [get_ports {capture_valid capture_data* capture_rst_n trigger}]
+set_input_delay {*}$capture -max 16.0 $capture_inputs
+set_input_delay {*}$capture -min 0.0 $capture_inputs
+
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 16.0 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay {*}$ring -max 16.0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
+
+set tap [at_mean_arrival tck]
+set_input_delay {*}$tap -max 16.0 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tap -min 0.0 [get_ports {tms tdi trst_n}]
+set_output_delay {*}$tap -max 16.0 [get_ports tdo]
+set_output_delay {*}$tap -min 0.0 [get_ports tdo]
+
+# scan ports
+# the flow stitches the chains, so each scan port is timed on the clock of the chain it
+# meets, and a port that meets no register in this mode goes on core_clk
+proc chain_clock {port} {
+  foreach clock [all_clocks] {
+    if {[llength [find_timing_paths -from $port -to $clock -unconstrained]]
+        || [llength [find_timing_paths -from $clock -to $port -unconstrained]]} {
+      return $clock
+    }
+  }
+  return [get_clocks core_clk]
+}
+
+set scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  dict lappend scan_inputs [get_name [chain_clock $port]] $port
+}
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  dict lappend scan_outputs [get_name [chain_clock $port]] $port
+}
+dict for {clock ports} $scan_inputs {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 16.0 $ports
+  set_input_delay {*}$outside -min 0.0 $ports
+}
+dict for {clock ports} $scan_outputs {
+  set outside [at_mean_arrival $clock]
+  set_output_delay {*}$outside -max 16.0 $ports
+  set_output_delay {*}$outside -min 0.0 $ports
+}
