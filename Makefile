@@ -1,0 +1,177 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+comma := ,
+BUILD := $(CURDIR)/build/flow
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+# The partition's views for the top come from this stage of its run.
+PARTITION_ABSTRACT_SOURCE ?= 6_final
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) $(ORFS_ARGS)
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+
+PARTITION = vfb_subaperture
+TOP = vfb_top
+
+.PHONY: all clean-partition clean-top
+all: finish-top
+
+# partition
+.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition
+.PHONY: finish-partition abstract-partition
+synth-partition:
+	$(call orfs,$(PARTITION)) synth
+	cp -p $(call results,$(PARTITION))/1_2_yosys.v $(BUILD)/$(PARTITION)/synth.v
+
+$(BUILD)/$(PARTITION)/floorplan.mk: $(call results,$(PARTITION))/1_synth.odb flow/floorplan.py
+	$(PYTHON) flow/floorplan.py partition --lef-dir $(SRAM_LEF_DIR) \
+	  --cells $(call reports,$(PARTITION))/synth_cells.json --out $@
+	rm -f $(call results,$(PARTITION))/2_1_floorplan.odb
+
+floorplan-partition: synth-partition
+	$(MAKE) --no-print-directory $(BUILD)/$(PARTITION)/floorplan.mk
+	$(call orfs,$(PARTITION)) floorplan
+
+place-partition: floorplan-partition
+	$(call orfs,$(PARTITION)) place
+	cp -p $(call results,$(PARTITION))/3_place.odb $(BUILD)/$(PARTITION)/placed.odb
+
+cts-partition: place-partition
+	$(call orfs,$(PARTITION)) cts
+
+route-partition: cts-partition
+	$(call orfs,$(PARTITION)) route
+
+finish-partition: route-partition
+	$(call orfs,$(PARTITION)) finish
+	cp -p $(call results,$(PARTITION))/6_final.odb $(BUILD)/$(PARTITION)/final.odb
+	cp -p $(call results,$(PARTITION))/6_final.gds $(BUILD)/$(PARTITION)/final.gds
+
+# Each timing view is written in a session of its own, so that no corner takes
+# another's clock-to-output times.
+abstract-partition:
+	for corner in slow fast typ; do \
+	  $(call orfs,$(PARTITION)) CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
+	    do-generate_abstract || exit 1; \
+	  cp -p $(call results,$(PARTITION))/$(PARTITION)_$$corner.lib $(BUILD)/$(PARTITION)/ || exit 1; \
+	done
+	cp -p $(call results,$(PARTITION))/$(PARTITION).lef $(BUILD)/$(PARTITION)/
+
+clean-partition:
+	rm -rf $(BUILD)/$(PARTITION)/results $(BUILD)/$(PARTITION)/logs \
+	  $(BUILD)/$(PARTITION)/reports $(BUILD)/$(PARTITION)/objects $(BUILD)/$(PARTITION)/floorplan.mk
+
+# top
+$(BUILD)/$(PARTITION)/$(PARTITION).lef:
+	$(MAKE) --no-print-directory finish-partition abstract-partition
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top
+synth-top: $(BUILD)/$(PARTITION)/$(PARTITION).lef
+	$(call orfs,$(TOP)) synth
+	cp -p $(call results,$(TOP))/1_2_yosys.v $(BUILD)/$(TOP)/synth.v
+
+$(BUILD)/$(TOP)/floorplan.mk: $(call results,$(TOP))/1_synth.odb $(BUILD)/$(PARTITION)/floorplan.mk flow/floorplan.py
+	$(PYTHON) flow/floorplan.py top --lef-dir $(SRAM_LEF_DIR) \
+	  --cells $(call reports,$(TOP))/synth_cells.json \
+	  --partition $(BUILD)/$(PARTITION)/floorplan.mk --out $@
+	rm -f $(call results,$(TOP))/2_1_floorplan.odb
+
+floorplan-top: synth-top
+	$(MAKE) --no-print-directory $(BUILD)/$(TOP)/floorplan.mk
+	$(call orfs,$(TOP)) floorplan
+
+place-top: floorplan-top
+	$(call orfs,$(TOP)) place
+	cp -p $(call results,$(TOP))/3_place.odb $(BUILD)/$(TOP)/placed.odb
+
+cts-top: place-top
+	$(call orfs,$(TOP)) cts
+
+route-top: cts-top
+	$(call orfs,$(TOP)) route
+
+finish-top: route-top
+	$(call orfs,$(TOP)) finish
+	cp -p $(call results,$(TOP))/6_final.odb $(BUILD)/$(TOP)/final.odb
+	cp -p $(call results,$(TOP))/6_final.gds $(BUILD)/$(TOP)/final.gds
+
+clean-top:
+	rm -rf $(BUILD)/$(TOP)/results $(BUILD)/$(TOP)/logs \
+	  $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/objects $(BUILD)/$(TOP)/floorplan.mk
+
+# checks
+.PHONY: check-floorplan-partition check-floorplan-top
+check-floorplan-partition:
+	openroad -python -exit flow/check_floorplan.py partition $(BUILD)/$(PARTITION)/placed.odb
+	openroad -python -exit flow/check_floorplan.py --self-test
+
+check-floorplan-top:
+	openroad -python -exit flow/check_floorplan.py top $(BUILD)/$(TOP)/placed.odb
+
+# layout pictures
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS = $(SRAM_LEF_DIR)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef,$(SRAM_LEF_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+picture = VFB_ODB=$(BUILD)/$(1)/placed.odb VFB_DEF=$(BUILD)/$(1)/placed.def \
+	  openroad -no_init -exit flow/scripts/write_def.tcl && \
+	klayout -b -r flow/layout_image.py -rd def=$(BUILD)/$(1)/placed.def \
+	  -rd lefs=$(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef,$(SRAM_LEFS)$(2) \
+	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$(BUILD)/$(1)/placed.png
+
+.PHONY: picture-partition picture-top
+picture-partition:
+	$(call picture,$(PARTITION))
+
+picture-top:
+	$(call picture,$(TOP),$(comma)$(BUILD)/$(PARTITION)/$(PARTITION).lef)
+
+# synthesis of both levels at each lane count, for the cell counts only
+# The top's LANES is a localparam that must follow the partition's default, so its
+# build copy turns it into a parameter first; the RTL itself is not touched.
+LANES_BUILD = $(BUILD)/lanes
+.PHONY: cell-counts
+cell-counts:
+	mkdir -p $(LANES_BUILD)
+	sed 's/^\(\s*\)localparam int LANES =/\1parameter int LANES =/' rtl/vfb_top.sv > $(LANES_BUILD)/vfb_top.sv
+	for lanes in 1 2; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(LANES_BUILD)/$(PARTITION)_$$lanes \
+	    LANES=$$lanes synth || exit 1; \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(LANES_BUILD)/$(TOP)_$$lanes \
+	    VERILOG_FILES="$(LANES_BUILD)/vfb_top.sv $(filter-out %/vfb_top.sv,$(wildcard $(CURDIR)/rtl/*.sv))" \
+	    VERILOG_TOP_PARAMS="LANES $$lanes" synth || exit 1; \
+	done
+	grep -h "FLW-0904" $(LANES_BUILD)/*/logs/ihp-sg13g2/*/base/1_synth.log
+
+# continuous integration
+# Each signoff run gets a folder of its own, because a run empties its folder first.
+SIGNOFF_OUT = build/signoff
+.PHONY: test test-model test-function test-flow test-early
+test: test-model test-function test-flow test-early
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+test-function:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/function-$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/function-$(TOP)
+
+test-flow: place-partition
+	$(MAKE) --no-print-directory check-floorplan-partition
+
+test-early: test-flow synth-top
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/placed.odb \
+	  --out $(SIGNOFF_OUT)/early-$(PARTITION)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v \
+	  --out $(SIGNOFF_OUT)/early-$(TOP)
+
+# sign-off of every level from a clean checkout
+.PHONY: signoff
+signoff: finish-partition abstract-partition finish-top
+	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(TOP)

@@ -1,0 +1,68 @@
+export PLATFORM = ihp-sg13g2
+
+VFB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VFB_ROOT := $(abspath $(VFB_FLOW)/..)
+VFB_SCRIPTS := $(VFB_FLOW)/scripts
+export VFB_FLOW VFB_ROOT VFB_SCRIPTS
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# threads, fixed so that runs repeat
+export NUM_CORES ?= 4
+
+# corners and macros
+export CORNERS = slow fast
+export ADDITIONAL_LEFS += $(foreach m,$(VFB_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(VFB_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(VFB_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach m,$(VFB_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS += $(foreach m,$(VFB_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# every stage, after the design and its constraints are read
+export LAYER_PARASITICS_FILE = $(VFB_SCRIPTS)/stage_load.tcl
+
+# synthesis maps against the slow corner, where timing closes
+export LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(VFB_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9710
+export SYNTH_SCRIPT = $(VFB_SCRIPTS)/synth.tcl
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 4
+export POST_SYNTH_TCL = $(VFB_SCRIPTS)/post_synth.tcl
+
+# floorplan
+export VFB_FLOORPLAN_MK = $(WORK_HOME)/floorplan.mk
+-include $(VFB_FLOORPLAN_MK)
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(VFB_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(VFB_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(VFB_SCRIPTS)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(VFB_SCRIPTS)/macro_check.tcl
+export TAPCELL_TCL = $(VFB_SCRIPTS)/tapcell.tcl
+export POST_PDN_TCL = $(VFB_SCRIPTS)/pdn_check.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement and scan
+export POST_GLOBAL_PLACE_TCL = $(VFB_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(VFB_SCRIPTS)/placed_timing.tcl
+export SCAN_CHAIN_MAX_FLOPS = 400
+export VFB_SCAN_CHAINS = 16
+export VFB_TIE_LOW = sg13g2_tielo L_LO
+
+# clock tree, with leaves at the kit's fanout limit of 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.08
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VFB_SCRIPTS)/post_cts.tcl
+
+# routing
+# fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,3 @@
+source $::env(VFB_SCRIPTS)/checks.tcl
+
+check_supplies

@@ -1,0 +1,2 @@
+read_db $::env(VFB_ODB)
+write_def $::env(VFB_DEF)

@@ -1,0 +1,31 @@
+export DESIGN_NAME = vfb_top
+export DESIGN_NICKNAME = vfb_top
+VFB_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# sources, with the partition as a hardened block
+export VERILOG_FILES = $(sort $(wildcard $(VFB_ROOT)/rtl/*.sv))
+export SYNTH_BLACKBOXES = vfb_subaperture
+# The front end elaborates the partition's own modules before it sets them aside,
+# so it needs the bank macro's cell too.
+export LIB_FILES += $(SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+export SDC_FILE ?= $(VFB_ROOT)/constraints/vfb_top/flow.sdc
+export VFB_SDC_FILE := $(SDC_FILE)
+
+PARTITION_VIEWS = $(VFB_ROOT)/build/flow/vfb_subaperture
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/vfb_subaperture.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/vfb_subaperture_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/vfb_subaperture_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/vfb_subaperture_typ.lib
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/final.gds
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(VFB_SCRIPTS)/macros_top.tcl
+export VFB_MACRO_ORIENTATIONS = vfb_subaperture R0 RM_IHPSG13_1P_1024x64_c2_bm_bist {R0 MX}
+export PDN_TCL = $(VFB_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(VFB_SCRIPTS)/pdn_taps_top.tcl
+export VFB_PINS_TCL = $(VFB_SCRIPTS)/pins_top.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
