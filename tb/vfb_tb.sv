@@ -26,7 +26,9 @@ module vfb_tb;
   localparam logic [6:0] TOP_ENSEMBLE = 7'h03;
   localparam logic [6:0] TOP_APERTURE = 7'h04;
   localparam logic [6:0] TOP_LINE_SHIFT = 7'h05;
+  localparam logic [6:0] TOP_ORIGIN = 7'h06;
   localparam logic [6:0] TOP_ANGLE = 7'h08;
+  localparam logic [6:0] TOP_DELAY_OFFSET = 7'h09;
   localparam logic [6:0] TOP_REGION = 7'h0A;
   localparam logic [6:0] TOP_DROPPED = 7'h0B;
   localparam logic [6:0] TOP_SKIP = 7'h10;
@@ -651,6 +653,7 @@ module vfb_tb;
   bit dropped_ensemble [0:255];
   int hook_word = -1;
   int play_number = 0;
+  int triggers_dropped = 0;
   realtime collect_first_time = 0.0;
   realtime collect_last_time = 0.0;
   int collect_count = 0;
@@ -691,6 +694,14 @@ module vfb_tb;
       #(500.0);
       stray_trigger();
       dropped_ensemble[(emissions_played - 1) / int'(shadow[0][TOP_ENSEMBLE][8:0])] = 1;
+    end
+    if (test_name == "half" && emissions_played == 6) begin
+      phase = "trigger during the middle pass of an ensemble of three";
+      #(500.0);
+      stray_trigger();
+      triggers_dropped++;
+      dropped_ensemble[expect_pointer / case_pixels] = 1;
+      phase = "half";
     end
     if (test_name == "reset_capture" && play_number == 0 && emissions_played == emission_total) begin
       phase = "capture reset in mid-pass";
@@ -965,6 +976,17 @@ module vfb_tb;
     end
   endtask
 
+  // a value that differs from the register in every field bit
+  function automatic logic [31:0] refused_value(input logic [6:0] address);
+    case (address)
+      TOP_ENSEMBLE: return (shadow[0][address] == 32'd171) ? 32'd84 : 32'd171;
+      TOP_APERTURE, TOP_LINE_SHIFT: return shadow[0][address] ^ 32'hF;
+      TOP_DELAY_OFFSET: return shadow[0][address] ^ 32'h3_FFFF;
+      TOP_REGION: return shadow[0][address] ^ 32'h3F;
+      default: return ~shadow[0][address];
+    endcase
+  endfunction
+
   // test hooks
   task automatic after_arm_hook;
     logic [31:0] data;
@@ -981,10 +1003,19 @@ module vfb_tb;
     ring_read(0, TOP_STATUS, data);
     if (data[0] != 1'b1 || data[3] != 1'b1 || data[15:8] != 8'h00)
       fail($sformatf("STATUS %h after a refused write while armed", data));
-    ring_write_refused(3, PART_DEMOD, shadow[3][PART_DEMOD] ^ 32'h1);
-    ring_read_expect(3, PART_DEMOD, shadow[3][PART_DEMOD]);
-    ring_read(3, PART_STATUS, data);
-    if (data[3] != 1'b1) fail($sformatf("partition STATUS %h after a refused write", data));
+    for (int address = int'(TOP_ENSEMBLE); address <= int'(TOP_REGION); address++) begin
+      ring_write_refused(0, 7'(address), refused_value(7'(address)));
+      ring_read_expect(0, 7'(address), shadow[0][address]);
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write_refused(8'(hop), PART_DEMOD, shadow[hop][PART_DEMOD] ^ 32'h1);
+      ring_read_expect(8'(hop), PART_DEMOD, shadow[hop][PART_DEMOD]);
+      ring_read(8'(hop), PART_STATUS, data);
+      if (data != 32'h8) fail($sformatf("partition %0d STATUS %h after a refused write", hop - 1, data));
+      ring_write(8'(hop), PART_ID, 32'h0);
+      ring_read(8'(hop), PART_STATUS, data);
+      if (data != 32'h0) fail($sformatf("partition %0d STATUS %h after a served write", hop - 1, data));
+    end
 
     // never refused
     ring_write(0, TOP_ID, 32'h0);
@@ -1085,7 +1116,7 @@ module vfb_tb;
   task automatic test_script_only;
     phase = test_name;
     play_script(0);
-    check_counters(0);
+    check_counters(triggers_dropped);
     check_no_more_results(2000.0);
   endtask
 
@@ -1211,7 +1242,39 @@ module vfb_tb;
     ring_read_expect(0, TOP_LINE_SHIFT, value);
     ring_read(0, TOP_STATUS, data);
     if (data[3:0] != 4'b0000) fail($sformatf("STATUS %h while idle and disarmed", data));
+
+    // every field bit at 0 and at 1
+    phase = "register read-back while idle and disarmed";
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int address = int'(TOP_ENSEMBLE); address <= int'(TOP_REGION); address++) begin
+        value = pattern_value(7'(address), pattern);
+        ring_write(0, 7'(address), value);
+        ring_read_expect(0, 7'(address), value);
+      end
+      value = (pattern == 0) ? 32'h0000_A5A5 : (pattern == 1) ? 32'h0000_5A5A : 32'h0000_FFFF;
+      ring_write(0, TOP_SKIP, value);
+      ring_read_expect(0, TOP_SKIP, value);
+      for (int hop = 1; hop <= 4; hop++) begin
+        value = (pattern_value(TOP_ORIGIN, pattern) & 32'hFFFF) ^ 32'(hop);
+        ring_write(8'(hop), PART_DEMOD, value);
+        ring_read_expect(8'(hop), PART_DEMOD, value);
+      end
+    end
   endtask
+
+  function automatic logic [31:0] pattern_value(input logic [6:0] address, input int pattern);
+    logic [31:0] bits;
+    logic [31:0] mask;
+    bits = (pattern == 0) ? 32'hA5A5_A5A5 : (pattern == 1) ? 32'h5A5A_5A5A : 32'hFFFF_FFFF;
+    case (address)
+      TOP_ENSEMBLE: return (pattern == 0) ? 32'd165 : (pattern == 1) ? 32'd90 : 32'd256;
+      TOP_APERTURE, TOP_LINE_SHIFT: mask = 32'hF;
+      TOP_DELAY_OFFSET: mask = 32'h3_FFFF;
+      TOP_REGION: mask = 32'h3F;
+      default: mask = 32'hFFFF_FFFF;
+    endcase
+    return bits & mask;
+  endfunction
 
   task automatic test_stall;
     phase = "result_ready low across the end of the pass";
@@ -1331,6 +1394,52 @@ module vfb_tb;
     end
   endtask
 
+  // A write refused before the reset must come back refused with the register at its
+  // reset value, and one performed after the reset served with the register written.
+  task automatic sweep_core_reset_refused;
+    logic [7:0] reply [7];
+    bit returned;
+    logic [31:0] value;
+    logic [31:0] data;
+    int length;
+    int outcomes [2] = '{0, 0};
+    phase = "core reset in each cycle of a refused partition register write";
+    ring_write(0, TOP_CONTROL, 32'h1);
+    measure_refused(1, PART_DEMOD, 32'h0000_1234, length);
+    for (int c = 0; c <= length; c++) begin
+      value = {16'h0, 16'($urandom_range(16'hFFFF, 1))};
+      ring_write(0, TOP_CONTROL, 32'h1);
+      fork
+        ring_frame(1, {1'b1, PART_DEMOD}, value, reply, returned);
+        begin
+          repeat (c) @(posedge ring_clk);
+          pulse_core_reset(4);
+        end
+      join
+      ring_read(1, PART_DEMOD, data);
+      if (!returned || reply[0] != 8'hFF || reply[6][2] != 1'b0 || reply[6][0] != 1'b1)
+        check_error($sformatf("refused write with a core reset in ring cycle %0d: reply %s", c, reply_text(reply)));
+      else if (reply[6][1] && data != 32'h0)
+        check_error($sformatf("DEMOD %h after a write refused before a core reset in ring cycle %0d", data, c));
+      else if (!reply[6][1] && data != value)
+        check_error($sformatf("DEMOD %h after a write served across a core reset in ring cycle %0d, expected %h",
+                              data, c, value));
+      outcomes[reply[6][1]]++;
+      shadow[1][PART_DEMOD] = data;
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      check_error($sformatf("%0d served and %0d refused outcomes, expected both", outcomes[0], outcomes[1]));
+    ring_write(0, TOP_CONTROL, 32'h0);
+  endtask
+
+  task automatic measure_refused(input logic [7:0] hop, input logic [6:0] address, input logic [31:0] data,
+                                 output int length);
+    int start;
+    start = ring_cycle;
+    ring_write_refused(hop, address, data);
+    length = ring_cycle - start;
+  endtask
+
   task automatic sweep_ring_reset;
     logic [7:0] reply [7];
     bit returned;
@@ -1418,6 +1527,7 @@ module vfb_tb;
     ring_write(0, TOP_CONTROL, 32'h0);
 
     sweep_core_reset();
+    sweep_core_reset_refused();
     sweep_ring_reset();
     sweep_capture_reset();
 

@@ -174,3 +174,36 @@ def test_committed_cases_are_current():
         assert names == sorted(path.relative_to(committed) for path in committed.rglob("*.hex"))
         for name in names:
             assert (fresh / name).read_bytes() == (committed / name).read_bytes(), name
+
+
+def channel_samples(settings, partition):
+    for index in range(settings.pixels):
+        position = model.pixel(settings, index)
+        for x in partition.channel_x:
+            _, tau = model.channel_delay(x, position)
+            yield position, tau, (tau + 32) >> 6
+
+
+def test_cases_reach_window_edges_depth_and_coefficients():
+    half = generate.half()
+    motion = generate.motion()
+    assert half.settings.ensemble % 2 == 1
+
+    # per partition, since each holds its own delay and coefficient logic
+    for s in range(model.PARTITIONS):
+        samples = [sample for _, _, sample in channel_samples(half.settings, half.partitions[s])]
+        assert min(samples) < 0 and max(samples) >= model.SAMPLES, s
+
+        assert any(
+            position.z >= 128 * 64 and 0 <= sample < model.SAMPLES
+            for position, _, sample in channel_samples(motion.settings, motion.partitions[s])
+        ), s
+
+        # quarter-wave table entries reached by in-window channels
+        indices = set()
+        for settings, partitions in half.configurations + motion.configurations:
+            demod = partitions[s].demod
+            for _, tau, sample in channel_samples(settings, partitions[s]):
+                if 0 <= sample < model.SAMPLES:
+                    indices.add(((tau * demod) >> 12) % model.PHASE_STEPS & 255)
+        assert len(indices) >= 248, (s, sorted(set(range(256)) - indices))

@@ -66,14 +66,14 @@ END = 0xFF
 LANES = 1
 
 
-def acquisition(angle=0.0, skip=0):
+def acquisition(angle=0.0, skip=0, demodulation_frequency=DEMODULATION_FREQUENCY):
     return echo.Acquisition(
         sample_rate=SAMPLE_RATE,
         sound_speed=SOUND_SPEED,
         channels=model.CHANNELS,
         pitch=PITCH,
         centre_frequency=CENTRE_FREQUENCY,
-        demodulation_frequency=DEMODULATION_FREQUENCY,
+        demodulation_frequency=demodulation_frequency,
         fractional_bandwidth=FRACTIONAL_BANDWIDTH,
         angle=angle,
         skip=skip,
@@ -84,11 +84,16 @@ def fixed(metres):
     return round(metres / UNIT * 64)
 
 
-def partitions():
+def demodulation(frequency):
+    return round(frequency / SAMPLE_RATE * 65536)
+
+
+def partitions(demodulation_frequency=DEMODULATION_FREQUENCY):
     channel_x = [fixed(x) for x in acquisition().element_x]
     per = model.CHANNELS_PER_PARTITION
+    demod = demodulation(demodulation_frequency)
     return [
-        model.Partition(channel_x[per * s:per * (s + 1)], DEMOD, PEAK_OFFSET, APOD_SHIFT, list(HALF_WINDOW))
+        model.Partition(channel_x[per * s:per * (s + 1)], demod, PEAK_OFFSET, APOD_SHIFT, list(HALF_WINDOW))
         for s in range(model.PARTITIONS)
     ]
 
@@ -146,6 +151,13 @@ class Script:
     def arm(self, on=True):
         self.write(TOP, CONTROL, int(on))
 
+    def demodulate(self, partition_settings):
+        for s, partition in enumerate(partition_settings):
+            self.write(s + 1, DEMOD_REGISTER, partition.demod)
+
+    def steer(self, settings):
+        self.write(TOP, ANGLE, ((settings.sin_theta & 0xFFFF) << 16) | (settings.cos_theta & 0xFFFF))
+
 
 class Case:
     def __init__(self, name, settings, ensemble_pixels):
@@ -154,6 +166,7 @@ class Case:
         self.pixels = ensemble_pixels
         self.partitions = partitions()
         self.beamformer = model.Beamformer(settings, self.partitions)
+        self.configurations = [(settings, self.partitions)]
         self.script = Script()
         self.windows = []
         self.expected = []
@@ -170,6 +183,13 @@ class Case:
 
     def collect(self, count):
         self.script.add(COLLECT, data=count)
+
+    def reconfigure(self, settings, partition_settings):
+        self.settings = settings
+        self.partitions = partition_settings
+        self.beamformer.partitions = partition_settings
+        self.beamformer.configure(settings)
+        self.configurations.append((settings, partition_settings))
 
     def delays(self):
         taus = [tap.tau for per_pixel in self.beamformer.taps for taps in per_pixel for tap in taps]
@@ -245,42 +265,69 @@ def idle():
 
 def half():
     skip = 8
-    z0, z_step = 70 * 64, 80
-    case = Case("half", top(2, z0, z_step, 4, skip), 64)
+    rows = 4
+    z0, z_step = -40 * 64, 60 * 64
+    case = Case("half", top(rows, z0, z_step, 4, skip), rows * model.COLUMNS)
     case.script.configure(case.settings, case.partitions)
     case.script.arm()
     case.script.add(REFUSED, TOP, APERTURE, 0b0101)
     case.script.add(READ, TOP, APERTURE, 0xF)
 
+    # rows at -40, 20, 80 and 140 u: the first has channels before the window, the last
+    # lies wholly beyond it
     phantom = echo.moving_field(
         seed=21,
-        count=240,
+        count=320,
         x_span=(-40 * UNIT, 40 * UNIT),
-        z_span=scatterer_band(z0, 2, z_step),
+        z_span=(5 * UNIT, 150 * UNIT),
         velocity=(0.4, -0.05),
         amplitude=900.0,
     )
-    windows = echo.emissions(acquisition(0.0, skip), phantom, 8, PRF, seed=22, noise=NOISE)
-    case.add_emissions(windows[:4])
-    case.collect(64)
+    case.add_emissions(echo.emissions(acquisition(0.0, skip), phantom, 4, PRF, seed=22, noise=NOISE))
 
+    # disarm while the last pass runs
     case.script.arm(False)
-    case.script.write(TOP, APERTURE, 0b0101)
+    case.collect(case.pixels)
+
+    # half aperture, ensemble of three, another demodulation frequency
+    frequency = 4.6e6
+    settings = dataclasses.replace(case.settings, aperture=0b0101, ensemble=3)
+    partition_settings = partitions(frequency)
+    case.script.write(TOP, APERTURE, settings.aperture)
+    case.script.write(TOP, ENSEMBLE, settings.ensemble)
+    case.script.demodulate(partition_settings)
     case.script.arm()
-    case.beamformer.configure(dataclasses.replace(case.settings, aperture=0b0101))
-    case.add_emissions(windows[4:])
-    case.collect(64)
+    case.reconfigure(settings, partition_settings)
+    windows = echo.emissions(acquisition(0.0, skip, frequency), phantom, 3, PRF, seed=23, noise=NOISE, first=4)
+    case.add_emissions(windows)
+    case.collect(case.pixels)
     return case
 
 
 def motion():
-    skip = 24
-    z0, z_step = 120 * 64, 80
+    skip = 150
+    z0, z_step = 150 * 64, 80
     case = Case("motion", top(2, z0, z_step, 4, skip), 64)
     case.script.configure(case.settings, case.partitions)
     case.script.arm()
 
-    for seed, velocity in ((31, (1.0, 0.0)), (33, (0.0, 0.1)), (35, (1.0, 0.1))):
+    # steering and demodulation change between ensembles
+    ensembles = (
+        (31, (1.0, 0.0), 0.0, DEMODULATION_FREQUENCY),
+        (33, (0.0, 0.1), 7.0, 4.6e6),
+        (35, (1.0, 0.1), -7.0, 5.3e6),
+    )
+    for seed, velocity, degrees, frequency in ensembles:
+        angle = math.radians(degrees)
+        settings = top(2, z0, z_step, 4, skip, angle)
+        partition_settings = partitions(frequency)
+        if seed != ensembles[0][0]:
+            case.script.arm(False)
+            case.script.steer(settings)
+            case.script.demodulate(partition_settings)
+            case.script.arm()
+            case.reconfigure(settings, partition_settings)
+
         phantom = echo.moving_field(
             seed=seed,
             count=240,
@@ -289,7 +336,8 @@ def motion():
             velocity=velocity,
             amplitude=900.0,
         )
-        case.add_emissions(echo.emissions(acquisition(0.0, skip), phantom, 4, PRF, seed=seed + 1, noise=NOISE))
+        windows = echo.emissions(acquisition(angle, skip, frequency), phantom, 4, PRF, seed=seed + 1, noise=NOISE)
+        case.add_emissions(windows)
         case.collect(64)
     return case
 
