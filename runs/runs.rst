@@ -1,0 +1,98 @@
+Runs
+====
+
+Every figure below comes from the named run on the named commit. Slack is at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty, after detailed
+placement with ideal clocks. Area is the placed design area (cells, macros and partition
+outlines) and the utilization over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-lanes (``LANES`` = 2 and 1)
+     - ``a0514ed``
+     - partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 55,920 and 30,034 cells
+   * - place-partition
+     - ``7a205c0``
+     - partition
+     - detailed placement
+     - 0.00 (worst slack +0.73)
+     - 0.00
+     - not judged before the tree
+     - not routed
+     - not run
+     - 958,650 um2, 53%, die 1431.36 x 1304.10 um
+   * - place-top
+     - ``7a205c0``
+     - top
+     - detailed placement
+     - -0.47
+     - -1.68
+     - not judged before the tree
+     - not routed
+     - not run
+     - 10,260,682 um2, 52%, die 5835.84 x 3413.34 um
+   * - function-vfb_top
+     - ``c71ac66`` and later
+     - top
+     - ``signoff --only lock,design,bench``
+     - 12 of 12 bench runs pass
+     -
+     -
+     -
+     -
+     - pixel cycles 8, lanes 1
+   * - mutants-vfb_top
+     - ``80bcd84``
+     - top
+     - ``signoff --only mutants``
+     - 19 of 30 and 16 of 20 caught
+     -
+     -
+     -
+     -
+     - fails the all-modules bar of 26
+   * - mutants-vfb_subaperture
+     - ``80bcd84``
+     - partition
+     - ``signoff --only mutants``
+     - passes both bars
+     -
+     -
+     -
+     -
+     -
+   * - early-vfb_subaperture, early-vfb_top
+     - ``7a205c0``
+     - both
+     - ``signoff --early`` on the placed partition and the top's netlist
+     - lock, sdc, constrained, exceptions pass
+     -
+     -
+     -
+     -
+     -
+
+Records
+-------
+
+- ``synth-lanes.rst``: the first synthesis and the choice of ``LANES``.
+- ``first-placement.rst``: both levels placed at 9.71 ns.
+- ``bench-bringup.rst``: the testbench's first runs on the RTL and the two fixes they caused.
