@@ -119,3 +119,17 @@ are runs of the top-level testbench (``test=...``) or of the reference model's t
      - Partition output ``ring_pending``, synchronized at the top on the free-running branch,
        keeps both core gates open until the handshake is idle.
      - ``test=ring``
+   * - D1
+     - The emission interval allowed 0.2 us around a pass, but the last pixel still needs
+       43 cycles to reach its state write before ``bank_busy`` falls, so a scanner at that
+       interval loses every second trigger.
+     - medium
+     - Interval derived with 0.6 us of handshake and drain (185.3 us plus the skip at
+       ``LANES = 1``).
+     - ``test=workload``
+   * - D2
+     - A core reset that falls while the ring node still sees the acknowledge of a read
+       already made returns 0 instead of the value read.
+     - low
+     - The register port's held outcome has no reset.
+     - ``test=reset_min``

@@ -442,6 +442,10 @@ its seven bytes leave in seven consecutive cycles.
    * - 2
      - address not decoded; read data is 0
 
+A node's ``pending`` output also stays high while an acknowledge from before a ring
+reset is still high, so the core gates stay open until that handshake has ended. Status
+bits 3 to 7 are 0, and an undecoded read returns 0.
+
 The frame's path is ``ring_in``, the top's node, ``u_subaperture0`` to
 ``u_subaperture3``, and back through one register stage of the top to ``ring_out``.
 A frame whose count is still below 255 at ``ring_out`` addressed no node.
@@ -582,6 +586,9 @@ All partition registers are in the partition's core domain.
      - 0
      - bits 11:0 half-window weight ``h``, unsigned
 
+``pixel_armed`` is high while the block is armed or the banks are busy, so partition
+registers refuse writes from the acceptance of a window to the end of its pass.
+
 Partition channel ``c`` of ``u_subaperture<s>`` is scanner channel ``8s + c``.
 
 Test access port
@@ -610,7 +617,9 @@ Instructions not listed select ``BYPASS``.
      - ``BYPASS``
      - 1 bit
 
-Data registers shift least significant bit first. ``MBIST_CTRL`` reads back its last
+Data registers shift least significant bit first. Test-Logic-Reset clears ``MBIST_CTRL``, so ``mbist_mode`` falls. From a start until its
+synchronized done bit has been seen low, each done bit and its signature read as 0, so a
+poll never returns the previous run's result. ``MBIST_CTRL`` reads back its last
 update. Memory BIST runs only in ``mbist`` mode: set ``mbist_mode``, wait at least 8
 ``tck`` cycles, issue start, poll ``MBIST_STATUS`` until all five done bits are 1.
 Clearing ``mbist_mode`` returns the macros to functional use after 8 ``tck`` cycles.

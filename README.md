@@ -21,12 +21,15 @@ the cross-shaped channel at the centre.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | `signoff --only bench`, commit `COMMIT_BENCH` |
+| Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | `signoff --only lock,design,bench`, commit `9df4c00` |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 pass, 11.4 s of simulation | same |
 | Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 30,034 cells at `LANES = 1`, 55,920 at 2 | `runs/synth-lanes.rst` |
-| Top size (plan 16,000 cells) | | about 23,980 (quick count, not the flow) | `runs/synth-lanes.rst` |
+| Top size (plan 16,000 cells) | | 32,041 cells without buffers (flow synthesis) | `runs/first-placement.rst` |
+| Mutants caught at the top | 26 of 30, 14 of 20 | 19 of 30, 16 of 20 (miss) | `runs/bench-bringup.rst` |
+| Mutants caught at the partition | 26 of 30, 14 of 20 | both bars met | `runs/runs.rst` |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
-| Placed WNS, slow corner, both levels | no worse than -0.49 ns | PLACED_WNS | PLACED_RUN |
+| Placed WNS, slow corner | no worse than -0.49 ns | partition 0.00 (worst slack +0.73), top -0.47 | `runs/first-placement.rst`, commit `7a205c0` |
+| Utilization, partition and top | 54% and 52% | 53% and 52% (dies 1431 x 1304 um and 5836 x 3413 um, 1.71:1) | same |
 | Setup and hold at slow and fast, every mode | closed | not run | |
 | Idle power / full load | at most 15% | not run | |
 | Half aperture / full load | at most 70% | not run | |
