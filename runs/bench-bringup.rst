@@ -23,5 +23,22 @@ stands, as ``dut.u_subaperture0`` to 3): 12 of 12 runs, 11.4 s of simulation, fi
 
 The mutation check then caught 19 of 30 mutants over all modules at the top, below the
 bar of 26. No case had a channel delay outside the window or a pixel deeper than 128 u,
-so several datapath mutants stayed silent. That is a weakness of the cases, and the
-row stays in the pending list until the tests catch them.
+so several datapath mutants stayed silent. The cases were then widened: the half-aperture
+case has rows from -40 u to 140 u (delays before and beyond the window), a disarm during
+the last pass and a second ensemble of three emissions with a dropped trigger; the motion
+case sits at 150 u with ``SKIP = 150`` and varies steering and demodulation per
+ensemble, so almost every entry of the coefficient table is used. The ring run reads
+every register back after refused and served writes. With these, 26 of 30 and 17 of 20
+were caught (commit ``13281a5``), exactly the bar in the first draw.
+
+Four survivors in the first draw are not observable at any output as far as could be
+found: a pipeline register of the square root that loses its reset (its value travels
+with valid low), a read flag of a state macro that loses its reset (always overwritten
+before use; the same mutant in another column was proved equivalent), the top's
+synchronized ``ring_pending`` stuck at 1 (the core gate only stays open, which costs
+power), and a register access pulse of two cycles (the repeat performs the same access).
+In control logic, a partition's ``pixel_x`` register loaded every cycle, a pass start
+that ignores ``bank_busy`` for the few cycles while the request drains, and the held read
+data of a partition's register port captured outside its access cycle survive. The last
+shows only if a core reset ends within about 15 ns of the ring node taking its reply,
+which the reset sweep did not reach. These are listed as weaknesses of the tests.

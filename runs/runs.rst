@@ -69,6 +69,16 @@ outlines) and the utilization over the core.
      -
      -
      - fails the all-modules bar of 26
+   * - mutants-vfb_top, better cases
+     - ``13281a5``
+     - top
+     - ``signoff --only mutants``
+     - 26 of 30 and 17 of 20 caught
+     -
+     -
+     -
+     -
+     - both bars met
    * - mutants-vfb_subaperture
      - ``80bcd84``
      - partition

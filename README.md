@@ -25,7 +25,7 @@ the cross-shaped channel at the centre.
 | Testbench runs on RTL | 12 of 12 | 12 of 12 pass, 11.4 s of simulation | same |
 | Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 30,034 cells at `LANES = 1`, 55,920 at 2 | `runs/synth-lanes.rst` |
 | Top size (plan 16,000 cells) | | 32,041 cells without buffers (flow synthesis) | `runs/first-placement.rst` |
-| Mutants caught at the top | 26 of 30, 14 of 20 | 19 of 30, 16 of 20 (miss) | `runs/bench-bringup.rst` |
+| Mutants caught at the top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (no margin in the first draw) | `runs/bench-bringup.rst`, commit `13281a5` |
 | Mutants caught at the partition | 26 of 30, 14 of 20 | both bars met | `runs/runs.rst` |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
 | Placed WNS, slow corner | no worse than -0.49 ns | partition 0.00 (worst slack +0.73), top -0.47 | `runs/first-placement.rst`, commit `7a205c0` |
