@@ -120,6 +120,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops, stitches the top's own chains and joins the test enable of every clock gate to test_mode, which otherwise only bypasses the reset synchronizers and parks the macro enables"
 
-[power]
-sources.VDD = [["TopMetal2", 400.0, 600.0], ["TopMetal2", 1300.0, 600.0], ["TopMetal2", 2200.0, 600.0], ["TopMetal2", 400.0, 1800.0], ["TopMetal2", 1300.0, 1800.0], ["TopMetal2", 2200.0, 1800.0]]
-sources.VSS = [["TopMetal2", 450.0, 600.0], ["TopMetal2", 1350.0, 600.0], ["TopMetal2", 2250.0, 600.0], ["TopMetal2", 450.0, 1800.0], ["TopMetal2", 1350.0, 1800.0], ["TopMetal2", 2250.0, 1800.0]]
+# The supply nets are fed at their block pins, which the grid script leaves only at the
+# six TopMetal2 taps of each rail (two on the north edge, two on each of west and east).
