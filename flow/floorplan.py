@@ -28,6 +28,7 @@ LEVELS = {
     },
     "top": {
         "utilization": 0.52,
+        "aspect": 2.0,
         "partition_channel": 30.0,
         "state_channel_x": 120.0,
         "state_channel_y": 160.0,
@@ -82,6 +83,7 @@ def top_outline(cells, lef_dir, partition_mk):
     structural = (partition_height + level["tree_band"] + state_block_height
                   + level["south_band"])
     needed = (placed_cell_area(cells) + macro_area) / level["utilization"]
+    core_width = snap_up(max(core_width, math.sqrt(level["aspect"] * needed)), SITE_WIDTH)
     core_height = snap_up(max(needed / core_width, structural), ROW_HEIGHT)
     level["partition_width"] = partition_width
     level["partition_height"] = partition_height

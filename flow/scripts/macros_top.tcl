@@ -33,8 +33,11 @@ set channel [expr { $::env(VFB_PARTITION_CHANNEL) * $dbu }]
 set partition_width [[[dict get $partitions 0] getMaster] getWidth]
 set partition_height [[[dict get $partitions 0] getMaster] getHeight]
 set partition_y [expr { [$core yMax] - $partition_height }]
+set row_width [expr { 4 * $partition_width + 3 * $channel }]
+set row_west [expr { ([$core xMin] + [$core xMax] - $row_width) / 2 }]
+set row_west [expr { $row_west / [$block getDbUnitsPerMicron] * [$block getDbUnitsPerMicron] }]
 for { set index 0 } { $index < 4 } { incr index } {
-  set x [expr { [$core xMin] + $index * ($partition_width + $channel) }]
+  set x [expr { $row_west + $index * ($partition_width + $channel) }]
   place_fixed [dict get $partitions $index] $x $partition_y R0
 }
 
