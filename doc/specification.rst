@@ -398,3 +398,61 @@ Each macro sits behind a wrapper (``vfb_bank_ram``, ``vfb_state_ram``) that ties
 ``MEN`` only in a cycle that reads or writes. The clock-to-output time is 7.5 ns at the
 slow corner, so read data goes straight into a register at the macro's pins, leaving
 about 1.5 ns for the wire and the register's setup.
+
+Floorplan
+---------
+
+The partition is placed once and used four times at R0. Its two banks sit side by side
+against the north edge with their pins facing south. The strip below them holds the read
+data registers, the port A write registers and the BIST engine, and the lanes, the
+partial-sum registers and the ring node fill the area below, towards the pins. Every
+partition pin is on the south edge: bank 0's write data in the west third, bank 1's in
+the east third, and all other pins in the middle third.
+
+The top places the partition row along its north edge, ``u_subaperture0`` to
+``u_subaperture3`` from west to east with 30 um channels, centred on the die. Below the
+row lies the tree band with the partial-sum adders, the quadrature stage and the
+sequencer. The eight state macros stand at the centre in two rows of four around a
+cross-shaped channel: row 0 faces down (R0) and row 1 faces up (MX), so both rows' pins
+face the horizontal arm, which holds the read-modify-write datapath. The ring node,
+configuration registers, TAP, BIST control and the reset and trigger synchronizers sit
+west of the state block. Capture input registers line the south edge next to their pins,
+with the result FIFO and output registers at its centre. The ``capture_data`` pins run
+west to east in the front end's order, the result, ``core_clk`` and ``capture_clk`` pins
+sit at the centre of the south edge, and ring, trigger, TAP, scan and reset pins are on
+the west edge.
+
+``flow/floorplan.py`` derives both outlines from the synthesized cell area, so the
+numbers below follow the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization target
+     - Die
+     - Rule
+   * - partition
+     - 54%
+     - 1431.36 x 1304.10 um
+     - width from the two banks and a 40 um gap, height from the area
+   * - top
+     - 52%
+     - 6297.12 x 3163.86 um
+     - 2:1 from the area, wider than the partition row (5,815 um)
+
+Utilization counts standard cells, SRAM macros and partition outlines over the core area.
+
+Power grid and drop
+-------------------
+
+Both levels route signals on Metal1 to Metal5. The partition's grid has Metal1 rails,
+Metal5 straps that cross the banks' Metal4 supply pins, and TopMetal1 straps, which are
+its supply pins. The top adds TopMetal2 straps over the partitions' TopMetal1. The chip
+feeds each rail at six TopMetal2 taps, two on the north edge and two on each of the west
+and east edges, which are the top's only supply pins.
+
+The static drop limit of 2% per rail at 1.25 times full-load power is 1.6% at full-load
+power. It is shared as 1.1% for the top (taps to partition pins and the top's cells) and
+0.5% inside a partition, because the two drops add. Full load is the testbench's
+workload run, an ensemble with every partition active.
