@@ -149,7 +149,7 @@ cell-counts:
 # continuous integration
 # Each signoff run gets a folder of its own, because a run empties its folder first.
 SIGNOFF_OUT = build/signoff
-.PHONY: test test-model test-function test-flow test-early
+.PHONY: test test-model test-function test-flow test-early synth-top-early
 test: test-model test-function test-flow test-early
 
 test-model:
@@ -164,10 +164,19 @@ test-function:
 test-flow: place-partition
 	$(MAKE) --no-print-directory check-floorplan-partition
 
-test-early: test-flow synth-top
+# The top's early netlist is synthesized before the partition has views, in a folder
+# of its own, so CI need not route the partition.
+TOP_EARLY = $(TOP)_early
+synth-top-early:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(BUILD)/$(TOP_EARLY) \
+	  VFB_PARTITION_VIEWS=0 $(BUILD)/$(TOP_EARLY)/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v
+	cp -p $(BUILD)/$(TOP_EARLY)/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v $(BUILD)/$(TOP_EARLY)/synth.v
+
+test-early: test-flow synth-top-early
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/placed.odb \
 	  --out $(SIGNOFF_OUT)/early-$(PARTITION)
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v \
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP_EARLY)/synth.v \
 	  --out $(SIGNOFF_OUT)/early-$(TOP)
 
 # sign-off of every level from a clean checkout
@@ -175,3 +184,14 @@ test-early: test-flow synth-top
 signoff: finish-partition abstract-partition finish-top
 	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(PARTITION)
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+
+# timing of a saved stage by corner, e.g. make timing-partition STAGE=4_cts
+STAGE ?= 3_place
+.PHONY: timing-partition timing-top
+timing-partition:
+	$(call orfs,$(PARTITION)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+timing-top:
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_$(STAGE)

@@ -13,12 +13,16 @@ export LIB_FILES += $(SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_
 export SDC_FILE ?= $(VFB_ROOT)/constraints/vfb_top/flow.sdc
 export VFB_SDC_FILE := $(SDC_FILE)
 
+# The early checks synthesize the top with VFB_PARTITION_VIEWS = 0, before the partition
+# has views; the partition is a black box in synthesis either way.
 PARTITION_VIEWS = $(VFB_ROOT)/build/flow/vfb_subaperture
+ifneq ($(VFB_PARTITION_VIEWS),0)
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/vfb_subaperture.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/vfb_subaperture_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/vfb_subaperture_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/vfb_subaperture_typ.lib
 export ADDITIONAL_GDS += $(PARTITION_VIEWS)/final.gds
+endif
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(VFB_SCRIPTS)/macros_top.tcl
