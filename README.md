@@ -23,8 +23,8 @@ the cross-shaped channel at the centre.
 |---|---|---|---|
 | Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | `signoff --only lock,design,bench`, commit `9df4c00` |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 pass, 11.4 s of simulation | same |
-| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 30,034 cells at `LANES = 1`, 55,920 at 2 | `runs/synth-lanes.rst` |
-| Top size (plan 16,000 cells) | | 32,041 cells without buffers (flow synthesis) | `runs/first-placement.rst` |
+| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 30,034 cells at `LANES = 1`, 55,920 at 2 (first synthesis); 28,920 and 1,524 buffers in the committed flow | `runs/synth-lanes.rst`; CI run of commit `b83b9d8` |
+| Top size (plan 16,000 cells) | | 32,041 cells (5,653 flops, 118 clock gates) and 1,940 buffers | `runs/first-placement.rst` |
 | Mutants caught at the top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (no margin in the first draw) | `runs/bench-bringup.rst`, commit `13281a5` |
 | Mutants caught at the partition | 26 of 30, 14 of 20 | both bars met | `runs/runs.rst` |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
@@ -70,10 +70,21 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. Items that are not a sign-off
-check:
+No complete sign-off run has been made yet, so no level has a verdict beyond the
+function checks and the early checks, and `signoff/pending` holds no rows. Open:
 
+- Clock trees, routing, GDS, parasitics, sign-off timing in every mode, power, IR drop,
+  DRC and LVS, gate-level simulation and coverage have not been run. `make signoff` has
+  not been run end to end.
+- The project's own scripts (scan shift simulation through every chain, four-state
+  simulation after reset, flat timing across both levels, the idle and half-aperture
+  power ratios, the gated-flop share, SRAM enables on the extracted netlists, the power
+  and IR report) are not written yet.
+- The fixed-latency requirement (10 cycles) is missed at `LANES = 1` (13 cycles).
 - The locked planned sizes (36,000 cells for the partition and 32,000 for the top) are
-  twice the requirement's estimates of 18,000 and 16,000. The measured sizes are given
-  above; the lock is used as it stands.
-- The fixed-latency requirement is missed at `LANES = 1`.
+  twice the requirement's estimates of 18,000 and 16,000. Measured sizes exceed the
+  estimates at either lane count; the lock is used as it stands.
+- The top's mutants meet the all-modules bar with no margin (26 of 30); the surviving
+  mutants are listed in `runs/bench-bringup.rst` as weaknesses of the tests.
+- CI takes about 31 minutes rather than the 20 aimed at: mutants take about 3 minutes
+  at the partition and 8 at the top, and the partition's synthesis and placement 10.
