@@ -1,4 +1,4 @@
-# timing by corner, and each clock's worst paths at the slow corner
+# placed timing by corner, and each clock's worst paths at the slow corner
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/[expr { [info exists ::env(VFB_STAGE)] ? $::env(VFB_STAGE) : "3_place" }]_timing.txt
 set channel [open $report w]

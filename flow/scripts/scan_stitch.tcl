@@ -1,5 +1,8 @@
 source $::env(VFB_SCRIPTS)/checks.tcl
 
+# Chains are stitched by location once the flops are placed. Each chain holds
+# flops of one clock only, falling-edge flops first, and never ends on the first
+# stage of a synchronizer.
 set block [ord::get_db_block]
 
 # A flop's clock is found by walking its clock net back through buffers,
@@ -41,19 +44,6 @@ proc clock_of { iterm } {
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# Every port is buffered, the scan ports too: a buffer goes by the port.
-proc port_buffer { port name } {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation \
-    [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }] \
-    [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
-  $buffer setPlacementStatus PLACED
-  return $buffer
 }
 
 proc ports_of { name } {
@@ -151,16 +141,11 @@ foreach clock [lsort [dict keys $flops]] {
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
     # stitch
-    set port [dict get $scan_in $chain]
-    set port_net [$port getNet]
-    if { $port_net eq "NULL" } {
-      set port_net [odb::dbNet_create $block scan_in_$chain]
-      $port connect $port_net
+    set previous [[dict get $scan_in $chain] getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block scan_in_$chain]
+      [dict get $scan_in $chain] connect $previous
     }
-    set buffer [port_buffer $port scan_in_buffer_$chain]
-    set previous [odb::dbNet_create $block scan_in_net_$chain]
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $previous
     foreach entry $order {
       set inst [lindex $entry 0]
       set scan_data [$inst findITerm SCD]
@@ -174,12 +159,8 @@ foreach clock [lsort [dict keys $flops]] {
       }
     }
     set port [dict get $scan_out $chain]
-    set buffer [port_buffer $port scan_out_buffer_$chain]
-    set port_net [odb::dbNet_create $block scan_out_net_$chain]
     $port disconnect
-    $port connect $port_net
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $port_net
+    $port connect $previous
 
     set edges [lsort -unique [lmap entry $order { lindex $entry 1 }]]
     puts $report [format "%-6d %-14s %-5s %6d  %s / %s" $chain $clock [join $edges ,] \
@@ -203,8 +184,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 965 "$chain scan chains stitched, see scan_chains.txt"
-
-global_connect
 
 check_constraints scan
 read_sdc $::env(VFB_SDC_FILE)
