@@ -44,7 +44,12 @@ final addition; the fixed latency of the top is free to grow by one cycle.
 The partition placed at 53% against the plan's 54%, 1431 x 1304 um against the planned
 1,450 x 1,110 um, because its logic is 30,000 cells rather than 18,000. The top's outline
 follows the partition row: four partitions and three 30 um channels set the width, and
-52% utilization sets the height, so the top is 1.71:1 rather than about 2:1.
+52% utilization sets the height, so the top is 1.71:1 rather than about 2:1. The
+generator now widens the die to 2:1 and centres the partition row (commit ``622a06d``):
+6297.12 x 3163.86 um at 51.9%. On that outline the floorplan, macro placement (12
+macros legal) and grid stages passed, but its global placement had not converged when
+this record was written (overflow still 0.54 after 1,940 iterations of the routability
+loop), so no slack is quoted for it.
 
 The partition's sixteen chains hold 77 capture flops, 14 core chains of 160 or 161 flops
 and 105 ring flops. Hold is not judged before the clock tree. Not run: clock tree,

@@ -30,6 +30,7 @@ the cross-shaped channel at the centre.
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
 | Placed WNS, slow corner | no worse than -0.49 ns | partition 0.00 (worst slack +0.73), top -0.47 | `runs/first-placement.rst`, commit `7a205c0` |
 | Utilization, partition and top | 54% and 52% | 53% and 52% (dies 1431 x 1304 um and 5836 x 3413 um, 1.71:1) | same |
+| Top outline | about 2:1 | 1.71:1 as placed at `7a205c0`; the floorplan generator now gives 6297 x 3164 um (1.99:1), placed through the grid but not yet through global placement | `runs/first-placement.rst` |
 | Setup and hold at slow and fast, every mode | closed | not run | |
 | Idle power / full load | at most 15% | not run | |
 | Half aperture / full load | at most 70% | not run | |
