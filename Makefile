@@ -182,10 +182,12 @@ test: test-model test-function test-flow test-early
 test-model:
 	$(PYTHON) -m pytest -q tests
 
+# coverage joined these checks at RTL freeze
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 test-function:
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	signoff run signoff/$(PARTITION).toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/function-$(PARTITION)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(NUM_CORES) \
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/function-$(TOP)
 
 test-flow: place-partition

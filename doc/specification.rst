@@ -31,6 +31,47 @@ times lanes, is 8 against the limit of 8.16. The fixed latency from a slot's fir
 address to the registered partial sum is 13 cycles, over the requirement's limit of 10,
 and that requirement stays listed as a miss.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANES = 1``. From the freeze on, an RTL change needs a reason
+from a run report, a design review finding or a failing test, and continuous integration
+runs coverage with the testbench on every landing. The cell counts below come from the
+flow's synthesis of the frozen RTL, with the buffers that synthesis leaves before
+placement counted apart. The outlines are those that ``flow/floorplan.py`` derives from
+that synthesis for 54% utilization in the partition and 52% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - Buffers apart
+     - Core
+     - Die
+     - Die area
+   * - partition
+     - 28,920
+     - 2,442
+     - 59
+     - 1,524
+     - 1411.20 x 1281.42 um
+     - 1431.36 x 1304.10 um
+     - 1,866,637 um2
+   * - top
+     - 31,994
+     - 5,653
+     - 118
+     - 1,941
+     - 6276.48 x 3141.18 um
+     - 6296.64 x 3163.86 um
+     - 19,921,687 um2
+
+The block as a whole holds 147,674 cells before placement (four partitions and the top)
+and 16 SRAM macros. The top's die has an aspect ratio of 1.99.
 Units and formats
 -----------------
 
@@ -444,7 +485,7 @@ numbers below follow the netlist.
      - width from the two banks and a 40 um gap, height from the area
    * - top
      - 52%
-     - 6297.12 x 3163.86 um
+     - 6296.64 x 3163.86 um
      - 2:1 from the area, wider than the partition row (5,815 um)
 
 Utilization counts standard cells, SRAM macros and partition outlines over the core area.
