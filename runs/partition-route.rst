@@ -107,5 +107,28 @@ antenna and gatesim as failed only because their rows still stood in the pending
 with nothing failing under them; those rows are removed. ``record`` stays open until a
 run with ``--record`` writes the level's row in ``runs/signoff.csv``.
 
-In the build this database is the flow variant ``eco2``; ``make eco-partition`` with
-the committed script gives the same steps in the variant ``eco``.
+In the build this database was first the flow variant ``eco2``; ``make eco-partition``
+with the committed script gives the same steps in the variant ``eco``.
+
+Recorded sign-off
+-----------------
+
+The ``eco2`` database then became the build's ``eco`` result and final database, and
+the views were written again from it, one corner a session. They came out identical to
+the earlier views in every timing value and in the LEF. ``signoff run
+signoff/vfb_subaperture.toml --record`` on commit ``f45d927`` (the RTL, flow and bench
+of ``66bbf8a``) passed::
+
+   PASS  gatesim      24 of 24 items passed, 1813 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixel_cycles=8 bench_lanes=1 synth_cells=30444 die_area_um2=1.8666e+06
+   core_area_um2=1.8083e+06 cell_area_um2=4.7118e+05 wire_length_um=1.1922e+06
+   power_mw=15.191 period_ns=9.71 setup_slack_ns=0.67807 hold_slack_ns=0.042338
+   timed_endpoints=22756 exceptions=16 excepted_endpoints=3930 max_delays_ns=9.71
+   SIGNOFF PASS vfb_subaperture: 28 passed; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+
+The kit's extra DRC rules were not run (``extra_rules = false``, as a release does for
+a block of over 10,000 cells), and density was not checked. The partition's clock
+insertion (2.42 ns) and the fixed latency (13 cycles) are requirements that the
+sign-off command does not judge, and both stay listed as misses.

@@ -34,12 +34,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The top's routed wires and antenna diodes left some nets over the slew limit, so
-# that level repairs slew, load and fanout on the extracted wires ahead of hold.
-if { [info exists ::env(VFB_ECO_REPAIR_DESIGN)] && $::env(VFB_ECO_REPAIR_DESIGN) } {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-}
-
 repair_timing -hold -hold_margin $::env(VFB_ECO_HOLD_MARGIN) -verbose
 
 # only new and resized cells move

@@ -40,6 +40,3 @@ export VFB_SCAN_GATED_FIRST = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
-
-# hold ECO
-export VFB_ECO_REPAIR_DESIGN = 1
