@@ -213,6 +213,86 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - 0
      - DRC, LVS, routing and antenna pass
      - every check passes; record open; 15.19 mW
+   * - signoff --record
+     - ``f45d927``
+     - partition
+     - every check
+     - +0.678
+     - 0.00
+     - +0.042
+     - 0
+     - DRC, LVS, routing and antenna pass
+     - SIGNOFF PASS, 15.19 mW, figures recorded
+   * - finish-top, frozen RTL
+     - ``bd7de9d`` RTL, ``5fc2da5`` flow
+     - top
+     - GDS (flow's own extraction)
+     - +0.47 placed; -0.32 final (flow SDC)
+     - -0.69 final
+     - -0.99 final (160 endpoints)
+     - 0 after 10 iterations
+     - 0 router markers
+     - 10,534,774 um2, 53%, die 6296.64 x 3163.86 um
+   * - clock tree trials
+     - ``f45d927``
+     - top
+     - clock tree and repair only
+     - +0.05; +0.04 at 200 um
+     -
+     - +0.08; +0.07 at 200 um
+     -
+     -
+     - 656 and 596 balancing buffers
+   * - eco-top
+     - ``f45d927``
+     - top
+     - hold ECO, GDS
+     - -0.01 (flow SDC)
+     - -0.01
+     - +0.041 (468 cells)
+     - 0
+     - 0 router markers, 0 antenna
+     - 10,542,454 um2, 53%; 15 slew misses
+   * - eco-top with repair_design
+     - ``c0e93c2``
+     - top
+     - hold ECO, GDS (rejected)
+     - -0.62 (flow SDC)
+     - -1.25
+     - +0.050 (130 buffers)
+     - 0
+     - 0 router markers, 0 antenna
+     - 10,543,889 um2; 31 slew misses
+   * - own checks on eco-top
+     - ``7bb8378``
+     - both
+     - scan, four-state, activity, gating, power, flat timing
+     - -1.122 flat (shift, slow)
+     -
+     - -2.107 flat (shift, slow)
+     -
+     -
+     - idle 11.3%, half 36.6%, gated 98.92%, drop 1.07% at 1.25 x
+   * - signoff, eco-top
+     - ``7bb8378``
+     - top
+     - ended by the out-of-memory killer after 62 minutes
+     -
+     -
+     -
+     -
+     -
+     - 14 checks passed, gatesim 24 of 24
+   * - signoff, eco-top
+     - ``c0e93c2``
+     - top
+     - every check
+     - TOP_SETUP
+     -
+     - TOP_HOLD
+     -
+     - TOP_LAYOUT
+     - TOP_VERDICT
 
 Records
 -------
@@ -223,3 +303,5 @@ Records
 - ``partition-route.rst``: the partition to GDS, its first sign-off run and the hold ECO.
 - ``top-congestion.rst``: the top at 2:1 and the state block's channels.
 - ``top-route.rst``: the top to GDS, its first sign-off run and the own checks on it.
+- ``top-signoff.rst``: the top from the frozen RTL, its hold ECO, the own checks and sign-off.
+- ``top-clock-tree.rst``: the top's balancing buffers and two clock tree trials.

@@ -196,3 +196,35 @@ It shared the machine's 48 GB with the second ECO (8 GB) while its own DRC (thre
 KLayout processes, 12 GB) and LVS extraction ran. Timing, DRC, LVS, routing, power, IR
 and the rest were not reported. Its remaining processes were ended. The next run was
 given the machine alone.
+
+Sign-off run
+------------
+
+``signoff run signoff/vfb_top.toml -j 6`` on the same database, from a clean checkout of
+``c0e93c2`` (the ECO script's change in that commit was not used: the database is the
+first ECO's), with nothing else running. Its timing reads the partitions through their
+Liberty views::
+
+   FAIL  electrical   22 of 28 items passed, 4200 s
+         fail slew/func/slow_1p08V_125C: 55 pins over; worst u_subaperture3/scan_in[9]
+         1.376 ns (at most 1), antenna_642_in/A 1.376 ns (at most 1)
+   FAIL  slack        52 of 63 items passed, 4225 s
+         fail setup/func/slow_1p08V_125C: -0.2576 ns (at least 0),
+         u_autocorr/r2_sum_im[18]$_SDFFCE_PP0P_/Q to u_velocity/u_arctan2/im_q[24]$_DFFE_PP_/D;
+         7 of 13174 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.01281 ns (at least 0),
+         u_line_sum/left_i_q[53]$_DFFE_PP_/Q to u_line_sum/pair_high[6]$_DFF_P_/D;
+         6 of 12993 endpoints miss
+         fail recovery/shift/slow_1p08V_125C: -1.4935 ns, trst_n to u_tap/tdo$_DFF_NN0_/RESET_B
+         fail removal/shift/slow_1p08V_125C: -1.9393 ns, capture_rst_n to
+         u_capture_reset/u_sync/stage1_q$_DFF_PN0_/RESET_B; 9 of 953 endpoints miss
+         fail hold/shift/slow_1p08V_125C: -1.2408 ns, trigger to u_capture/u_sync/stage1_q[2]$_DFF_PN0_/D
+         fail removal/shift/fast_1p32V_m40C: -0.93763 ns; hold/shift/fast_1p32V_m40C: -0.58463 ns
+
+The functional setup miss lies on the arctangent's input register and was not seen by
+the flow, whose report put the worst functional path at -0.01 ns. The shift-mode misses
+are the ones that flat timing shows. The sign-off modes hold ``test_mode`` and the scan
+enable by case analysis, and in shift mode every input counts from 0 ns at its minimum,
+while the flow and the ECO timed one SDC with functional input budgets. Both kinds of
+miss come from the same clock structure: the synchronizers and the TAP sit on
+free-running branches clocked up to 7.8 ns after the pin.

@@ -8,14 +8,19 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-The design is **not signed off**. Both levels have been routed to GDS. The partition's
-last complete sign-off run (commit `66bbf8a`) passed every check but `record`, which
-stays open until a run with `--record`; the top's first run is recorded in `runs/`. Every miss that is known
-stands in `signoff/pending` and in the table below.
+The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
+recorded in `runs/signoff.csv`). The top has been routed to GDS from the frozen RTL and
+mended by a hold ECO. Its power ratios, gated share, SRAM check, drop, scan and
+four-state checks pass, but flat timing across both levels misses in shift mode. The
+top's sign-off verdict is in `runs/top-signoff.rst`. Every miss that is known stands in
+`signoff/pending` and in the table below.
+
+The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and CI runs coverage.
 
 ![Placed top level](runs/placed-top.png)
 
-The placed top level: four partitions in the north row, the eight state macros around
+The placed top level (`place-top`, commit `5fc2da5`): four partitions in the north row, the eight state macros around
 the cross-shaped channel at the centre, the datapath in the channel and the capture and
 result registers along the south edge.
 
@@ -26,32 +31,29 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | `signoff --only lock,design,bench`, commit `9df4c00` and later |
-| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 30,034 cells at `LANES = 1`, 55,920 at 2 (first synthesis); 30,444 in the flow of `5e6c42d` | `runs/synth-lanes.rst`; partition sign-off run, commit `5fc2da5` |
-| Top size (plan 16,000 cells) | | 32,041 cells (5,653 flops, 118 clock gates) and 1,940 buffers | `runs/first-placement.rst` |
-| Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top at 2:1 +0.711 (TNS 0) | `runs/first-placement.rst`; `place-top`, commit `5fc2da5` |
-| Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1304.10 um (53% placed, 55% routed); top 6297.12 x 3163.86 um, 1.99:1 (53% placed and routed) | `runs/runs.rst` |
-| Die area | | top 19,923,206 um2; partition 1,866,637 um2 | same |
-| Setup, every mode and corner, partition | closed | +0.678 ns worst | partition sign-off run on the ECO database, commit `5fc2da5` |
-| Hold, every mode and corner, partition | closed | +0.042 ns worst (after the hold ECO; -0.091 before) | same; `runs/partition-route.rst` |
-| Setup and hold, top | closed | see `runs/top-route.rst` | top sign-off run, commit `1bfb60f` |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | setup +0.181 ns (func, slow), -0.441 ns (shift, slow); hold -0.946 ns (func, slow), -2.037 ns (shift, slow) | `make flat-timing` on the routed top of `1bfb60f` |
-| Partition clock insertion | at most 1.5 ns | 2.42 ns slow, 1.10 ns fast (miss) | partition views of the ECO database |
-| Partition DRC, LVS, routing, IR | clean, within 0.5% | DRC, LVS and routing pass; IR passes | partition sign-off run |
-| Partition antenna | clean | passes after the ECO's antenna repair (3 nets over the ratio before) | partition sign-off run, commit `66bbf8a` |
-| Gate-level simulation | every run, both netlists, four starts | partition 24 of 24 (commit `66bbf8a`); top 22 of 24 in its run on `1bfb60f` (miss), before the bench fix | sign-off runs; `runs/top-route.rst` |
-| Coverage | 90% of lines and branches | top 99.84% and 99.74%, partition 99.71% and 99.52% | `signoff --only coverage` with the bench of this commit (the top's sign-off run on `1bfb60f` could not build it) |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` with the bench and RTL of this commit |
-| Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition`, `make scan-top` |
-| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`, `make four-state-top` |
+| Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | partition sign-off run, commit `f45d927` (`bench_pixel_cycles`) |
+| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 28,920 cells and 1,524 buffers at `LANES = 1`; 54,761 cells at 2 | `runs/synth-lanes.rst`; the flow's synthesis of the frozen RTL (specification, RTL freeze) |
+| Top size (plan 16,000 cells) | | 31,994 cells (5,653 flops, 118 clock gates) and 1,941 buffers | top synthesis of the frozen RTL, `runs/top-signoff.rst` |
+| Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 | `runs/first-placement.rst`; `runs/top-signoff.rst` |
+| Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1304.10 um (55% routed); top 6296.64 x 3163.86 um, 1.99:1 (53% routed) | `runs/partition-route.rst`, `runs/top-signoff.rst` |
+| Die area | | top 19,921,687 um2; partition 1,866,637 um2 | same |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded | `signoff run --record`, commit `f45d927`, `runs/partition-route.rst` |
+| Setup and hold, every mode and corner, partition | closed | setup +0.678 ns, hold +0.042 ns | same |
+| Setup and hold, top | closed | func and BIST: setup -0.258 ns (slow, 7 endpoints), hold -0.013 ns (fast, 6 endpoints); shift: removal -1.939 ns, hold -1.241 ns and recovery -1.494 ns at the reset, trigger and `trst_n` inputs (miss) | top sign-off run on the ECO database, commit `c0e93c2`, `runs/top-signoff.rst` |
+| Top DRC, LVS, routing, antenna | clean | TOP_LAYOUT | TOP_RUN |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | func and BIST: setup -0.009 ns, hold +0.013 ns; shift, slow: setup -1.122 ns, hold -2.107 ns; core clock boundary skew 0.79 ns against 0.6 ns (miss) | `make flat-timing` on the top's ECO database, `runs/top-signoff.rst` |
+| Partition clock insertion | at most 1.5 ns | 2.42 ns slow, 1.10 ns fast (miss) | partition views of the ECO database, `runs/partition-route.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `f45d927`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
+| Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 99.84% and 99.74% | partition sign-off run, commit `f45d927`; top `signoff --only coverage`, same bench and RTL, and passed in the top run of `c0e93c2` |
+| Mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 28 of 30, 17 of 20 | partition sign-off run, commit `f45d927`; top sign-off run, commit `c0e93c2` |
+| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition`; `make scan-top` on the top's ECO database |
+| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top`, same |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
-| Idle power / full load | at most 15% | not measured on the final netlists | |
-| Half aperture / full load | at most 70% | not measured on the final netlists | |
-| Flops behind clock gates | at least 90% | not measured on the final netlists | |
-| SRAM enabled only when accessed | every cycle | RTL assertions hold in every bench run | `signoff --only bench` |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | partition passes its 0.5% | partition sign-off run |
-| Memory BIST on every macro | pass on the final netlist | partition's `test=mbist` passes on both netlists from every start; the top's failed from random starts in its run on `1bfb60f`, with BIST done bits set before any start (miss, bench fixed since) | sign-off runs |
+| Idle power / full load, standard cells | at most 15% | 11.3% (13.53 of 119.89 mW) | `make power-report` on both levels' final netlists, `runs/top-signoff.rst` |
+| Half aperture / full load | at most 70% | 36.6% (46.52 of 127.23 mW) | same |
+| Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share`, same |
+| SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | `make activity`, same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.44% VDD, 0.77% VSS; partition 0.07%, 0.09%. At 1.25 x: 0.64% VDD, 1.07% VSS across both levels | `make power-report`, same |
 
 ## Layout of the repository
 
@@ -89,30 +91,27 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 ## Open items
 
-The first complete pass of both levels has been made, and every miss that it found
-stands in `signoff/pending`. Open:
+Every miss below stands in `signoff/pending` with its figure.
 
-- The top's gate-level `test=mbist` failed from random starts in its first sign-off run.
-  The bench fix that made the partition pass (assertions that wait for their reset,
-  `test_mode` through the power-up reset) has not been through the top's sign-off yet,
-  and the top's first run had not finished its timing, DRC, power and IR checks when
-  this was written.
-- Flat timing across both levels misses hold (worst -2.04 ns in shift mode at the slow
-  corner) and, in shift mode, setup (-0.44 ns). The top's clock arrives 5.4 to 6.4 ns
-  after its pin at the slow corner, most of it the delay that the tree adds to meet the
-  partitions' insertion, and the partitions' mean arrival is up to 0.85 ns earlier than
-  the top's, over the 0.6 ns reserved at the boundary. The top has had no hold ECO.
-- The partition's clock insertion (2.42 ns slow) is over its 1.5 ns budget.
+- The top's clock tree is the main cause of what is left. The tree builder balances each
+  gated and free-running subtree against the partitions' 2.42 ns insertion with 656
+  chains of `sg13g2_buf_16`, and the top's registers are clocked as late as 7.8 ns after
+  the pin at the slow corner (`runs/top-clock-tree.rst`). The partition's insertion is
+  itself over its 1.5 ns budget.
+- Flat timing misses in shift mode at the slow corner. Hold misses by 2.1 ns on the
+  reset inputs into their synchronizers, and setup by 1.1 ns on `trst_n` into the TAP's
+  falling-edge `tdo` register. The core clock's boundary skew is 0.79 ns against the
+  0.6 ns reserved. The hold ECO timed the flow's single SDC, not shift mode.
+- The top's routed database keeps 15 pins over the 1.0 ns slew limit in the flow's
+  report, on capture write-data wires and on nets with antenna diodes. A `repair_design`
+  step in the ECO made them worse and was taken out again (`runs/top-signoff.rst`).
 - The fixed-latency requirement (10 cycles) is missed at `LANES = 1` (13 cycles).
-- The idle and half-aperture power ratios, the gated-flop share, the SRAM-enable check on
-  the final netlists and the power and IR report for the three loads have not been run
-  on the final top. A trial on the top after its clock tree gave an idle ratio of 22%,
-  over the 15% target, because the core root gate opened for `arm` alone and because the
-  tree's balancing buffers on the free-running branches toggle while idle. This commit's
-  RTL closes the gate while armed and idle, as the specification states; the routed top
-  above was built before that change.
+- Mutants that survive in both levels' sign-off runs still need sharper bench checks
+  (partition 2, top 5; the runs' notes name them), although both levels pass the bars.
 - The locked planned sizes (36,000 cells for the partition and 32,000 for the top) are
   twice the requirement's estimates of 18,000 and 16,000. Measured sizes exceed the
-  estimates at either lane count; the lock is used as it stands.
-- RTL freeze has not been declared, because the runs above still call for RTL changes.
-- CI takes about 30 minutes rather than the 20 aimed at.
+  estimates at either lane count, and the lock is used as it stands.
+- `make signoff` has not been run from a clean checkout in one piece. Each of its steps
+  has been run separately, the top's flow and ECO by the same flow calls outside make,
+  as the records say.
+- CI takes about 32 minutes, with coverage added at RTL freeze, against the 20 aimed at.
