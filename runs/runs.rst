@@ -287,12 +287,12 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - ``c0e93c2``
      - top
      - every check
-     - TOP_SETUP
+     - -0.258 (func, slow)
      -
-     - TOP_HOLD
+     - -1.939 (shift removal, slow); -0.013 (func, fast)
      -
-     - TOP_LAYOUT
-     - TOP_VERDICT
+     - antenna passes; DRC and LVS not reported at landing
+     - fails electrical (55 slew pins) and slack; 18 checks passed by landing
 
 Records
 -------

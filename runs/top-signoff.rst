@@ -228,3 +228,10 @@ enable by case analysis, and in shift mode every input counts from 0 ns at its m
 while the flow and the ECO timed one SDC with functional input budgets. Both kinds of
 miss come from the same clock structure: the synchronizers and the TAP sit on
 free-running branches clocked up to 7.8 ns after the pin.
+
+By the time this record was written the run had passed lock, design, size, bench,
+structure, equiv, coverage (99.84% of lines and 99.74% of branches in the earlier
+coverage-only run on the same bench), antenna, placement, gatesim (24 of 24), rtl,
+mutants (28 of 30 and 17 of 20), crossings, grid, power, macros, parasitics and corners,
+and failed electrical and slack. DRC, LVS, routing, IR, clocks, constrained, exceptions,
+sdc and the rest had not reported, so the top's sign-off verdict is not complete.
