@@ -292,7 +292,7 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - -1.939 (shift removal, slow); -0.013 (func, fast)
      -
      - antenna passes; DRC and LVS not reported at landing
-     - fails electrical (55 slew pins) and slack; 18 checks passed by landing
+     - fails electrical (55 slew pins), slack and clocks; 21 checks passed
 
 Records
 -------

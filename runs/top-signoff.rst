@@ -233,5 +233,16 @@ By the time this record was written the run had passed lock, design, size, bench
 structure, equiv, coverage (99.84% of lines and 99.74% of branches in the earlier
 coverage-only run on the same bench), antenna, placement, gatesim (24 of 24), rtl,
 mutants (28 of 30 and 17 of 20), crossings, grid, power, macros, parasitics and corners,
-and failed electrical and slack. DRC, LVS, routing, IR, clocks, constrained, exceptions,
-sdc and the rest had not reported, so the top's sign-off verdict is not complete.
+and failed electrical and slack. After two hours it also passed constrained, exceptions
+and sdc, and failed clocks::
+
+   FAIL  clocks       24 of 42 items passed, 7411 s
+         fail port_skew/func/slow_1p08V_125C/core_clk: 1.7754 ns (at most 0.5),
+         g_row[0].g_column[0].u_state_ram/read_data[12]$_DFFE_PP_/CLK at 8.576, mean 6.801
+         fail port_skew/shift/slow_1p08V_125C/core_clk: 1.8528 ns (at most 1.2)
+         fail port_skew/func/slow_1p08V_125C/capture_clk: 1.7905 ns (at most 0.75)
+         fail slew/func/typ_1p20V_25C: 627.6 ps (at most 150),
+         u_pending_sync/stage1_q[1]$_DFF_PN0_/CLK; 71 of 5604 pins over
+
+DRC, LVS, routing and IR had not reported when this was written, so the top's sign-off
+verdict is not complete.

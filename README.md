@@ -40,7 +40,7 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded | `signoff run --record`, commit `f45d927`, `runs/partition-route.rst` |
 | Setup and hold, every mode and corner, partition | closed | setup +0.678 ns, hold +0.042 ns | same |
 | Setup and hold, top | closed | func and BIST: setup -0.258 ns (slow, 7 endpoints), hold -0.013 ns (fast, 6 endpoints); shift: removal -1.939 ns, hold -1.241 ns and recovery -1.494 ns at the reset, trigger and `trst_n` inputs (miss) | top sign-off run on the ECO database, commit `c0e93c2`, `runs/top-signoff.rst` |
-| Top DRC, LVS, routing, antenna, IR | clean, within 1.1% | antenna, placement, grid, macros, parasitics and corners pass; DRC, LVS, routing, IR, clocks and the constraint checks had not reported when this table was written | top sign-off run, commit `c0e93c2` |
+| Top DRC, LVS, routing, antenna, IR | clean, within 1.1% | antenna, placement, grid, macros, parasitics, corners and the constraint checks pass; clocks fails (port-register skew up to 1.85 ns, clock-pin slew 628 ps); DRC, LVS, routing and IR had not reported when this table was written | top sign-off run, commit `c0e93c2` |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | func and BIST: setup -0.009 ns, hold +0.013 ns; shift, slow: setup -1.122 ns, hold -2.107 ns; core clock boundary skew 0.79 ns against 0.6 ns (miss) | `make flat-timing` on the top's ECO database, `runs/top-signoff.rst` |
 | Partition clock insertion | at most 1.5 ns | 2.42 ns slow, 1.10 ns fast (miss) | partition views of the ECO database, `runs/partition-route.rst` |
 | Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `f45d927`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
