@@ -280,3 +280,14 @@ timing-partition:
 timing-top:
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+# clock latency of every sink at the slow corner, with the cells on its path, e.g.
+# make clock-report-top STAGE=4_cts
+.PHONY: clock-report-partition clock-report-top
+clock-report-partition:
+	$(call orfs,$(PARTITION)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
+	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)
+
+clock-report-top:
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
+	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)

@@ -64,9 +64,14 @@ export CAP_MARGIN = 30
 export SLEW_MARGIN = 30
 
 # clock tree, with leaves at the kit's fanout limit of 8
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Clock gates and macro pins are clustered within 100 um. The builder's default
+# diameter spans the whole block, so one leaf buffer drove gates up to 400 um apart.
+# Repeaters go every 300 um, where a buf_16 still drives the estimated clock wire
+# with a slew under 0.1 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 300
 export HOLD_SLACK_MARGIN = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VFB_SCRIPTS)/post_cts.tcl
