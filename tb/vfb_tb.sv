@@ -471,6 +471,57 @@ module vfb_tb;
       fail($sformatf("read hop %0d address %h returned %h, expected %h", hop, address, data, expected));
   endtask
 
+  // The core and ring clocks return to the same relative phase after a whole number of
+  // both periods, so frames started on ring edges that far apart meet the same core edges.
+  function automatic realtime alignment_period();
+    longint core_ps;
+    longint ring_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    core_ps = longint'(core_period * 1000.0);
+    ring_ps = longint'(RING_PERIOD * 1000.0);
+    a = core_ps;
+    b = ring_ps;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    return real'(core_ps / a * ring_ps) / 1000.0;
+  endfunction
+
+  realtime aligned_origin = 0.0;
+
+  // the next ring edge with the same core phase as aligned_origin
+  function automatic realtime next_aligned_edge();
+    realtime period;
+    period = alignment_period();
+    return aligned_origin + period * $ceil(($realtime + RING_PERIOD - aligned_origin) / period);
+  endfunction
+
+  // reads of ID in partition 0, 64 ring cycles apart, so each starts at its own core phase
+  localparam int PHASE_READS = 8;
+
+  task automatic phase_reads(output int lengths [PHASE_READS]);
+    logic [7:0] reply [7];
+    bit returned;
+    realtime start;
+    realtime begin_at;
+    int first_cycle;
+    start = next_aligned_edge();
+    for (int i = 0; i < PHASE_READS; i++) begin
+      begin_at = start + real'(64 * i) * RING_PERIOD - 1.0;
+      if ($realtime > begin_at) fail($sformatf("partition read %0d did not return within 64 ring cycles", i - 1));
+      #(begin_at - $realtime);
+      first_cycle = ring_cycle;
+      ring_frame(1, {1'b0, PART_ID}, 32'h0, reply, returned);
+      lengths[i] = ring_cycle - first_cycle;
+      if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001 || reply_data(reply) != {24'h5646_01, 8'(lanes)})
+        fail($sformatf("read of the partition ID: reply %s", reply_text(reply)));
+    end
+  endtask
+
   // capture front end
   typedef enum int {EMISSION_NONE, EMISSION_WAIT, EMISSION_WINDOW} emission_state_t;
   emission_state_t emission_state = EMISSION_NONE;
@@ -1644,6 +1695,11 @@ module vfb_tb;
   endfunction
 
   task automatic test_stall;
+    int open_lengths [PHASE_READS];
+    int idle_lengths [PHASE_READS];
+    int slower;
+    @(posedge ring_clk);
+    aligned_origin = $realtime;
     phase = "result_ready low across the end of the pass";
     ready_mode = READY_LOW;
     fork
@@ -1653,13 +1709,33 @@ module vfb_tb;
         #(pass_ns() + 3000.0);
         if (!result_valid) fail("no result offered while result_ready was low");
         if (result_queue.size() != 0) fail("a result was taken while result_ready was low");
+        phase = "partition reads while waiting results hold the core gate open";
+        phase_reads(open_lengths);
+        if (result_queue.size() != 0) fail("a result was taken while result_ready was low");
         ready_mode = READY_RANDOM;
       end
     join
     check_no_more_results(1000.0);
 
+    // The request and ring_pending rise together, and the idle core gate opens three core
+    // cycles later, after the pending synchronizer and the gate-enable register. A read
+    // made while the core is idle comes back as soon as the same read from the same clock
+    // phase with the gate open, or one ring cycle later where that wait moves its
+    // acknowledge past a ring edge, as it does at some of the phases.
+    phase = "partition reads while the core is idle";
+    #(50000.0);
+    phase_reads(idle_lengths);
+    slower = 0;
+    for (int i = 0; i < PHASE_READS; i++) begin
+      if (idle_lengths[i] < open_lengths[i] || idle_lengths[i] > open_lengths[i] + 1)
+        check_error($sformatf("partition read %0d took %0d ring cycles while idle and %0d with the core gate open",
+                              i, idle_lengths[i], open_lengths[i]));
+      if (idle_lengths[i] > open_lengths[i]) slower++;
+    end
+    if (slower == 0) check_error("no partition read made while idle waited for the core gate");
+
     phase = "trigger after a long idle period";
-    #(100000.0);
+    #(50000.0);
     play_script(1);
     check_counters(0);
     check_no_more_results(2000.0);
@@ -1903,6 +1979,82 @@ module vfb_tb;
     end
   endtask
 
+  // one read of DEMOD in partition 0 from an aligned ring edge, with a minimum core reset
+  // offset_ps after that edge, or none for a negative offset
+  task automatic aligned_read_reset(input logic [31:0] value, input longint offset_ps,
+                                    output logic [31:0] data, output int length);
+    logic [7:0] reply [7];
+    bit returned;
+    realtime start;
+    int first_cycle;
+    ring_write(1, PART_DEMOD, value);
+    start = next_aligned_edge();
+    #(start - 1.0 - $realtime);
+    first_cycle = ring_cycle;
+    fork
+      ring_frame(1, {1'b0, PART_DEMOD}, 32'h0, reply, returned);
+      if (offset_ps >= 0) begin
+        #(start + real'(offset_ps) / 1000.0 - $realtime);
+        core_rst_n = 1'b0;
+        reset_core_shadows();
+        #(core_period * 4.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    length = ring_cycle - first_cycle;
+    data = reply_data(reply);
+    if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001 || (data != value && data != 32'h0))
+      check_error($sformatf("read of DEMOD %h with a core reset %0d ps into the frame: reply %s",
+                            value, offset_ps, reply_text(reply)));
+  endtask
+
+  // A read that comes back with the reset value was performed after the reset, so its
+  // reply waits for a whole handshake after the release. It must therefore return later
+  // than the reply to a reset a fraction of a nanosecond later, which found the read
+  // already performed and returns the value from before. The search keeps every reset
+  // off the clock edges, which all fall on whole multiples of 5 ps.
+  task automatic sweep_read_reset_edge;
+    logic [31:0] value;
+    logic [31:0] data;
+    int length;
+    int early_length;
+    int late_length;
+    longint early_ps;
+    longint late_ps;
+    longint middle_ps;
+    phase = "core reset at the acknowledge of a partition register read";
+    value = {16'h0, 16'($urandom_range(16'hFFFF, 1))};
+    @(posedge ring_clk);
+    aligned_origin = $realtime;
+    aligned_read_reset(value, -1, data, length);
+    if (data != value) check_error($sformatf("DEMOD read back %h, expected %h", data, value));
+
+    early_ps = 1001;
+    aligned_read_reset(value, early_ps, data, early_length);
+    if (data != 32'h0)
+      check_error($sformatf("DEMOD %h after a core reset as the read began, expected 0", data));
+    late_ps = longint'(length) * longint'(RING_PERIOD * 1000.0) + 1;
+    aligned_read_reset(value, late_ps, data, late_length);
+    if (data != value)
+      check_error($sformatf("DEMOD %h after a core reset once the read had returned, expected %h", data, value));
+
+    while (late_ps - early_ps > 300) begin
+      middle_ps = (early_ps + late_ps) / 2;
+      if (middle_ps % 5 == 0) middle_ps++;
+      aligned_read_reset(value, middle_ps, data, length);
+      if (data == value) begin
+        late_ps = middle_ps;
+        late_length = length;
+      end else begin
+        early_ps = middle_ps;
+        early_length = length;
+      end
+    end
+    if (early_length <= late_length)
+      check_error($sformatf("reset value returned after %0d ring cycles with a reset %0d ps in, old value after %0d with one %0d ps in",
+                            early_length, early_ps, late_length, late_ps));
+  endtask
+
   task automatic test_reset_min;
     string names [5] = '{"core", "capture", "ring", "tap", "all"};
     phase = "random start state";
@@ -1938,6 +2090,7 @@ module vfb_tb;
     sweep_ring_reset();
     sweep_ring_core_reset();
     sweep_capture_reset();
+    sweep_read_reset_edge();
 
     phase = "small ensemble after the resets";
     pulse_core_reset(4);
