@@ -293,6 +293,26 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - antenna passes; DRC and LVS not reported at landing
      - fails electrical (55 slew pins), slack and clocks; 21 checks passed
+   * - mutants-vfb_subaperture, phase-aligned ring checks
+     - ``800afca``
+     - partition
+     - ``signoff --only mutants``
+     - 30 of 30 and 19 of 20 caught
+     -
+     -
+     -
+     -
+     - mutant 101 left, no port shows it
+   * - mutants-vfb_top, phase-aligned ring checks
+     - ``800afca``
+     - top
+     - ``signoff --only mutants``
+     - 29 of 30 and 18 of 20 caught
+     -
+     -
+     -
+     -
+     - mutants 5, 91 and 97 left, no port shows them
 
 Records
 -------
@@ -300,6 +320,7 @@ Records
 - ``synth-lanes.rst``: the first synthesis and the choice of ``LANES``.
 - ``first-placement.rst``: both levels placed at 9.71 ns.
 - ``bench-bringup.rst``: the testbench's first runs on the RTL and the two fixes they caused.
+- ``bench-mutants.rst``: the checks that catch three more mutants, and why the four left cannot be seen.
 - ``partition-route.rst``: the partition to GDS, its first sign-off run and the hold ECO.
 - ``top-congestion.rst``: the top at 2:1 and the state block's channels.
 - ``top-route.rst``: the top to GDS, its first sign-off run and the own checks on it.
