@@ -4,7 +4,7 @@ Mutants that survived the bench
 ``signoff run --only mutants -j 3`` on each level, on the frozen RTL. Before the bench
 change (commit ``ef063f3``) the partition caught 29 of 30 and 19 of 20, with mutants 27
 and 101 surviving, and the top caught 28 of 30 and 17 of 20, with mutants 5, 20, 91, 97
-and 108 surviving. With the bench of commit ``800afca`` the partition catches 30 of 30
+and 108 surviving. With the bench of commit ``fdd0003`` the partition catches 30 of 30
 and 19 of 20 and the top 29 of 30 and 18 of 20. The draw is the same in both runs. The
 function checks still pass at both levels, with 12 of 12 bench runs and coverage
 unchanged (partition 99.71% of lines and 99.52% of branches, top 99.84% and 99.74%).

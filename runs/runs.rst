@@ -294,7 +294,7 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - antenna passes; DRC and LVS not reported at landing
      - fails electrical (55 slew pins), slack and clocks; 21 checks passed
    * - mutants-vfb_subaperture, phase-aligned ring checks
-     - ``800afca``
+     - ``fdd0003``
      - partition
      - ``signoff --only mutants``
      - 30 of 30 and 19 of 20 caught
@@ -304,7 +304,7 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - mutant 101 left, no port shows it
    * - mutants-vfb_top, phase-aligned ring checks
-     - ``800afca``
+     - ``fdd0003``
      - top
      - ``signoff --only mutants``
      - 29 of 30 and 18 of 20 caught

@@ -45,7 +45,7 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Partition clock insertion | at most 1.5 ns | 2.42 ns slow, 1.10 ns fast (miss) | partition views of the ECO database, `runs/partition-route.rst` |
 | Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `f45d927`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
 | Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 99.84% and 99.74% | partition sign-off run, commit `f45d927`; top `signoff --only coverage`, same bench and RTL, and passed in the top run of `c0e93c2` |
-| Mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 28 of 30, 17 of 20. With the bench of `800afca`: partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 | partition sign-off run, commit `f45d927`; top sign-off run, commit `c0e93c2`; `signoff --only mutants` on `800afca`, `runs/bench-mutants.rst` |
+| Mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 28 of 30, 17 of 20. With the bench of `fdd0003`: partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 | partition sign-off run, commit `f45d927`; top sign-off run, commit `c0e93c2`; `signoff --only mutants` on `fdd0003`, `runs/bench-mutants.rst` |
 | Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition`; `make scan-top` on the top's ECO database |
 | No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top`, same |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
@@ -106,7 +106,7 @@ Every miss below stands in `signoff/pending` with its figure.
   report, on capture write-data wires and on nets with antenna diodes. A `repair_design`
   step in the ECO made them worse and was taken out again (`runs/top-signoff.rst`).
 - The fixed-latency requirement (10 cycles) is missed at `LANES = 1` (13 cycles).
-- Four mutants survive the sharper bench of `800afca` (partition 1, top 3). No port
+- Four mutants survive the sharper bench of `fdd0003` (partition 1, top 3). No port
   shows any of them in legal use, and `runs/bench-mutants.rst` gives the reason for each.
 - The locked planned sizes (36,000 cells for the partition and 32,000 for the top) are
   twice the requirement's estimates of 18,000 and 16,000. Measured sizes exceed the
