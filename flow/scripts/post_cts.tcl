@@ -1,3 +1,45 @@
+# clock drivers over the kit's fanout limit
+# With repeaters 300 um apart, a short H-tree keeps no buffer at its branch points, and
+# its root drove 16 leaf buffers. Such a driver hands its loads, in groups of at most 8
+# taken by position, to new buffers beside it, so every sink below it gains one stage.
+set block [ord::get_db_block]
+set split_drivers 0
+foreach driver [$block getInsts] {
+  if { [[$driver getMaster] getName] ne "sg13g2_buf_16" } {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [$iterm getName]]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr { ([llength $loads] + 7) / 8 }]
+  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+  lassign [$driver getLocation] driver_x driver_y
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set pins {}
+    foreach member $members {
+      lappend pins [get_pins [lindex $member 2]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name clksplit_${split_drivers}_$group
+  }
+  incr split_drivers
+}
+utl::info FLW 958 "$split_drivers clock drivers over 8 loads split"
+
 # Port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists, and timing is repaired after.
 set ::clock_tree_built 1

@@ -38,5 +38,8 @@ export PLACE_DENSITY = 0.60
 # later than the free-running branches by about the partitions' insertion delay.
 export VFB_SCAN_GATED_FIRST = 1
 
+# clock tree
+export PRE_CTS_TCL = $(VFB_SCRIPTS)/root_gate_cts.tcl
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
