@@ -415,6 +415,17 @@ access in progress, ``mbist_mode`` and ``test_mode``; its capture gate for ``cap
 and the registered write and ``test_mode``. Registers with load enables are gated by
 cells inferred at synthesis.
 
+The flow builds both levels' clock trees with ``sg13g2_buf_16`` only. Leaves hold at most
+eight registers within 60 um, clock gates and macro pins are clustered in fours within
+100 um, repeaters stand every 300 um, and a tree driver with more than eight loads is
+split after the tree is built, so that every sink below it gains the same stage. The
+top's tree allows for the partitions' insertion delay from their timing views, so a
+partition's clock pin is reached earlier than the top's registers by about that delay.
+The top's root gates are placed at the mean position of their loads before the tree is
+built, because the tree's root buffer stands there and a size-1 gate cannot drive a long
+wire to it. The core root gate therefore sits about 600 um south of the die centre,
+which the plan named for it. The latencies that result are in the run records.
+
 Memories
 --------
 

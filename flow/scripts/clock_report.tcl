@@ -7,6 +7,7 @@ if { [file exists $::env(RESULTS_DIR)/$::env(VFB_STAGE).spef] } {
 } else {
   estimate_parasitics -placement
 }
+report_worst_slack -max
 
 # clock sinks: flops, macro clock pins and partition clock pins
 set block [ord::get_db_block]
@@ -28,7 +29,11 @@ set out [open $::env(REPORTS_DIR)/clock_sinks_$::env(VFB_STAGE).txt w]
 set summary [dict create]
 foreach iterm $sinks {
   set name [$iterm getName]
-  set latency [get_property [get_pins $name] arrival_max_rise]
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 982 "clock sink $name not found in the timing graph"
+  }
+  set latency [get_property $pin arrival_max_rise]
   set cells {}
   set delay_buffers 0
   set port ""
