@@ -313,6 +313,56 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      -
      - mutants 5, 91 and 97 left, no port shows them
+   * - clock tree trials
+     - ``00b2782``
+     - partition
+     - clock tree and repair only, six settings
+     - +0.71 (adopted settings)
+     -
+     - +0.08
+     -
+     -
+     - core clock max 2.24 -> 1.83 ns, capture 2.56 -> 2.22 ns
+   * - eco-partition, reworked tree
+     - ``03de958``
+     - partition
+     - hold ECO, GDS, views
+     - +0.72 (flow)
+     - 0.00
+     - +0.05 (ECO margin)
+     - 0
+     - 0 router markers, 0 antenna
+     - core insertion 1.74 / 1.90 ns rising / falling (slow)
+   * - signoff --record, reworked tree
+     - ``03de958``
+     - partition
+     - every check
+     - +0.699
+     - 0.00
+     - +0.049
+     - 0
+     - DRC, LVS, routing and antenna pass
+     - SIGNOFF PASS, 14.74 mW, 467,772 um2 of cells, figures recorded
+   * - clock tree trials, root gate
+     - ``00b2782``
+     - top
+     - clock tree and repair only
+     - +0.22
+     -
+     - +0.08
+     -
+     -
+     - partition pins 4.8 -> 3.8 ns, core registers mean 6.80 -> 5.81 ns
+   * - top with the reworked tree
+     - ``03de958``
+     - top
+     - global route (detailed route running when recorded)
+     - +0.22 after the tree; -0.01 at global route
+     - -0.01
+     - +0.06 after the tree (2,239 hold buffers)
+     - 0
+     - not yet routed
+     - core registers 5.14 to 6.30 ns after the pin
 
 Records
 -------
@@ -326,3 +376,4 @@ Records
 - ``top-route.rst``: the top to GDS, its first sign-off run and the own checks on it.
 - ``top-signoff.rst``: the top from the frozen RTL, its hold ECO, the own checks and sign-off.
 - ``top-clock-tree.rst``: the top's balancing buffers and two clock tree trials.
+- ``clock-tree-rework.rst``: the causes of the late clocks at both levels and the reworked trees.

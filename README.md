@@ -9,11 +9,13 @@ SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
 The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
-recorded in `runs/signoff.csv`). The top has been routed to GDS from the frozen RTL and
-mended by a hold ECO. Its power ratios, gated share, SRAM check, drop, scan and
-four-state checks pass, but flat timing across both levels misses in shift mode. The
-top's sign-off verdict is in `runs/top-signoff.rst`. Every miss that is known stands in
-`signoff/pending` and in the table below.
+recorded in `runs/signoff.csv`) with the reworked clock tree of `runs/clock-tree-rework.rst`.
+The top's last complete build, with the earlier clock tree, was routed to GDS and mended
+by a hold ECO. Its power ratios, gated share, SRAM check, drop, scan and four-state
+checks passed, but its sign-off run and flat timing missed, mostly through late clocks
+(`runs/top-signoff.rst`). The top is being built again with the reworked tree, and the
+figures of that build stand in the table where it has reached them. Every miss that is
+known stands in `signoff/pending` and in the table below.
 
 The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and CI runs coverage.
@@ -37,15 +39,16 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 | `runs/first-placement.rst`; `runs/top-signoff.rst` |
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1304.10 um (55% routed); top 6296.64 x 3163.86 um, 1.99:1 (53% routed) | `runs/partition-route.rst`, `runs/top-signoff.rst` |
 | Die area | | top 19,921,687 um2; partition 1,866,637 um2 | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded | `signoff run --record`, commit `f45d927`, `runs/partition-route.rst` |
-| Setup and hold, every mode and corner, partition | closed | setup +0.678 ns, hold +0.042 ns | same |
-| Setup and hold, top | closed | func and BIST: setup -0.258 ns (slow, 7 endpoints), hold -0.013 ns (fast, 6 endpoints); shift: removal -1.939 ns, hold -1.241 ns and recovery -1.494 ns at the reset, trigger and `trst_n` inputs (miss) | top sign-off run on the ECO database, commit `c0e93c2`, `runs/top-signoff.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded (14.74 mW) | `signoff run --record`, commit `03de958`, `runs/clock-tree-rework.rst` |
+| Setup and hold, every mode and corner, partition | closed | setup +0.699 ns, hold +0.049 ns | same |
+| Top clock latency, slow corner, reworked tree | no target; drives the port and boundary figures | core registers 5.14 to 6.30 ns (mean 5.64, 7.8 ns at most before), partition core pins 3.67 to 3.89 ns, capture registers 5.38 to 6.88 ns | top clock tree stage, commit `03de958`, `runs/clock-tree-rework.rst` |
+| Setup and hold, top (earlier clock tree) | closed | func and BIST: setup -0.258 ns (slow, 7 endpoints), hold -0.013 ns (fast, 6 endpoints); shift: removal -1.939 ns, hold -1.241 ns and recovery -1.494 ns at the reset, trigger and `trst_n` inputs (miss) | top sign-off run on the ECO database, commit `c0e93c2`, `runs/top-signoff.rst` |
 | Top DRC, LVS, routing, antenna, IR | clean, within 1.1% | antenna, placement, grid, macros, parasitics, corners and the constraint checks pass; clocks fails (port-register skew up to 1.85 ns, clock-pin slew 628 ps); DRC, LVS, routing and IR had not reported when this table was written | top sign-off run, commit `c0e93c2` |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | func and BIST: setup -0.009 ns, hold +0.013 ns; shift, slow: setup -1.122 ns, hold -2.107 ns; core clock boundary skew 0.79 ns against 0.6 ns (miss) | `make flat-timing` on the top's ECO database, `runs/top-signoff.rst` |
-| Partition clock insertion | at most 1.5 ns | 2.42 ns slow, 1.10 ns fast (miss) | partition views of the ECO database, `runs/partition-route.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `f45d927`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
-| Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 99.84% and 99.74% | partition sign-off run, commit `f45d927`; top `signoff --only coverage`, same bench and RTL, and passed in the top run of `c0e93c2` |
-| Mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 28 of 30, 17 of 20. With the bench of `fdd0003`: partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 | partition sign-off run, commit `f45d927`; top sign-off run, commit `c0e93c2`; `signoff --only mutants` on `fdd0003`, `runs/bench-mutants.rst` |
+| Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
+| Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 99.84% and 99.74% | partition sign-off run, commit `03de958`; top `signoff --only coverage`, same bench and RTL, and passed in the top run of `c0e93c2` |
+| Mutants | 85% of all, 70% of control | partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (28 and 17 before the bench of `fdd0003`) | partition sign-off run, commit `03de958`; top `signoff --only mutants` on `fdd0003`, `runs/bench-mutants.rst` |
 | Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition`; `make scan-top` on the top's ECO database |
 | No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top`, same |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
@@ -93,11 +96,16 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top's clock tree is the main cause of what is left. The tree builder balances each
-  gated and free-running subtree against the partitions' 2.42 ns insertion with 656
-  chains of `sg13g2_buf_16`, and the top's registers are clocked as late as 7.8 ns after
-  the pin at the slow corner (`runs/top-clock-tree.rst`). The partition's insertion is
-  itself over its 1.5 ns budget.
+- The top's clock tree was the main cause of what is left in the top's sign-off run. The
+  reworked trees (`runs/clock-tree-rework.rst`) bring the partition's insertion from
+  2.42 to 1.74 ns rising, still over its 1.5 ns budget, and the top's core registers from
+  up to 7.8 ns to 5.1 to 6.3 ns after the pin. The H-tree still reaches the partitions'
+  pins late (3.7 to 3.9 ns), and a trunk of the project's own was not tried. The top's
+  core root gate now sits beside the tree's root buffer, 600 um south of the die centre
+  that the plan names for it.
+- The top has not yet been through its hold ECO, sign-off run and own checks with the
+  reworked tree. The rows below on the top's timing, slew, clocks and flat timing come
+  from the earlier build.
 - Flat timing misses in shift mode at the slow corner. Hold misses by 2.1 ns on the
   reset inputs into their synchronizers, and setup by 1.1 ns on `trst_n` into the TAP's
   falling-edge `tdo` register. The core clock's boundary skew is 0.79 ns against the
