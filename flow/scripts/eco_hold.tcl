@@ -17,6 +17,18 @@ foreach clock {core_clk capture_clk} {
   }
 }
 
+# In shift mode the reset and trigger pins are ordinary inputs at a 0 ns minimum from the
+# mean clock arrival, while the flow SDC bounds them only from above. The ECO drops their
+# hold exceptions and gives each the shift-mode minimum on its own clock, so that hold
+# and removal at the late free-running branches are repaired too.
+if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)] } {
+  foreach entry $::env(VFB_ECO_ASYNC_INPUTS) {
+    lassign [split $entry =] port clock
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+  }
+}
+
 # The routed design's parasitics come from the flow's extraction. Extracting in this
 # session would drop the router's patches, and the router then stops on the wires.
 read_spef $::env(RESULTS_DIR)/6_0_base.spef
