@@ -40,6 +40,69 @@ foreach driver [$block getInsts] {
 }
 utl::info FLW 958 "$split_drivers clock drivers over 8 loads split"
 
+# clock loads far from their driver
+# A sparse tree, such as a free-running branch's, can end on a leaf buffer up to 2 mm
+# from its registers, whose clock pins then saw slews of 0.6 ns at the top. Registers
+# and gates over 150 um from their driver are grouped within 100 um, and each group
+# gets a buffer of its own. Tree buffers stand 300 um apart by design and are left.
+set far_groups 0
+foreach net [expr { [info exists ::env(VFB_CLOCK_FAR_LOADS)] ? [$block getNets] : {} }] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal]
+         || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 150] } {
+      lappend far [list $x $y [$iterm getName]]
+    }
+  }
+  while { [llength $far] > 0 } {
+    lassign [lindex $far 0] seed_x seed_y
+    set members {}
+    set rest {}
+    foreach load $far {
+      lassign $load x y
+      if { [llength $members] < 8
+           && abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu 100] } {
+        lappend members $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+      lappend pins [get_pins [lindex $member 2]]
+    }
+    set count [llength $members]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+        [ord::dbu_to_microns [expr { $sum_y / $count }]]] \
+      -buffer_name clkfar_$far_groups
+    incr far_groups
+  }
+}
+utl::info FLW 959 "$far_groups groups of distant clock loads buffered"
+
 # Port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists, and timing is repaired after.
 set ::clock_tree_built 1

@@ -40,6 +40,7 @@ export VFB_SCAN_GATED_FIRST = 1
 
 # clock tree
 export PRE_CTS_TCL = $(VFB_SCRIPTS)/root_gate_cts.tcl
+export VFB_CLOCK_FAR_LOADS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
