@@ -48,6 +48,30 @@ global_route -start_incremental
 
 repair_timing -hold -hold_margin $::env(VFB_ECO_HOLD_MARGIN) -verbose
 
+# endpoints that the repair leaves (RSZ-0064) get delay cells ahead of the pin, one a round
+set delay_cells 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set paths [find_timing_paths -path_delay min -slack_max $::env(VFB_ECO_HOLD_MARGIN) \
+    -group_path_count 100 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] \
+      -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_delay_$delay_cells
+    incr delay_cells
+  }
+}
+utl::info FLW 971 "$delay_cells delay cells ahead of endpoints that the repair left"
+report_worst_slack -min
+
 # only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
