@@ -135,4 +135,11 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# With the asynchronous pins' minimums in the session, their reference pins would count
+# the clock's latency into the pins' upper bounds, so the database then keeps the
+# constraints it came with.
+if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)] } {
+  file copy -force $::env(RESULTS_DIR)/6_0_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
