@@ -179,3 +179,147 @@ and the repair after the tree added 2,239 hold buffers.
      - +0.05, +0.08 ns
      - +0.22, +0.06 ns
 
+The top was routed and finished from that tree (same commit, eight threads). Detailed
+routing took 39 minutes, against 151 for the previous top, and ended with 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own extraction, flow SDC, slow corner)
+     - Previous top (``5fc2da5`` flow)
+     - This build
+   * - setup WNS / TNS
+     - -0.32 / -0.69 ns
+     - -0.33 / -0.33 ns
+   * - design area, utilization
+     - 10,534,774 um2, 53%
+     - 10,483,430 um2, 53%
+   * - pins over their slew limit
+     - not counted in the flow's report
+     - 22, worst 1.46 ns at a gate's enable in ``u_result_fifo``, most on capture write data
+   * - clock drivers over 8 loads
+     - not counted
+     - 1 (``clkbuf_5_3_0_u_tap/_0649_``, 10 loads)
+
+Clock-pin slew
+--------------
+
+The same tree stage showed 203 clock pins with a slew over 0.15 ns at the slow corner,
+worst 0.64 ns at ``u_capture/data_q[0]``. Each ended a sparse tree whose last buffer
+stood far from its registers::
+
+   wire37379   sg13g2_buf_16   2848.8 1066.0  arr 5.977 slew 0.062 fanout 7
+
+drives the core reset synchronizer, whose clock pin then sees 0.62 ns. The flow of
+``c32ee6c`` gives registers and gates more than 150 um from their driver a buffer of
+their own, in groups within 100 um (600 groups at the top, set for the top only). At
+the tree stage no clock pin is then over 0.15 ns, and the core clock's mean latency
+rises from 5.64 to 5.80 ns (max 6.30 to 6.64 ns). The top routed above does not have
+these buffers; the second build below has them.
+
+Hold ECO and own checks
+-----------------------
+
+The ECO of ``9560a48`` gives the reset and trigger pins the shift-mode minimum (0 ns
+from the mean clock arrival) and puts delay cells ahead of the endpoints that
+``repair_timing`` leaves. On the routed top it started from a hold slack of -1.73 ns at
+the capture reset synchronizer's reset pin, added 4 hold buffers, and left the trigger
+synchronizer at -1.071 ns (RSZ-0064). Two delay cells took that to the margin of
++0.05 ns. Detailed routing ended with 0 markers and 0 antenna violations.
+
+The flow's final report of that database read -2.22 ns of setup on the trigger's 5 ns
+bound. The ECO had written its own session constraints, whose reference pin put the
+trigger's arrival at 4.95 ns, so the bound counted the clock's latency. The data path
+itself takes 1.95 ns. From ``393ce0d`` on the ECO keeps the base SDC; it has not yet
+run so.
+
+The project's own checks on the ECO database (top of ``03de958`` with the ECO of
+``9560a48``, partition of ``03de958``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Earlier top (``7bb8378``)
+     - This top
+   * - ``make scan-top``
+     - 80 chains, 15,324 flops, pass
+     - 80 chains, pass
+   * - ``make four-state-top``
+     - 19 outputs known, pass
+     - 19 outputs known, pass
+   * - ``make activity`` (SRAM enables)
+     - 16 macros, 3 runs, pass
+     - 16 macros, 3 runs, pass
+   * - ``make gating-share``
+     - 98.92%
+     - 98.92% of 15,324 flops
+   * - idle / workload, standard cells
+     - 11.3%
+     - 10.0%
+   * - half / workload, total
+     - 36.6%
+     - 35.3%
+   * - static drop at 1.25 x, top + partition
+     - 0.64% VDD, 1.07% VSS
+     - 0.76% VDD, 0.84% VSS (top 0.674 / 0.743%, partition 0.085 / 0.100%)
+   * - flat timing, func and mbist, slow setup / fast hold
+     - -0.009 / +0.013 ns
+     - -0.335 / -0.040 ns
+   * - flat timing, shift, slow setup / hold
+     - -1.122 / -2.107 ns
+     - -1.292 / -0.073 ns
+   * - core clock boundary skew
+     - 0.79 ns
+     - 0.47 ns (limit 0.6 ns)
+   * - unannotated drivers
+     - 53 top, 244 boundary
+     - 300 boundary, with 6,890 SPEF warnings
+
+Flat timing fails. Hold in shift mode went from -2.1 ns to -0.07 ns, and the core
+clock's boundary skew is now within its 0.6 ns. The func setup miss of -0.335 ns is
+``u_line_sum/step[1]`` to ``pair_low[23]``, which the flow's report also shows
+(-0.34 ns). The shift-mode setup miss is on ``trst_n`` at the TAP as before.
+
+Second top build, with buffers for distant clock loads
+-----------------------------------------------------
+
+The flow of ``c32ee6c`` was run from the same placement in the flow variant ``ctsS``
+(six threads for routing), and its ECO in ``ecoS`` with the script of ``9560a48``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First build (``eco``)
+     - Second build (``ecoS``)
+   * - flow's setup WNS after routing, flow SDC
+     - -0.33 ns
+     - +0.13 ns
+   * - pins over their slew limit, flow's final report
+     - 22
+     - 13
+   * - ECO hold buffers and delay cells
+     - 4 and 2
+     - 43 and 2
+   * - flat timing, func slow setup / hold, fast hold
+     - -0.335 / +0.005 / -0.040 ns
+     - +0.130 / -0.090 / -0.018 ns
+   * - flat timing, shift slow setup
+     - -1.292 ns
+     - -1.594 ns
+   * - core clock boundary skew
+     - 0.47 ns
+     - 0.45 ns
+   * - unannotated drivers in flat timing
+     - 300 boundary
+     - 52 top, 294 boundary
+   * - design area
+     - 10,487,241 um2
+     - 10,518,793 um2
+
+The second build closes func setup in flat timing and halves the slew misses, so it is
+the better base for the next ECO. Its hold misses in flat timing (-0.09 ns at slow)
+are on paths that the ECO's single extraction saw at the margin. Neither top database
+has been through ``signoff run`` yet, and the build's ``final.odb`` is the first one.
+

@@ -356,13 +356,43 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
    * - top with the reworked tree
      - ``03de958``
      - top
-     - global route (detailed route running when recorded)
-     - +0.22 after the tree; -0.01 at global route
-     - -0.01
+     - GDS (flow's own extraction)
+     - +0.22 after the tree; -0.01 at global route; -0.33 final
+     - -0.33 final
      - +0.06 after the tree (2,239 hold buffers)
      - 0
-     - not yet routed
-     - core registers 5.14 to 6.30 ns after the pin
+     - 0 router markers, 39 minutes of detailed routing
+     - 10,483,430 um2, 53%; 22 slew misses
+   * - eco-top, shift-mode minimum and delay cells
+     - ``03de958``, ECO of ``9560a48``
+     - top
+     - hold ECO, GDS
+     - -0.34 (flow SDC, besides -2.22 on the trigger's bound read through the ECO's own SDC)
+     -
+     - +0.05 (4 buffers, 2 delay cells)
+     - 0
+     - 0 router markers, 0 antenna
+     - 10,487,241 um2; build's final database
+   * - own checks on eco-top
+     - same
+     - both
+     - scan, four-state, activity, gating, power, flat timing
+     - -1.292 flat (shift, slow); -0.335 (func)
+     -
+     - -0.073 flat (shift, slow)
+     -
+     -
+     - idle 10.0%, half 35.3%, gated 98.92%, drop 0.84% at 1.25 x; boundary skew 0.47 ns
+   * - top, distant clock loads buffered (``ctsS``, ``ecoS``)
+     - ``c32ee6c``, ECO of ``9560a48``
+     - top
+     - GDS, hold ECO, flat timing
+     - +0.13 (flow); +0.130 flat (func), -1.594 flat (shift)
+     - 0.00 (flow)
+     - +0.05 ECO; -0.090 flat (slow)
+     - 0
+     - 0 router markers, 0 antenna
+     - 10,518,793 um2; 13 slew misses
 
 Records
 -------

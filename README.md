@@ -44,19 +44,19 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Top clock latency, slow corner, reworked tree | no target; drives the port and boundary figures | core registers 5.14 to 6.30 ns (mean 5.64, 7.8 ns at most before), partition core pins 3.67 to 3.89 ns, capture registers 5.38 to 6.88 ns | top clock tree stage, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Setup and hold, top (earlier clock tree) | closed | func and BIST: setup -0.258 ns (slow, 7 endpoints), hold -0.013 ns (fast, 6 endpoints); shift: removal -1.939 ns, hold -1.241 ns and recovery -1.494 ns at the reset, trigger and `trst_n` inputs (miss) | top sign-off run on the ECO database, commit `c0e93c2`, `runs/top-signoff.rst` |
 | Top DRC, LVS, routing, antenna, IR | clean, within 1.1% | antenna, placement, grid, macros, parasitics, corners and the constraint checks pass; clocks fails (port-register skew up to 1.85 ns, clock-pin slew 628 ps); DRC, LVS, routing and IR had not reported when this table was written | top sign-off run, commit `c0e93c2` |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | func and BIST: setup -0.009 ns, hold +0.013 ns; shift, slow: setup -1.122 ns, hold -2.107 ns; core clock boundary skew 0.79 ns against 0.6 ns (miss) | `make flat-timing` on the top's ECO database, `runs/top-signoff.rst` |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | reworked top after its ECO: func and BIST setup -0.335 ns, hold -0.040 ns; shift setup -1.292 ns, hold -0.073 ns; core clock boundary skew 0.47 ns within 0.6 ns (miss); second build `ecoS`: func setup +0.130 ns, hold -0.090 ns | `make flat-timing` on the top of `03de958` with the ECO of `9560a48`, `runs/clock-tree-rework.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
 | Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 99.84% and 99.74% | partition sign-off run, commit `03de958`; top `signoff --only coverage`, same bench and RTL, and passed in the top run of `c0e93c2` |
 | Mutants | 85% of all, 70% of control | partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (28 and 17 before the bench of `fdd0003`) | partition sign-off run, commit `03de958`; top `signoff --only mutants` on `fdd0003`, `runs/bench-mutants.rst` |
-| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition`; `make scan-top` on the top's ECO database |
-| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top`, same |
+| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition` on `03de958`; `make scan-top` on the reworked top after its ECO |
+| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top`, same databases |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
-| Idle power / full load, standard cells | at most 15% | 11.3% (13.53 of 119.89 mW) | `make power-report` on both levels' final netlists, `runs/top-signoff.rst` |
-| Half aperture / full load | at most 70% | 36.6% (46.52 of 127.23 mW) | same |
+| Idle power / full load, standard cells | at most 15% | 10.0% | `make power-report` on both levels' final netlists (top of `03de958` with the ECO of `9560a48`), `runs/clock-tree-rework.rst` |
+| Half aperture / full load | at most 70% | 35.3% | same |
 | Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share`, same |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | `make activity`, same |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.44% VDD, 0.77% VSS; partition 0.07%, 0.09%. At 1.25 x: 0.64% VDD, 1.07% VSS across both levels | `make power-report`, same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.54% VDD, 0.59% VSS; partition 0.07%, 0.08%. At 1.25 x: 0.76% VDD, 0.84% VSS across both levels | `make power-report`, same |
 
 ## Layout of the repository
 
@@ -103,13 +103,15 @@ Every miss below stands in `signoff/pending` with its figure.
   pins late (3.7 to 3.9 ns), and a trunk of the project's own was not tried. The top's
   core root gate now sits beside the tree's root buffer, 600 um south of the die centre
   that the plan names for it.
-- The top has not yet been through its hold ECO, sign-off run and own checks with the
-  reworked tree. The rows below on the top's timing, slew, clocks and flat timing come
-  from the earlier build.
-- Flat timing misses in shift mode at the slow corner. Hold misses by 2.1 ns on the
-  reset inputs into their synchronizers, and setup by 1.1 ns on `trst_n` into the TAP's
-  falling-edge `tdo` register. The core clock's boundary skew is 0.79 ns against the
-  0.6 ns reserved. The hold ECO timed the flow's single SDC, not shift mode.
+- The reworked top has been routed twice and mended by the hold ECO, and the project's
+  own checks ran on the first of the two. Neither has been through `signoff run`, so the
+  rows on the top's sign-off timing, DRC, LVS, slew and clocks still come from the
+  earlier build. The second build (`runs/clock-tree-rework.rst`) closes func setup in
+  flat timing and is the base for the next sign-off run.
+- Flat timing still misses. With the ECO's shift-mode minimum on the reset and trigger
+  pins, shift hold went from -2.1 to -0.07 ns, but setup misses by 1.3 ns on `trst_n`
+  into the TAP's falling-edge `tdo` register, and func setup by 0.34 ns in the first
+  build (met in the second). The core clock's boundary skew is 0.47 ns, within 0.6 ns.
 - The top's routed database keeps 15 pins over the 1.0 ns slew limit in the flow's
   report, on capture write-data wires and on nets with antenna diodes. A `repair_design`
   step in the ECO made them worse and was taken out again (`runs/top-signoff.rst`).
@@ -122,4 +124,4 @@ Every miss below stands in `signoff/pending` with its figure.
 - `make signoff` has not been run from a clean checkout in one piece. Each of its steps
   has been run separately, the top's flow and ECO by the same flow calls outside make,
   as the records say.
-- CI takes about 32 minutes, with coverage added at RTL freeze, against the 20 aimed at.
+- CI took 16 minutes in a rehearsal on a fresh clone of `d46562e`, with mutants and coverage.
