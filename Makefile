@@ -59,7 +59,7 @@ define eco
 	cp -p $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_0_base.sdc
 	cp -p $(call results,$(1))/6_final.spef $(call eco_results,$(1))/6_0_base.spef
 	rm -f $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_final.*
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call eco_results,$(1))/6_1_fill.odb
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds

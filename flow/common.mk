@@ -80,5 +80,7 @@ export POST_CTS_TCL = $(VFB_SCRIPTS)/post_cts.tcl
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# hold ECO on the routed database
+# ECO on the routed database
+export VFB_ECO_SETUP_MARGIN = 0.2
+export VFB_ECO_SLEW_MARGIN = 20
 export VFB_ECO_HOLD_MARGIN = 0.05

@@ -45,6 +45,6 @@ export VFB_CLOCK_FAR_LOADS = 1
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
 
-# hold ECO on the routed database, with the shift-mode minimum on the asynchronous pins
+# ECO on the routed database, with the shift-mode minimum on the asynchronous pins
 export VFB_ECO_ASYNC_INPUTS = core_rst_n=core_clk capture_rst_n=capture_clk trigger=capture_clk \
   ring_rst_n=ring_clk trst_n=tck

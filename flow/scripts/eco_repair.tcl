@@ -1,6 +1,6 @@
-# Hold ECO on the routed database. It inserts hold buffers against the extracted
-# parasitics, moves only the new and resized cells, and reroutes only the nets whose
-# pins changed, so the rest of the routing stays as signed off.
+# ECO on the routed database against the extracted parasitics: setup and slew repair by
+# resizing, then hold buffers. Only new and resized cells move, and only the nets whose
+# pins changed are routed again, so the rest of the routing stays as signed off.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 
@@ -17,24 +17,12 @@ foreach clock {core_clk capture_clk} {
   }
 }
 
-# In shift mode the reset and trigger pins are ordinary inputs at a 0 ns minimum from the
-# mean clock arrival, while the flow SDC bounds them only from above. The ECO drops their
-# hold exceptions and gives each the shift-mode minimum on its own clock, so that hold
-# and removal at the late free-running branches are repaired too.
-if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)] } {
-  foreach entry $::env(VFB_ECO_ASYNC_INPUTS) {
-    lassign [split $entry =] port clock
-    unset_path_exceptions -hold -from [get_ports $port]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
-  }
-}
-
 # The routed design's parasitics come from the flow's extraction. Extracting in this
 # session would drop the router's patches, and the router then stops on the wires.
 read_spef $::env(RESULTS_DIR)/6_0_base.spef
 
-report_worst_slack -min
-report_tns -min
+report_worst_slack -max
+report_tns -max
 
 # cells as they stand
 set block [ord::get_db_block]
@@ -45,6 +33,91 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# setup, by resizing only, so that no new wire is guessed ahead of its route
+repair_timing -setup -setup_margin $::env(VFB_ECO_SETUP_MARGIN) -skip_pin_swap \
+  -skip_buffering -skip_gate_cloning -verbose
+report_worst_slack -max
+
+# The drivers of pins near the slew limit go up one size a round. Sign-off's extraction
+# reads slews up to 15% above the flow's, hence the margin. Buffers that repair_design
+# adds here are placed for wires that the reroute doesn't follow.
+set slew_share [expr {1.0 - $::env(VFB_ECO_SLEW_MARGIN) / 100.0}]
+set upsized 0
+set kept [dict create]
+for { set round 0 } { $round < 3 } { incr round } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 2000 -no_line_splits
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line \
+           -> name limit slew] } {
+      continue
+    }
+    if { $slew <= $limit * $slew_share } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+    }
+  }
+  if { [dict size $drivers] == 0 } {
+    break
+  }
+  set changed_round 0
+  dict for {name master} $drivers {
+    set bigger {}
+    if { [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size] } {
+      foreach cell [get_lib_cells */${base}_*] {
+        set candidate [get_name $cell]
+        if { [regexp "^${base}_(\[0-9\]+)\$" $candidate -> drive] && $drive > $size
+             && ($bigger eq "" || $drive < $bigger_drive) } {
+          set bigger $candidate
+          set bigger_drive $drive
+        }
+      }
+    }
+    if { $bigger eq "" } {
+      dict set kept $name $master
+      continue
+    }
+    replace_cell [get_cells $name] $bigger
+    incr upsized
+    incr changed_round
+  }
+  if { $changed_round == 0 } {
+    break
+  }
+}
+utl::info FLW 972 "$upsized drivers of pins near the slew limit upsized,\
+  [dict size $kept] left at their largest size: [dict keys $kept]"
+report_check_types -max_slew -violators
+
+# In shift mode the reset and trigger pins are ordinary inputs at a 0 ns minimum from the
+# mean clock arrival, while the flow SDC bounds them only from above. The ECO drops their
+# hold exceptions and gives each the shift-mode minimum on its own clock, so that hold
+# and removal at the late free-running branches are repaired too. This comes after the
+# setup repair, since the reference pins of these minimums also shift the pins' bounds.
+if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)] } {
+  foreach entry $::env(VFB_ECO_ASYNC_INPUTS) {
+    lassign [split $entry =] port clock
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+  }
+}
+
+report_worst_slack -min
+report_tns -min
 
 repair_timing -hold -hold_margin $::env(VFB_ECO_HOLD_MARGIN) -verbose
 
