@@ -212,7 +212,7 @@ test-early: test-flow synth-top-early
 # step runs, and the target fails if any of them failed
 .PHONY: signoff
 OWN_CHECKS = scan-partition four-state-partition scan-top four-state-top flat-timing \
-  activity gating-share power-report
+  activity gating-share power-report antenna-partition antenna-top
 signoff: eco-partition abstract-partition eco-top
 	status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(PARTITION) || status=1; \
@@ -269,6 +269,19 @@ flat-timing:
 
 check-flat-timing:
 	$(PYTHON) verify/flat_timing.py --self-test
+
+# antenna rules on each level's GDS, a diode counting only from the layer that joins it
+.PHONY: antenna-partition antenna-top check-antenna
+antenna-partition:
+	$(PYTHON) verify/antenna_strict.py --gds $(BUILD)/$(PARTITION)/final.gds --top $(PARTITION) \
+	  --out $(BUILD)/verify/antenna-partition
+
+antenna-top:
+	$(PYTHON) verify/antenna_strict.py --gds $(BUILD)/$(TOP)/final.gds --top $(TOP) \
+	  --out $(BUILD)/verify/antenna-top
+
+check-antenna:
+	$(PYTHON) verify/antenna_strict.py --self-test
 
 # timing of a saved stage by corner, e.g. make timing-partition STAGE=4_cts
 STAGE ?= 3_place
