@@ -394,6 +394,57 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - 0 router markers, 0 antenna
      - 10,518,793 um2; 13 slew misses
 
+   * - eco-top with setup and slew resizing (``ecoT``, from ``ctsS``)
+     - ``24ae44c``
+     - top
+     - ECO, GDS
+     - +0.22 (flow); setup repair -0.955 -> +0.229 (10 cells resized)
+     - 0.00 (flow)
+     - +0.05 ECO (41 buffers, 2 delay cells)
+     - 0
+     - 0 router markers, 0 antenna
+     - 10,519,132 um2; 2 slew pins (flow); 47 drivers upsized
+   * - sign-off of ``ecoT``, whole run ended at its decks, then ``--only`` runs
+     - ``8e09b2c``, ``437095e``
+     - top
+     - sign-off without DRC and LVS
+     - -0.106 (func, slow)
+     - -0.110
+     - -0.068 (fast); shift removal -0.035
+     -
+     - DRC and LVS not finished
+     - 7 slew pins; port skew 1.702 ns; IR 0.29%; 19.72 mW
+   * - flat timing and own checks on ``ecoT``
+     - same
+     - both
+     - scan, four-state, flat timing
+     - +0.224 (func), +0.377 (shift) flat
+     - 0.000
+     - -0.087 flat (slow), -0.058 (shift, fast)
+     -
+     -
+     - 350 drivers without full parasitics; boundary skew 0.445 ns
+   * - partition tree with root gates at their loads' mean (``ctsH``)
+     - ``8e09b2c`` flow, trial setting
+     - partition
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - core sinks 1.593 / 1.751 / 1.876 ns, unchanged
+   * - strict antenna check on the partition's GDS
+     - ``8e09b2c``
+     - partition
+     - own check
+     -
+     -
+     -
+     -
+     - 54 items, 10 gate shapes, ratio 257
+     -
+
 Records
 -------
 
@@ -407,3 +458,4 @@ Records
 - ``top-signoff.rst``: the top from the frozen RTL, its hold ECO, the own checks and sign-off.
 - ``top-clock-tree.rst``: the top's balancing buffers and two clock tree trials.
 - ``clock-tree-rework.rst``: the causes of the late clocks at both levels and the reworked trees.
+- ``top-eco-repair.rst``: the top's setup, slew and hold ECO on the second build, and its sign-off.

@@ -10,12 +10,13 @@ sub-aperture partition, `vfb_subaperture`.
 
 The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
 recorded in `runs/signoff.csv`) with the reworked clock tree of `runs/clock-tree-rework.rst`.
-The top's last complete build, with the earlier clock tree, was routed to GDS and mended
-by a hold ECO. Its power ratios, gated share, SRAM check, drop, scan and four-state
-checks passed, but its sign-off run and flat timing missed, mostly through late clocks
-(`runs/top-signoff.rst`). The top is being built again with the reworked tree, and the
-figures of that build stand in the table where it has reached them. Every miss that is
-known stands in `signoff/pending` and in the table below.
+The top's database is the second build with the reworked tree, mended by the setup, slew
+and hold ECO of `24ae44c` (`ecoT`, `runs/top-eco-repair.rst`). Its sign-off misses by
+0.11 ns of setup, 0.07 ns of hold, 7 slew pins, one net's extraction and the
+port-register skew of the capture and core clocks, and its DRC and LVS have not
+finished: all checks together need more memory than this machine has, and the decks
+alone take hours. Every miss that is known stands in `signoff/pending` and in the table
+below.
 
 The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and CI runs coverage.
@@ -42,15 +43,18 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded (14.74 mW) | `signoff run --record`, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Setup and hold, every mode and corner, partition | closed | setup +0.699 ns, hold +0.049 ns | same |
 | Top clock latency, slow corner, reworked tree | no target; drives the port and boundary figures | core registers 5.14 to 6.30 ns (mean 5.64, 7.8 ns at most before), partition core pins 3.67 to 3.89 ns, capture registers 5.38 to 6.88 ns | top clock tree stage, commit `03de958`, `runs/clock-tree-rework.rst` |
-| Setup and hold, top (earlier clock tree) | closed | func and BIST: setup -0.258 ns (slow, 7 endpoints), hold -0.013 ns (fast, 6 endpoints); shift: removal -1.939 ns, hold -1.241 ns and recovery -1.494 ns at the reset, trigger and `trst_n` inputs (miss) | top sign-off run on the ECO database, commit `c0e93c2`, `runs/top-signoff.rst` |
-| Top DRC, LVS, routing, antenna, IR | clean, within 1.1% | antenna, placement, grid, macros, parasitics, corners and the constraint checks pass; clocks fails (port-register skew up to 1.85 ns, clock-pin slew 628 ps); DRC, LVS, routing and IR had not reported when this table was written | top sign-off run, commit `c0e93c2` |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | reworked top after its ECO: func and BIST setup -0.335 ns, hold -0.040 ns; shift setup -1.292 ns, hold -0.073 ns; core clock boundary skew 0.47 ns within 0.6 ns (miss); second build `ecoS`: func setup +0.130 ns, hold -0.090 ns | `make flat-timing` on the top of `03de958` with the ECO of `9560a48`, `runs/clock-tree-rework.rst` |
+| Setup and hold, top | closed | func and BIST setup -0.106 ns (slow, 2 endpoints); hold -0.068 ns (fast, 3 endpoints, every mode); shift removal -0.035 ns (fast, 3 endpoints); shift recovery at `tdo` met (was -1.494 ns) (miss) | top sign-off of `ecoT`, commit `8e09b2c`, `runs/top-eco-repair.rst` |
+| Top slew and clocks | within limits | 7 pins over, worst 0.743 ns against the state macros' 0.595 ns (was 55); port-register skew 1.702 ns on `capture_clk` (0.75 ns) and 0.897 ns on `core_clk` (0.5 ns); clock slew 94.8 ps within 150 ps (was 628 ps) (miss) | same |
+| Top routing, antenna, grid, IR, power | clean, within 1.1% | routing (no open or short), antenna, placement, grid, macros, corners and the constraint checks pass; IR 0.29%; 19.72 mW for the top's own cells; parasitics fails on one net that the extraction splits | same, in three runs with `--only` |
+| Top DRC and LVS | clean | not finished: the decks, run alone at two jobs, had done the front-end deck's first 28 rules in an hour when this table was written | same |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | setup met in every mode (func +0.224 ns, shift +0.377 ns); hold -0.087 ns at slow and -0.058 ns at fast (shift); 54 top and 296 boundary drivers without full parasitics; core clock boundary skew 0.445 ns within 0.6 ns (miss) | `verify/flat_timing.py` on `ecoT`, `runs/top-eco-repair.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off run, commit `7bb8378` (ended early, `runs/top-signoff.rst`) |
-| Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 99.84% and 99.74% | partition sign-off run, commit `03de958`; top `signoff --only coverage`, same bench and RTL, and passed in the top run of `c0e93c2` |
-| Mutants | 85% of all, 70% of control | partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (28 and 17 before the bench of `fdd0003`) | partition sign-off run, commit `03de958`; top `signoff --only mutants` on `fdd0003`, `runs/bench-mutants.rst` |
-| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition` on `03de958`; `make scan-top` on the reworked top after its ECO |
-| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top`, same databases |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off of `ecoT`, commit `8e09b2c` |
+| Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 3 of 3 items pass | partition sign-off run, commit `03de958`; top sign-off of `ecoT` |
+| Mutants | 85% of all, 70% of control | partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (28 and 17 before the bench of `fdd0003`) | partition sign-off run, commit `03de958`; top sign-off of `ecoT` |
+| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition` on `03de958`; `make scan-top` on `ecoT` |
+| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top` on `ecoT` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 54 items on 10 gate shapes, worst ratio 257 against 200 (miss); top not checked | `make antenna-partition` on `03de958`, `runs/top-eco-repair.rst` |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
 | Idle power / full load, standard cells | at most 15% | 10.0% | `make power-report` on both levels' final netlists (top of `03de958` with the ECO of `9560a48`), `runs/clock-tree-rework.rst` |
 | Half aperture / full load | at most 70% | 35.3% | same |
@@ -96,25 +100,31 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top's clock tree was the main cause of what is left in the top's sign-off run. The
-  reworked trees (`runs/clock-tree-rework.rst`) bring the partition's insertion from
-  2.42 to 1.74 ns rising, still over its 1.5 ns budget, and the top's core registers from
-  up to 7.8 ns to 5.1 to 6.3 ns after the pin. The H-tree still reaches the partitions'
-  pins late (3.7 to 3.9 ns), and a trunk of the project's own was not tried. The top's
-  core root gate now sits beside the tree's root buffer, 600 um south of the die centre
-  that the plan names for it.
-- The reworked top has been routed twice and mended by the hold ECO, and the project's
-  own checks ran on the first of the two. Neither has been through `signoff run`, so the
-  rows on the top's sign-off timing, DRC, LVS, slew and clocks still come from the
-  earlier build. The second build (`runs/clock-tree-rework.rst`) closes func setup in
-  flat timing and is the base for the next sign-off run.
-- Flat timing still misses. With the ECO's shift-mode minimum on the reset and trigger
-  pins, shift hold went from -2.1 to -0.07 ns, but setup misses by 1.3 ns on `trst_n`
-  into the TAP's falling-edge `tdo` register, and func setup by 0.34 ns in the first
-  build (met in the second). The core clock's boundary skew is 0.47 ns, within 0.6 ns.
-- The top's routed database keeps 15 pins over the 1.0 ns slew limit in the flow's
-  report, on capture write-data wires and on nets with antenna diodes. A `repair_design`
-  step in the ECO made them worse and was taken out again (`runs/top-signoff.rst`).
+- No top sign-off run has covered every check in one piece. At six jobs the run needs
+  about 49 GB once its DRC and LVS start, over this machine's 47 GB, and the kernel ended
+  it. The top's `ecoT` database was judged by that run up to its timing checks and then
+  by runs with `--only` (`runs/top-eco-repair.rst`). Its DRC and LVS, run alone at two
+  jobs, had not finished when this was written, and `runs/signoff.csv` has no row for
+  the top yet. Next: one run of every check at fewer jobs, started alone at the
+  beginning of a session.
+- The top's timing misses are small after the ECO of `24ae44c`: setup -0.106 ns on two
+  endpoints that the flow's extraction read at +0.22 ns, hold -0.068 ns and shift removal
+  -0.035 ns. A second ECO round on sign-off's own parasitics is the next step.
+- Port-register skew misses on `capture_clk` (1.70 ns against 0.75 ns) and `core_clk`
+  (0.90 ns against 0.5 ns) at the registers behind far-load clock buffers.
+- Sign-off's extraction splits one net (`u_velocity/u_arctan2/net31358`) that its
+  routing check finds routed with no open, and the flow's extraction splits it the same
+  way.
+- The partition's clock insertion is 1.74 ns against 1.5 ns. Its latest registers are
+  free-running ones behind 15 balancing buffers, and moving its root gates to the mean
+  of their loads changed nothing at the tree stage. The H-tree still reaches the top's
+  partition pins late (3.7 to 3.9 ns), and a trunk of the project's own was not tried.
+  The top's core root gate sits beside the tree's root buffer, 600 um south of the die
+  centre that the plan names for it.
+- Flat timing misses hold by 0.087 ns and counts 350 drivers without full parasitics,
+  over its limit of 50.
+- The strict antenna check finds 10 gate shapes over the ratio in the partition's GDS;
+  the top's GDS has not been checked.
 - The fixed-latency requirement (10 cycles) is missed at `LANES = 1` (13 cycles).
 - Four mutants survive the sharper bench of `fdd0003` (partition 1, top 3). No port
   shows any of them in legal use, and `runs/bench-mutants.rst` gives the reason for each.
@@ -124,4 +134,7 @@ Every miss below stands in `signoff/pending` with its figure.
 - `make signoff` has not been run from a clean checkout in one piece. Each of its steps
   has been run separately, the top's flow and ECO by the same flow calls outside make,
   as the records say.
-- CI took 16 minutes in a rehearsal on a fresh clone of `d46562e`, with mutants and coverage.
+- CI took 16 minutes in a rehearsal on a fresh clone of `d46562e`, with mutants and
+  coverage. For `437095e`, only the top's early synthesis and early sign-off were
+  rehearsed on a fresh clone, and passed; the other steps of `make test` have no input
+  that changed since.
