@@ -109,12 +109,20 @@ alone.
      - port-register skew 1.702 ns (``capture_clk``) and 0.897 ns (``core_clk``); clock slew 94.8 ps passes
      - port-register skew 1.853 ns; clock slew 627.6 ps
    * - exceptions
-     - failed once, on the ``trst_n`` bound (below); fixed in ``437095e``
+     - failed once, on the ``trst_n`` bound (below); passes on ``437095e``
      -
-   * - levels, goals, record
-     - levels and goals need the partition's run and the bench in the same output folder; no record row for the top
+   * - levels, goals
+     - pass once the partition's passing run and the bench share the output folder
+       (``pixel_lane_cycles`` = 8)
      -
-   * - drc, lvs
+   * - record
+     - no row for the top: no run of every check has finished
+     -
+   * - drc
+     - front-end deck: no violation (65 minutes); back-end deck: 1,606 M1.b (50
+       minutes); wells deck not finished when this record was written
+     - not reported
+   * - lvs
      - not finished when this record was written
      - not reported
 
@@ -139,6 +147,14 @@ with one load, apart from the other seven, in sign-off's and in the flow's extra
 alike, while the routing check finds every net routed with no open, and the DEF wiring
 of the net is continuous in Metal2 and Metal3. The net was the same in ``ecoS``.
 
+The back-end deck's 1,606 errors are all M1.b (Metal1 space or notch, 0.18 um), as
+edge pairs 0.12 um apart on two vertical lines, x = 2213.84 um and x = 4082.80 um, from
+y = 433.7 to 1425.8 um. Those are the edges where the state macros of columns 0 and 1,
+and of columns 2 and 3, abut in both rows (``macros_top.tcl`` places a column at
+``west + column * ram_width``): each macro keeps Metal1 0.06 um inside its edge. A gap
+between the abutting macros in the floorplan cures it, and needs a new top build. No
+top GDS had reached the back-end deck before.
+
 The port-register skew is at the registers behind far-load clock buffers
 (``c32ee6c``), which stand at the loads and take the long wire on their input:
 ``u_capture/valid_q`` is clocked at 6.778 ns against the port registers' mean of
@@ -162,13 +178,22 @@ Flat timing and own checks on ecoT
        into ``u_capture/valid_q``) and -0.058 ns at fast in shift (``capture_rst_n`` into
        its synchronizer); 54 top and 296 boundary drivers without full parasitics, over
        the limit of 50; boundary skew 0.445 ns
+   * - ``make activity``
+     - pass: 16 macros, 3 runs, no cycle with an enable and no access
+   * - ``make gating-share``
+     - pass: 98.92% of 15,324 flops behind clock gates, every level at least 90%
+   * - ``verify/power_report.py all --jobs 1``
+     - power, typical corner: workload 120.56 mW, idle 11.94 mW, half 43.18 mW; idle over
+       workload for standard cells 10.5% (at most 15%), half over workload 35.8% (at most
+       70%); static drop at full load top 0.543% VDD and 0.635% VSS (at most 1.1%),
+       partition 0.068% and 0.080%; at 1.25 x full load across both levels 0.764% VDD and
+       0.893% VSS (at most 2%): pass
    * - ``make antenna-partition`` (new)
      - fail: 54 items on 10 gate shapes, worst cumulative ratio 257 against 200, 8 minutes
 
-The activity, gating share, power and drop checks were not run again on ``ecoT``; their
-figures stand from the first build (``clock-tree-rework.rst``). The top's GDS has not
-been through the strict antenna check. The first flat timing run on ``ecoT`` was ended
-by the out-of-memory killer beside the sign-off run and was run again alone.
+The top's GDS has not been through the strict antenna check. The first flat timing run
+on ``ecoT`` was ended by the out-of-memory killer beside the sign-off run and was run
+again alone.
 
 The strict antenna check counts a layer's metal until a diode is joined at that layer.
 Its 10 gate shapes in the partition lie in two bank macros' inputs, in a hold delay cell
@@ -189,9 +214,10 @@ root gates were already near their loads, and the trial was not taken further.
 What is open
 ------------
 
+- A gap between the abutting state macros, and with it a new top build.
 - A top sign-off run of every check in one piece, at fewer jobs, started alone.
 - A second ECO round on sign-off's own parasitics (``read_spef -corner`` for each),
   with a buffer beside each SRAM pin that a hold delay cell drives, and the split net
   routed again. A script for it was written but not run, and is not committed.
 - The port-register skew behind the far-load clock buffers.
-- The activity, power and drop checks and the strict antenna check on ``ecoT``.
+- The strict antenna check on the top's GDS.

@@ -12,10 +12,10 @@ The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PA
 recorded in `runs/signoff.csv`) with the reworked clock tree of `runs/clock-tree-rework.rst`.
 The top's database is the second build with the reworked tree, mended by the setup, slew
 and hold ECO of `24ae44c` (`ecoT`, `runs/top-eco-repair.rst`). Its sign-off misses by
-0.11 ns of setup, 0.07 ns of hold, 7 slew pins, one net's extraction and the
-port-register skew of the capture and core clocks, and its DRC and LVS have not
-finished: all checks together need more memory than this machine has, and the decks
-alone take hours. Every miss that is known stands in `signoff/pending` and in the table
+0.11 ns of setup, 0.07 ns of hold, 7 slew pins, one net's extraction, the
+port-register skew of the capture and core clocks, and 1,606 Metal1 spacing errors
+where state macros abut. Its LVS and one DRC deck have not finished: all checks
+together need more memory than this machine has, and the decks alone take hours. Every miss that is known stands in `signoff/pending` and in the table
 below.
 
 The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
@@ -45,8 +45,8 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Top clock latency, slow corner, reworked tree | no target; drives the port and boundary figures | core registers 5.14 to 6.30 ns (mean 5.64, 7.8 ns at most before), partition core pins 3.67 to 3.89 ns, capture registers 5.38 to 6.88 ns | top clock tree stage, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Setup and hold, top | closed | func and BIST setup -0.106 ns (slow, 2 endpoints); hold -0.068 ns (fast, 3 endpoints, every mode); shift removal -0.035 ns (fast, 3 endpoints); shift recovery at `tdo` met (was -1.494 ns) (miss) | top sign-off of `ecoT`, commit `8e09b2c`, `runs/top-eco-repair.rst` |
 | Top slew and clocks | within limits | 7 pins over, worst 0.743 ns against the state macros' 0.595 ns (was 55); port-register skew 1.702 ns on `capture_clk` (0.75 ns) and 0.897 ns on `core_clk` (0.5 ns); clock slew 94.8 ps within 150 ps (was 628 ps) (miss) | same |
-| Top routing, antenna, grid, IR, power | clean, within 1.1% | routing (no open or short), antenna, placement, grid, macros, corners and the constraint checks pass; IR 0.29%; 19.72 mW for the top's own cells; parasitics fails on one net that the extraction splits | same, in three runs with `--only` |
-| Top DRC and LVS | clean | not finished: the decks, run alone at two jobs, had done the front-end deck's first 28 rules in an hour when this table was written | same |
+| Top routing, antenna, grid, IR, power | clean, within 1.1% | routing (no open or short), antenna, placement, grid, macros, corners, levels, goals and the constraint checks pass; IR 0.29%; 19.72 mW for the top's own cells; parasitics fails on one net that the extraction splits | same, the rest in runs with `--only` on `437095e` |
+| Top DRC and LVS | clean | front-end deck: no violation; back-end deck: 1,606 M1.b where state macros abut, at two edges (miss); the wells deck and LVS had not finished when this table was written | same, the decks alone at two jobs |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | setup met in every mode (func +0.224 ns, shift +0.377 ns); hold -0.087 ns at slow and -0.058 ns at fast (shift); 54 top and 296 boundary drivers without full parasitics; core clock boundary skew 0.445 ns within 0.6 ns (miss) | `verify/flat_timing.py` on `ecoT`, `runs/top-eco-repair.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off of `ecoT`, commit `8e09b2c` |
@@ -56,11 +56,11 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top` on `ecoT` |
 | Antenna rules, a diode counted from its own layer | no violation | partition 54 items on 10 gate shapes, worst ratio 257 against 200 (miss); top not checked | `make antenna-partition` on `03de958`, `runs/top-eco-repair.rst` |
 | Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
-| Idle power / full load, standard cells | at most 15% | 10.0% | `make power-report` on both levels' final netlists (top of `03de958` with the ECO of `9560a48`), `runs/clock-tree-rework.rst` |
-| Half aperture / full load | at most 70% | 35.3% | same |
-| Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share`, same |
-| SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | `make activity`, same |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.54% VDD, 0.59% VSS; partition 0.07%, 0.08%. At 1.25 x: 0.76% VDD, 0.84% VSS across both levels | `make power-report`, same |
+| Idle power / full load, standard cells | at most 15% | 10.5% (11.94 of 120.56 mW in all) | `verify/power_report.py all` on both levels' final netlists, top `ecoT`, `runs/top-eco-repair.rst` |
+| Half aperture / full load | at most 70% | 35.8% | same |
+| Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share` on both levels' final netlists, top `ecoT` |
+| SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | `make activity`, same netlists |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.543% VDD, 0.635% VSS; partition 0.068%, 0.080%. At 1.25 x: 0.764% VDD, 0.893% VSS across both levels | `verify/power_report.py all`, same |
 
 ## Layout of the repository
 
@@ -123,6 +123,9 @@ Every miss below stands in `signoff/pending` with its figure.
   centre that the plan names for it.
 - Flat timing misses hold by 0.087 ns and counts 350 drivers without full parasitics,
   over its limit of 50.
+- The top's state macros abut in pairs, and the kit's deck finds 1,606 Metal1 spacing
+  errors along the two shared edges. The floorplan needs a gap between them, which
+  means building the top again.
 - The strict antenna check finds 10 gate shapes over the ratio in the partition's GDS;
   the top's GDS has not been checked.
 - The fixed-latency requirement (10 cycles) is missed at `LANES = 1` (13 cycles).
@@ -134,7 +137,5 @@ Every miss below stands in `signoff/pending` with its figure.
 - `make signoff` has not been run from a clean checkout in one piece. Each of its steps
   has been run separately, the top's flow and ECO by the same flow calls outside make,
   as the records say.
-- CI took 16 minutes in a rehearsal on a fresh clone of `d46562e`, with mutants and
-  coverage. For `437095e`, only the top's early synthesis and early sign-off were
-  rehearsed on a fresh clone, and passed; the other steps of `make test` have no input
-  that changed since.
+- CI took 16 minutes (941 s) in a rehearsal of `.ci/run` with an empty home on a fresh
+  clone of `32001a5`, with mutants and coverage.
