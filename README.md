@@ -15,8 +15,8 @@ and hold ECO of `24ae44c` (`ecoT`, `runs/top-eco-repair.rst`). Its sign-off miss
 0.11 ns of setup, 0.07 ns of hold, 7 slew pins, one net's extraction, the
 port-register skew of the capture and core clocks, and 1,606 Metal1 spacing errors
 where state macros abut. Its LVS and one DRC deck have not finished: all checks
-together need more memory than this machine has, and the decks alone take hours. Every miss that is known stands in `signoff/pending` and in the table
-below.
+together need more memory than this machine has, and the decks alone take hours. Every
+miss that is known stands in `signoff/pending` and in the table below.
 
 The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and CI runs coverage.
