@@ -123,7 +123,9 @@ alone.
        minutes); wells deck not finished when this record was written
      - not reported
    * - lvs
-     - not finished when this record was written
+     - 11 of 12 items pass (every pin and port on the database's net); error on the
+       partition's inside: "nothing shows that this macro is clean". The decks run
+       started before the partition's passing run was copied into its build folder.
      - not reported
 
 Sign-off's exceptions check read the new ``trst_n`` bound through ``func.sdc`` and
@@ -145,7 +147,8 @@ The net that the extraction splits is ``u_velocity/u_arctan2/net31358``, a ``buf
 eight loads that the ECO did not touch. Its resistor network comes out as the driver
 with one load, apart from the other seven, in sign-off's and in the flow's extraction
 alike, while the routing check finds every net routed with no open, and the DEF wiring
-of the net is continuous in Metal2 and Metal3. The net was the same in ``ecoS``.
+of the net is continuous in Metal2 and Metal3. LVS finds every pin on its net. The net
+was the same in ``ecoS``.
 
 The back-end deck's 1,606 errors are all M1.b (Metal1 space or notch, 0.18 um), as
 edge pairs 0.12 um apart on two vertical lines, x = 2213.84 um and x = 4082.80 um, from

@@ -14,7 +14,8 @@ The top's database is the second build with the reworked tree, mended by the set
 and hold ECO of `24ae44c` (`ecoT`, `runs/top-eco-repair.rst`). Its sign-off misses by
 0.11 ns of setup, 0.07 ns of hold, 7 slew pins, one net's extraction, the
 port-register skew of the capture and core clocks, and 1,606 Metal1 spacing errors
-where state macros abut. Its LVS and one DRC deck have not finished: all checks
+where state macros abut. One DRC deck has not finished, and LVS errors on the
+partition's inside, for want of its passing run in that run's folder: all checks
 together need more memory than this machine has, and the decks alone take hours. Every
 miss that is known stands in `signoff/pending` and in the table below.
 
@@ -46,7 +47,7 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Setup and hold, top | closed | func and BIST setup -0.106 ns (slow, 2 endpoints); hold -0.068 ns (fast, 3 endpoints, every mode); shift removal -0.035 ns (fast, 3 endpoints); shift recovery at `tdo` met (was -1.494 ns) (miss) | top sign-off of `ecoT`, commit `8e09b2c`, `runs/top-eco-repair.rst` |
 | Top slew and clocks | within limits | 7 pins over, worst 0.743 ns against the state macros' 0.595 ns (was 55); port-register skew 1.702 ns on `capture_clk` (0.75 ns) and 0.897 ns on `core_clk` (0.5 ns); clock slew 94.8 ps within 150 ps (was 628 ps) (miss) | same |
 | Top routing, antenna, grid, IR, power | clean, within 1.1% | routing (no open or short), antenna, placement, grid, macros, corners, levels, goals and the constraint checks pass; IR 0.29%; 19.72 mW for the top's own cells; parasitics fails on one net that the extraction splits | same, the rest in runs with `--only` on `437095e` |
-| Top DRC and LVS | clean | front-end deck: no violation; back-end deck: 1,606 M1.b where state macros abut, at two edges (miss); the wells deck and LVS had not finished when this table was written | same, the decks alone at two jobs |
+| Top DRC and LVS | clean | front-end deck: no violation; back-end deck: 1,606 M1.b where state macros abut, at two edges (miss); the wells deck had not finished when this table was written; LVS 11 of 12 items pass, and errors on the partition's inside, whose passing run the decks run did not find (miss) | same, the decks alone at two jobs |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | setup met in every mode (func +0.224 ns, shift +0.377 ns); hold -0.087 ns at slow and -0.058 ns at fast (shift); 54 top and 296 boundary drivers without full parasitics; core clock boundary skew 0.445 ns within 0.6 ns (miss) | `verify/flat_timing.py` on `ecoT`, `runs/top-eco-repair.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off of `ecoT`, commit `8e09b2c` |
