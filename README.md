@@ -14,10 +14,10 @@ The top's database is the second build with the reworked tree, mended by the set
 and hold ECO of `24ae44c` (`ecoT`, `runs/top-eco-repair.rst`). Its sign-off misses by
 0.11 ns of setup, 0.07 ns of hold, 7 slew pins, one net's extraction, the
 port-register skew of the capture and core clocks, and 1,606 Metal1 spacing errors
-where state macros abut. One DRC deck has not finished, and LVS errors on the
-partition's inside, for want of its passing run in that run's folder: all checks
-together need more memory than this machine has, and the decks alone take hours. Every
-miss that is known stands in `signoff/pending` and in the table below.
+where state macros abut. All checks together need more memory than this machine has,
+so they ran in parts, and one DRC deck has not finished. LVS errors on the partition's
+inside, since the partition's passing run was not in that run's folder. Every miss that
+is known stands in `signoff/pending` and in the table below.
 
 The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and CI runs coverage.
