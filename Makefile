@@ -67,6 +67,30 @@ define eco
 	cp -p $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
 endef
 
+# A second round mends what sign-off's own extraction of the first round's database
+# still shows. The parasitics check there may fail on a net, but its SPEF files are all
+# that the round reads, so their presence is tested instead.
+eco2_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco2
+eco_spef = $(CURDIR)/$(SIGNOFF_OUT)/eco-parasitics-$(1)/parasitics
+define eco2
+	-signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco-parasitics-$(1)
+	test -f $(call eco_spef,$(1))/slow_1p08V_125C.spef
+	test -f $(call eco_spef,$(1))/fast_1p32V_m40C.spef
+	mkdir -p $(call eco2_results,$(1))
+	cp -p $(call eco_results,$(1))/6_final.odb $(call eco2_results,$(1))/6_0_base.odb
+	cp -p $(call eco_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_0_base.sdc
+	cp -p $(call eco_results,$(1))/6_final.spef $(call eco2_results,$(1))/6_0_base.spef
+	rm -f $(call eco2_results,$(1))/6_1_fill.odb $(call eco2_results,$(1))/6_final.*
+	VFB_ECO_SPEF_SLOW=$(call eco_spef,$(1))/slow_1p08V_125C.spef \
+	VFB_ECO_SPEF_FAST=$(call eco_spef,$(1))/fast_1p32V_m40C.spef \
+	  $(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(call eco2_results,$(1))/6_1_fill.odb
+	$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp -p $(call eco2_results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp -p $(call eco2_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+endef
+
 PARTITION_ECO = $(call eco_results,$(PARTITION))
 .PHONY: eco-partition eco-top
 eco-partition: finish-partition
@@ -122,6 +146,7 @@ finish-top: route-top
 
 eco-top: finish-top
 	$(call eco,$(TOP))
+	$(call eco2,$(TOP))
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)/results $(BUILD)/$(TOP)/logs \

@@ -119,8 +119,10 @@ alone.
      - no row for the top: no run of every check has finished
      -
    * - drc
-     - front-end deck: no violation (65 minutes); back-end deck: 1,606 M1.b (50
-       minutes); wells deck not finished when this record was written
+     - pass, 3 of 3 items, in the decks run at two jobs (10,104 s). The kit's deck
+       files hold 1,606 M1.b markers (back end) and 8 NW.b1 markers (wells), all at the
+       abutting state macros (below), which sign-off does not count, since it treats
+       the kit's macros as black boxes.
      - not reported
    * - lvs
      - 11 of 12 items pass (every pin and port on the database's net); error on the
@@ -150,13 +152,16 @@ alike, while the routing check finds every net routed with no open, and the DEF 
 of the net is continuous in Metal2 and Metal3. LVS finds every pin on its net. The net
 was the same in ``ecoS``.
 
-The back-end deck's 1,606 errors are all M1.b (Metal1 space or notch, 0.18 um), as
+The back-end deck's 1,606 markers are all M1.b (Metal1 space or notch, 0.18 um), as
 edge pairs 0.12 um apart on two vertical lines, x = 2213.84 um and x = 4082.80 um, from
 y = 433.7 to 1425.8 um. Those are the edges where the state macros of columns 0 and 1,
 and of columns 2 and 3, abut in both rows (``macros_top.tcl`` places a column at
-``west + column * ram_width``): each macro keeps Metal1 0.06 um inside its edge. A gap
-between the abutting macros in the floorplan cures it, and needs a new top build. No
-top GDS had reached the back-end deck before.
+``west + column * ram_width``): each macro keeps Metal1 0.06 um inside its edge. The
+wells deck's 8 NW.b1 markers (N-well spacing) lie on the same two lines. Sign-off's
+drc check passes, because both shapes of each pair belong to black-box macros, but the
+merged layout breaks the rules there. A gap between the abutting macros in the
+floorplan cures it, and needs a new top build. No top GDS had reached the back-end deck
+before.
 
 The port-register skew is at the registers behind far-load clock buffers
 (``c32ee6c``), which stand at the loads and take the long wire on their input:

@@ -1,5 +1,5 @@
-# ECO on the routed database against the extracted parasitics: setup and slew repair by
-# resizing, then hold buffers. Only new and resized cells move, and only the nets whose
+# ECO on the routed database against the extracted parasitics: clock taps for late port
+# registers, setup and slew repair by resizing, then hold buffers. Only new and resized cells move, and only the nets whose
 # pins changed are routed again, so the rest of the routing stays as signed off.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
@@ -17,9 +17,30 @@ foreach clock {core_clk capture_clk} {
   }
 }
 
-# The routed design's parasitics come from the flow's extraction. Extracting in this
-# session would drop the router's patches, and the router then stops on the wires.
-read_spef $::env(RESULTS_DIR)/6_0_base.spef
+# The routed design's parasitics come from the flow's extraction, or in a second round
+# from sign-off's own extraction of the same database, one file a corner. Extracting in
+# this session would drop the router's patches, and the router then stops on the wires.
+# Sign-off writes its files with '|' as the hierarchy divider, and reads the tree
+# builder's names with their escaped slashes plain, so this session names them alike.
+if { [info exists ::env(VFB_ECO_SPEF_SLOW)] } {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if { [regsub -all {\\/} [$object getName] / plain] } {
+      $object rename $plain
+      incr renamed
+    }
+  }
+  utl::info FLW 979 "$renamed instances and nets named with plain slashes"
+  foreach corner {slow fast} {
+    set spef $::env(VFB_ECO_SPEF_[string toupper $corner])
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+} else {
+  read_spef $::env(RESULTS_DIR)/6_0_base.spef
+}
 
 report_worst_slack -max
 report_tns -max
@@ -34,6 +55,144 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# port registers late on their clock
+# The free-running branches end on buffers at far registers, fed over long wires, and
+# some port registers there saw their clock 0.9 to 1.7 ns after the clock's mean
+# arrival. Each late group moves to a new buffer beside it whose input taps the buffer
+# chain above the old driver, one stage further up until the group is within the margin.
+set tapped_nets [dict create]
+set clock_taps 0
+if { [info exists ::env(VFB_ECO_PORT_SKEW)] } {
+  # functional mode, as sign-off judges it, where the test pins reach no register
+  set_case_analysis 0 [get_ports $::env(VFB_ECO_TEST_PINS)]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach entry $::env(VFB_ECO_PORT_SKEW) {
+    lassign [split $entry =] clock skew_margin
+    set skew_margin [expr { $skew_margin * 1e-9 }]
+    set port_registers [dict create]
+    # each search frees the paths of the one before
+    foreach side {in out} {
+      if { $side eq "in" } {
+        set paths [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] \
+          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      } else {
+        set paths [find_timing_paths -from [get_clocks $clock] -to [all_outputs] \
+          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      }
+      foreach path $paths {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+          if { $pin ne "" && ![get_property $pin is_port] } {
+            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+          }
+        }
+      }
+    }
+    set seen [dict keys [lindex [dict values [dict get $latencies $clock]] 0]]
+    set skew_corner [expr { "slow" in $seen ? "slow" : [lindex $seen 0] }]
+    set times [lmap corners [dict values [dict get $latencies $clock]] { dict get $corners $skew_corner }]
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    utl::info FLW 977 [format "%s: %d port registers, mean arrival %.3f ns" $clock \
+      [dict size $port_registers] [expr { $mean * 1e9 }]]
+    set groups [dict create]
+    dict for {pin corners} [dict get $latencies $clock] {
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if { [dict exists $port_registers $inst]
+           && [dict get $corners $skew_corner] - $mean > $skew_margin } {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+
+    dict for {net_name pins} $groups {
+      # only where the chain of buffers above reaches back past the mean
+      set earliest ""
+      set net [get_nets $net_name]
+      while { 1 } {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output&&is_hierarchical==0"]
+        if { [llength $driver] != 1 } {
+          break
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        if { ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
+          break
+        }
+        set driver_input [get_pins -of_objects $driver_cell -filter "direction==input"]
+        set earliest [dict get [::clock_arrival::at_vertex [lindex [$driver_input vertices] 0] rise] \
+          $clock $skew_corner]
+        set net [get_nets -of_objects $driver_input]
+      }
+      if { $earliest eq "" || $earliest > $mean - $skew_margin / 2 } {
+        utl::info FLW 978 [format "%d port registers of %s on %s left: no buffer chain above\
+          reaches the mean" [llength $pins] $clock $net_name]
+        continue
+      }
+
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $pins]
+      set buffer eco_clock_tap_$clock_taps
+      incr clock_taps
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+          [ord::dbu_to_microns [expr { $sum_y / $count }]]] -buffer_name $buffer
+      set output_net [get_nets -of_objects [lindex $pins 0]]
+      set buffer_cell [get_cells -of_objects \
+        [get_pins -of_objects $output_net -filter "direction==output&&is_hierarchical==0"]]
+      set input [get_pins -of_objects $buffer_cell -filter "direction==input"]
+      dict set tapped_nets $net_name 1
+
+      # one stage up the chain at a time, only through buffers
+      set stage 0
+      while { 1 } {
+        foreach net [list [get_nets -of_objects $input] $output_net] {
+          est::estimate_parasitic_net $net
+        }
+        sta::worst_slack_cmd max
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise] \
+          $clock $skew_corner]
+        set tap_net [get_nets -of_objects $input]
+        set driver [get_pins -quiet -of_objects $tap_net -filter "direction==output&&is_hierarchical==0"]
+        if { $arrival - $mean <= $skew_margin / 2 || $stage >= 60 || [llength $driver] != 1 } {
+          break
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        if { ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
+          break
+        }
+        set upper_net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]]
+        disconnect_pin $tap_net $input
+        connect_pin $upper_net $input
+        est::estimate_parasitic_net $tap_net
+        incr stage
+      }
+      # a far-load buffer left without loads goes, and its input net is routed again
+      set old_net [get_nets $net_name]
+      if { [llength [get_pins -quiet -of_objects $old_net \
+             -filter "direction==input&&is_hierarchical==0"]] == 0 } {
+        set old_driver [get_cells -of_objects \
+          [get_pins -of_objects $old_net -filter "direction==output&&is_hierarchical==0"]]
+        set old_input_net [get_nets -of_objects \
+          [get_pins -of_objects $old_driver -filter "direction==input"]]
+        dict set tapped_nets [get_full_name $old_input_net] 1
+        dict unset tapped_nets $net_name
+        odb::dbInst_destroy [sta::sta_to_db_inst $old_driver]
+        odb::dbNet_destroy [sta::sta_to_db_net $old_net]
+      }
+      utl::info FLW 975 [format "%d port registers of %s on %s moved %d stages up, to %.3f ns\
+        against a mean of %.3f ns" $count $clock $buffer $stage [expr { $arrival * 1e9 }] \
+        [expr { $mean * 1e9 }]]
+    }
+  }
+}
+if { [info exists ::env(VFB_ECO_PORT_SKEW)] } {
+  unset_case_analysis [get_ports $::env(VFB_ECO_TEST_PINS)]
+}
+utl::info FLW 976 "$clock_taps late port register groups given clock taps of their own"
+
 # setup, by resizing only, so that no new wire is guessed ahead of its route
 repair_timing -setup -setup_margin $::env(VFB_ECO_SETUP_MARGIN) -skip_pin_swap \
   -skip_buffering -skip_gate_cloning -verbose
@@ -44,12 +203,14 @@ report_worst_slack -max
 # adds here are placed for wires that the reroute doesn't follow.
 set slew_share [expr {1.0 - $::env(VFB_ECO_SLEW_MARGIN) / 100.0}]
 set upsized 0
+set slew_buffers 0
 set kept [dict create]
 for { set round 0 } { $round < 3 } { incr round } {
   sta::redirect_string_begin
   report_check_types -max_slew -max_count 2000 -no_line_splits
   set report [sta::redirect_string_end]
   set drivers [dict create]
+  set loads [dict create]
   foreach line [split $report "\n"] {
     if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line \
            -> name limit slew] } {
@@ -69,6 +230,9 @@ for { set round 0 } { $round < 3 } { incr round } {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
       dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+      if { [get_property $pin direction] eq "input" } {
+        dict lappend loads [get_full_name $inst] $pin
+      }
     }
   }
   if { [dict size $drivers] == 0 } {
@@ -88,7 +252,22 @@ for { set round 0 } { $round < 3 } { incr round } {
       }
     }
     if { $bigger eq "" } {
-      dict set kept $name $master
+      # a delay cell or a largest cell drives its far loads through a buffer beside each
+      if { [dict exists $loads $name] } {
+        foreach pin [lsort -unique [dict get $loads $name]] {
+          if { [string match eco_slew_* [get_name [get_cells -of_objects $pin]]] } {
+            continue
+          }
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+            -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_slew_$slew_buffers
+          incr slew_buffers
+          incr changed_round
+        }
+      } else {
+        dict set kept $name $master
+      }
       continue
     }
     replace_cell [get_cells $name] $bigger
@@ -99,8 +278,8 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
 }
-utl::info FLW 972 "$upsized drivers of pins near the slew limit upsized,\
-  [dict size $kept] left at their largest size: [dict keys $kept]"
+utl::info FLW 972 "$upsized drivers of pins near the slew limit upsized, $slew_buffers loads\
+  buffered, [dict size $kept] left at their largest size: [dict keys $kept]"
 report_check_types -max_slew -violators
 
 # In shift mode the reset and trigger pins are ordinary inputs at a 0 ns minimum from the
@@ -179,6 +358,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name [dict keys $tapped_nets] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 980 "net $name, whose clock pins moved, is not in the database"
+  }
+  dict set nets $name $net
+}
 set rerouted 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -187,8 +373,24 @@ dict for {name net} $nets {
     incr rerouted
   }
 }
-utl::info FLW 970 "$changed cells added, resized or moved, [dict size $nets] nets on them,\
-  $rerouted of which lost their wires"
+utl::info FLW 970 "$changed cells added, resized or moved, [dict size $nets] nets on them\
+  or on moved clock pins, $rerouted of which lost their wires"
+
+# nets whose routing sign-off's extraction found in parts are routed again
+if { [info exists ::env(VFB_ECO_REROUTE_NETS)] } {
+  foreach name $::env(VFB_ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::warn FLW 973 "net $name, to be routed again, is not in this design"
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 974 "[llength $::env(VFB_ECO_REROUTE_NETS)] nets routed again"
+}
 
 global_route -end_incremental
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]

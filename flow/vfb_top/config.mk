@@ -48,3 +48,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
 # ECO on the routed database, with the shift-mode minimum on the asynchronous pins
 export VFB_ECO_ASYNC_INPUTS = core_rst_n=core_clk capture_rst_n=capture_clk trigger=capture_clk \
   ring_rst_n=ring_clk trst_n=tck
+# Port registers may stand 0.5 ns (core) and 0.75 ns (capture) from the clock's mean
+# arrival, and the ECO moves those over 80% of that.
+export VFB_ECO_PORT_SKEW = core_clk=0.4 capture_clk=0.6
+export VFB_ECO_TEST_PINS = test_mode scan_en
+# Sign-off's extraction of the second build found this net in two parts, while the
+# router's check finds it whole.
+export VFB_ECO_REROUTE_NETS = u_velocity/u_arctan2/net31358
