@@ -26,10 +26,13 @@ FLOW = os.path.join(ROOT, "build", "flow")
 PARTITION = "vfb_subaperture"
 TOP = "vfb_top"
 def final_netlist(level):
-    """The level's final netlist: that of its hold ECO where it has one."""
+    """The level's final netlist: that of its last ECO round where it has one."""
     results = os.path.join(FLOW, level, "results", "ihp-sg13g2", level)
-    eco = os.path.join(results, "eco", "6_final.v")
-    return eco if os.path.exists(eco) else os.path.join(results, "base", "6_final.v")
+    for variant in ("eco3", "eco2", "eco"):
+        netlist = os.path.join(results, variant, "6_final.v")
+        if os.path.exists(netlist):
+            return netlist
+    return os.path.join(results, "base", "6_final.v")
 
 
 DEFAULT_PARTITION = final_netlist(PARTITION)

@@ -91,7 +91,8 @@ foreach instance $partitions {
 
 # parasitics
 # antenna diodes are left out of the final netlist while the extraction names them, so
-# those warnings are counted apart and every other one fails the run
+# those warnings are counted apart and every other one fails the run; the diodes are the
+# repair's (ANTENNA_n) and those beside the partitions' pins (antenna_n_in, antenna_n_out)
 set spef_text ""
 if { $top_spef ne "none" } {
   append spef_text [captured { read_spef [need_file $top_spef] }]
@@ -103,7 +104,7 @@ set antenna_warnings 0
 set spef_warnings 0
 foreach line [split $spef_text \n] {
   if { ![regexp {^Warning} $line] } continue
-  if { [regexp {(instance|net) ANTENNA_[0-9]+(:\S+)? not found} $line] } {
+  if { [regexp {(instance|net) (ANTENNA_[0-9]+|antenna_[0-9]+_(in|out))(:\S+)? not found} $line] } {
     incr antenna_warnings
   } else {
     incr spef_warnings

@@ -32,9 +32,10 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 
 
 def results(level):
-    """The level's final results: those of its hold ECO where it has one."""
+    """The level's final results: those of its last ECO round where it has one."""
     base = FLOW / level / "results" / "ihp-sg13g2" / level
-    return base / "eco" if (base / "eco" / "6_final.v").exists() else base / "base"
+    return next((base / name for name in ("eco3", "eco2", "eco") if (base / name / "6_final.v").exists()),
+                base / "base")
 
 
 def reports(level):
