@@ -67,28 +67,29 @@ define eco
 	cp -p $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
 endef
 
-# A second round mends what sign-off's own extraction of the first round's database
-# still shows. The parasitics check there may fail on a net, but its SPEF files are all
-# that the round reads, so their presence is tested instead.
-eco2_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco2
-eco_spef = $(CURDIR)/$(SIGNOFF_OUT)/eco-parasitics-$(1)/parasitics
-define eco2
-	-signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco-parasitics-$(1)
-	test -f $(call eco_spef,$(1))/slow_1p08V_125C.spef
-	test -f $(call eco_spef,$(1))/fast_1p32V_m40C.spef
-	mkdir -p $(call eco2_results,$(1))
-	cp -p $(call eco_results,$(1))/6_final.odb $(call eco2_results,$(1))/6_0_base.odb
-	cp -p $(call eco_results,$(1))/6_1_fill.sdc $(call eco2_results,$(1))/6_0_base.sdc
-	cp -p $(call eco_results,$(1))/6_final.spef $(call eco2_results,$(1))/6_0_base.spef
-	rm -f $(call eco2_results,$(1))/6_1_fill.odb $(call eco2_results,$(1))/6_final.*
-	VFB_ECO_SPEF_SLOW=$(call eco_spef,$(1))/slow_1p08V_125C.spef \
-	VFB_ECO_SPEF_FAST=$(call eco_spef,$(1))/fast_1p32V_m40C.spef \
-	  $(call orfs,$(1)) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+# Later rounds mend what sign-off's own extraction of the round before still shows:
+# round 2 works on round 1's database and round 3 on round 2's. The parasitics check
+# there may fail on a net, but its SPEF files are all that a round reads, so their
+# presence is tested instead.
+variant_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
+eco_spef = $(CURDIR)/$(SIGNOFF_OUT)/parasitics-$(1)-$(2)/parasitics
+define eco_signoff_round
+	-signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/parasitics-$(1)-$(2)
+	test -f $(call eco_spef,$(1),$(2))/slow_1p08V_125C.spef
+	test -f $(call eco_spef,$(1),$(2))/fast_1p32V_m40C.spef
+	mkdir -p $(call variant_results,$(1),$(3))
+	cp -p $(call variant_results,$(1),$(2))/6_final.odb $(call variant_results,$(1),$(3))/6_0_base.odb
+	cp -p $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(3))/6_0_base.sdc
+	cp -p $(call variant_results,$(1),$(2))/6_final.spef $(call variant_results,$(1),$(3))/6_0_base.spef
+	rm -f $(call variant_results,$(1),$(3))/6_1_fill.odb $(call variant_results,$(1),$(3))/6_final.*
+	VFB_ECO_SPEF_SLOW=$(call eco_spef,$(1),$(2))/slow_1p08V_125C.spef \
+	VFB_ECO_SPEF_FAST=$(call eco_spef,$(1),$(2))/fast_1p32V_m40C.spef \
+	  $(call orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(call eco2_results,$(1))/6_1_fill.odb
-	$(call orfs,$(1)) FLOW_VARIANT=eco2 do-6_report do-gds
-	cp -p $(call eco2_results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
-	cp -p $(call eco2_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	test -f $(call variant_results,$(1),$(3))/6_1_fill.odb
+	$(call orfs,$(1)) FLOW_VARIANT=$(3) do-6_report do-gds
+	cp -p $(call variant_results,$(1),$(3))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp -p $(call variant_results,$(1),$(3))/6_final.gds $(BUILD)/$(1)/final.gds
 endef
 
 PARTITION_ECO = $(call eco_results,$(PARTITION))
@@ -146,7 +147,8 @@ finish-top: route-top
 
 eco-top: finish-top
 	$(call eco,$(TOP))
-	$(call eco2,$(TOP))
+	$(call eco_signoff_round,$(TOP),eco,eco2)
+	$(call eco_signoff_round,$(TOP),eco2,eco3)
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)/results $(BUILD)/$(TOP)/logs \
@@ -238,10 +240,13 @@ test-early: test-flow synth-top-early
 .PHONY: signoff
 OWN_CHECKS = scan-partition four-state-partition scan-top four-state-top flat-timing \
   activity gating-share power-report antenna-partition antenna-top
+# The top's run holds about 18 GB in its main process while its DRC and LVS jobs take
+# up to 25 GB more, so it runs at three jobs on a machine of 47 GB.
+SIGNOFF_TOP_JOBS ?= 3
 signoff: eco-partition abstract-partition eco-top
 	status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -21,23 +21,28 @@ foreach clock {core_clk capture_clk} {
 # from sign-off's own extraction of the same database, one file a corner. Extracting in
 # this session would drop the router's patches, and the router then stops on the wires.
 # Sign-off writes its files with '|' as the hierarchy divider, and reads the tree
-# builder's names with their escaped slashes plain, so this session names them alike.
+# builder's names with their escaped slashes plain. Those names are plain while its
+# files are read, and escaped again after, as the flow's netlist and SPEF keep them.
 if { [info exists ::env(VFB_ECO_SPEF_SLOW)] } {
   set block [ord::get_db_block]
-  set renamed 0
+  set renamed {}
   foreach object [concat [$block getInsts] [$block getNets]] {
-    if { [regsub -all {\\/} [$object getName] / plain] } {
+    set name [$object getName]
+    if { [regsub -all {\\/} $name / plain] } {
       $object rename $plain
-      incr renamed
+      lappend renamed $object $name
     }
   }
-  utl::info FLW 979 "$renamed instances and nets named with plain slashes"
   foreach corner {slow fast} {
     set spef $::env(VFB_ECO_SPEF_[string toupper $corner])
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef -corner $corner $spef
     sta::set_path_divider /
   }
+  foreach {object name} $renamed {
+    $object rename $name
+  }
+  utl::info FLW 979 "[expr { [llength $renamed] / 2 }] names with escaped slashes read plain"
 } else {
   read_spef $::env(RESULTS_DIR)/6_0_base.spef
 }
@@ -58,138 +63,177 @@ global_route -start_incremental
 # port registers late on their clock
 # The free-running branches end on buffers at far registers, fed over long wires, and
 # some port registers there saw their clock 0.9 to 1.7 ns after the clock's mean
-# arrival. Each late group moves to a new buffer beside it whose input taps the buffer
-# chain above the old driver, one stage further up until the group is within the margin.
+# arrival, as did a few behind late clock gates. Each late group moves to a new buffer
+# whose input taps the buffer chain above it, one stage further up until the group is
+# within the margin. Behind a clock gate the gate moves instead, with every register
+# behind it, if there are few. Sign-off judges the functional and shift modes apart,
+# each with its own port registers and limits, so both are searched.
 set tapped_nets [dict create]
 set clock_taps 0
-if { [info exists ::env(VFB_ECO_PORT_SKEW)] } {
-  # functional mode, as sign-off judges it, where the test pins reach no register
-  set_case_analysis 0 [get_ports $::env(VFB_ECO_TEST_PINS)]
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  foreach entry $::env(VFB_ECO_PORT_SKEW) {
-    lassign [split $entry =] clock skew_margin
-    set skew_margin [expr { $skew_margin * 1e-9 }]
-    set port_registers [dict create]
-    # each search frees the paths of the one before
-    foreach side {in out} {
-      if { $side eq "in" } {
-        set paths [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] \
-          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+proc clock_arrival_at { pin clock corner } {
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner
+}
+proc registers_behind { pin } {
+  set count 0
+  set nets [list [get_nets -of_objects $pin]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input&&is_hierarchical==0"] {
+      set cell [get_cells -of_objects $load]
+      if { [string match sg13g2_buf_* [get_property $cell ref_name]] } {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
       } else {
-        set paths [find_timing_paths -from [get_clocks $clock] -to [all_outputs] \
-          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        incr count
       }
-      foreach path $paths {
-        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-          if { $pin ne "" && ![get_property $pin is_port] } {
-            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $count
+}
+if { [info exists ::env(VFB_ECO_PORT_SKEW)] } {
+  set test_pins [get_ports $::env(VFB_ECO_TEST_PINS)]
+  foreach {mode test_value margins} [list func 0 $::env(VFB_ECO_PORT_SKEW) \
+                                          shift 1 $::env(VFB_ECO_SHIFT_PORT_SKEW)] {
+    set_case_analysis $test_value $test_pins
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach entry $margins {
+      lassign [split $entry =] clock skew_margin
+      set skew_margin [expr { $skew_margin * 1e-9 }]
+      set port_registers [dict create]
+      # each search frees the paths of the one before
+      foreach side {in out} {
+        if { $side eq "in" } {
+          set paths [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        } else {
+          set paths [find_timing_paths -from [get_clocks $clock] -to [all_outputs] \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        }
+        foreach path $paths {
+          foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if { $pin ne "" && ![get_property $pin is_port] } {
+              dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+            }
           }
         }
       }
-    }
-    set seen [dict keys [lindex [dict values [dict get $latencies $clock]] 0]]
-    set skew_corner [expr { "slow" in $seen ? "slow" : [lindex $seen 0] }]
-    set times [lmap corners [dict values [dict get $latencies $clock]] { dict get $corners $skew_corner }]
-    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-    utl::info FLW 977 [format "%s: %d port registers, mean arrival %.3f ns" $clock \
-      [dict size $port_registers] [expr { $mean * 1e9 }]]
-    set groups [dict create]
-    dict for {pin corners} [dict get $latencies $clock] {
-      set inst [get_full_name [get_cells -of_objects $pin]]
-      if { [dict exists $port_registers $inst]
-           && [dict get $corners $skew_corner] - $mean > $skew_margin } {
-        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-
-    dict for {net_name pins} $groups {
-      # only where the chain of buffers above reaches back past the mean
-      set earliest ""
-      set net [get_nets $net_name]
-      while { 1 } {
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output&&is_hierarchical==0"]
-        if { [llength $driver] != 1 } {
-          break
+      set seen [dict keys [lindex [dict values [dict get $latencies $clock]] 0]]
+      set skew_corner [expr { "slow" in $seen ? "slow" : [lindex $seen 0] }]
+      set times [lmap corners [dict values [dict get $latencies $clock]] { dict get $corners $skew_corner }]
+      set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+      utl::info FLW 977 [format "%s, %s: %d port registers, mean arrival %.3f ns" $mode $clock \
+        [dict size $port_registers] [expr { $mean * 1e9 }]]
+      set groups [dict create]
+      dict for {pin corners} [dict get $latencies $clock] {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if { [dict exists $port_registers $inst]
+             && [dict get $corners $skew_corner] - $mean > $skew_margin } {
+          dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
         }
-        set driver_cell [get_cells -of_objects $driver]
-        if { ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
-          break
-        }
-        set driver_input [get_pins -of_objects $driver_cell -filter "direction==input"]
-        set earliest [dict get [::clock_arrival::at_vertex [lindex [$driver_input vertices] 0] rise] \
-          $clock $skew_corner]
-        set net [get_nets -of_objects $driver_input]
-      }
-      if { $earliest eq "" || $earliest > $mean - $skew_margin / 2 } {
-        utl::info FLW 978 [format "%d port registers of %s on %s left: no buffer chain above\
-          reaches the mean" [llength $pins] $clock $net_name]
-        continue
       }
 
-      set sum_x 0
-      set sum_y 0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set count [llength $pins]
-      set buffer eco_clock_tap_$clock_taps
-      incr clock_taps
-      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins $pins \
-        -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
-          [ord::dbu_to_microns [expr { $sum_y / $count }]]] -buffer_name $buffer
-      set output_net [get_nets -of_objects [lindex $pins 0]]
-      set buffer_cell [get_cells -of_objects \
-        [get_pins -of_objects $output_net -filter "direction==output&&is_hierarchical==0"]]
-      set input [get_pins -of_objects $buffer_cell -filter "direction==input"]
-      dict set tapped_nets $net_name 1
-
-      # one stage up the chain at a time, only through buffers
-      set stage 0
-      while { 1 } {
-        foreach net [list [get_nets -of_objects $input] $output_net] {
-          est::estimate_parasitic_net $net
-        }
+      dict for {net_name pins} $groups {
+        # an earlier move may have taken this group along
         sta::worst_slack_cmd max
-        set arrival [dict get [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise] \
-          $clock $skew_corner]
-        set tap_net [get_nets -of_objects $input]
-        set driver [get_pins -quiet -of_objects $tap_net -filter "direction==output&&is_hierarchical==0"]
-        if { $arrival - $mean <= $skew_margin / 2 || $stage >= 60 || [llength $driver] != 1 } {
-          break
+        if { [clock_arrival_at [lindex $pins 0] $clock $skew_corner] - $mean <= $skew_margin } {
+          continue
         }
-        set driver_cell [get_cells -of_objects $driver]
-        if { ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
-          break
+
+        # the pins that move, the group's own or a clock gate's above it, and how far
+        # back the chain of buffers above them reaches
+        set moving $pins
+        set earliest ""
+        set net [get_nets $net_name]
+        while { 1 } {
+          set driver [get_pins -quiet -of_objects $net -filter "direction==output&&is_hierarchical==0"]
+          if { [llength $driver] != 1 } {
+            break
+          }
+          set driver_cell [get_cells -of_objects $driver]
+          set master [get_property $driver_cell ref_name]
+          if { $master eq $::env(CLOCK_GATE_CELL) && $moving eq $pins
+               && [registers_behind $driver] <= $::env(VFB_ECO_GATE_MOVE_MAX) } {
+            set moving [get_pins -of_objects $driver_cell -filter "lib_pin_name==CLK"]
+            set net [get_nets -of_objects $moving]
+            continue
+          }
+          if { ![string match sg13g2_buf_* $master] } {
+            break
+          }
+          set driver_input [get_pins -of_objects $driver_cell -filter "direction==input"]
+          set earliest [clock_arrival_at $driver_input $clock $skew_corner]
+          set net [get_nets -of_objects $driver_input]
         }
-        set upper_net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]]
-        disconnect_pin $tap_net $input
-        connect_pin $upper_net $input
-        est::estimate_parasitic_net $tap_net
-        incr stage
+        if { $earliest eq "" || $earliest > $mean - $skew_margin / 2 } {
+          utl::info FLW 978 [format "%d port registers of %s on %s left: no buffer chain above\
+            reaches the mean" [llength $pins] $clock $net_name]
+          continue
+        }
+
+        set sum_x 0
+        set sum_y 0
+        foreach pin $moving {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set count [llength $moving]
+        set old_net_name [get_full_name [get_nets -of_objects [lindex $moving 0]]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $old_net_name] -load_pins $moving \
+          -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+            [ord::dbu_to_microns [expr { $sum_y / $count }]]] -buffer_name eco_clock_tap_$clock_taps
+        incr clock_taps
+        set output_net [get_nets -of_objects [lindex $moving 0]]
+        set buffer_cell [get_cells -of_objects \
+          [get_pins -of_objects $output_net -filter "direction==output&&is_hierarchical==0"]]
+        set input [get_pins -of_objects $buffer_cell -filter "direction==input"]
+        dict set tapped_nets $old_net_name 1
+
+        # one stage up the chain at a time, only through buffers
+        set stage 0
+        while { 1 } {
+          foreach net [list [get_nets -of_objects $input] $output_net] {
+            est::estimate_parasitic_net $net
+          }
+          sta::worst_slack_cmd max
+          set arrival [clock_arrival_at [lindex $pins 0] $clock $skew_corner]
+          set tap_net [get_nets -of_objects $input]
+          set driver [get_pins -quiet -of_objects $tap_net -filter "direction==output&&is_hierarchical==0"]
+          if { $arrival - $mean <= $skew_margin / 2 || $stage >= 60 || [llength $driver] != 1 } {
+            break
+          }
+          set driver_cell [get_cells -of_objects $driver]
+          if { ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
+            break
+          }
+          set upper_net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]]
+          disconnect_pin $tap_net $input
+          connect_pin $upper_net $input
+          est::estimate_parasitic_net $tap_net
+          incr stage
+        }
+
+        # a far-load buffer left without loads goes, and its input net is routed again
+        set old_net [get_nets $old_net_name]
+        if { [llength [get_pins -quiet -of_objects $old_net \
+               -filter "direction==input&&is_hierarchical==0"]] == 0 } {
+          set old_driver [get_cells -of_objects \
+            [get_pins -of_objects $old_net -filter "direction==output&&is_hierarchical==0"]]
+          set old_input_net [get_nets -of_objects \
+            [get_pins -of_objects $old_driver -filter "direction==input"]]
+          dict set tapped_nets [get_full_name $old_input_net] 1
+          dict unset tapped_nets $old_net_name
+          odb::dbInst_destroy [sta::sta_to_db_inst $old_driver]
+          odb::dbNet_destroy [sta::sta_to_db_net $old_net]
+        }
+        utl::info FLW 975 [format "%s: %d port registers of %s, %s, moved %d stages up, to %.3f ns\
+          against a mean of %.3f ns" $mode [llength $pins] $clock \
+          [expr { $moving eq $pins ? "on a tap of their own" : "with their clock gate" }] $stage \
+          [expr { $arrival * 1e9 }] [expr { $mean * 1e9 }]]
       }
-      # a far-load buffer left without loads goes, and its input net is routed again
-      set old_net [get_nets $net_name]
-      if { [llength [get_pins -quiet -of_objects $old_net \
-             -filter "direction==input&&is_hierarchical==0"]] == 0 } {
-        set old_driver [get_cells -of_objects \
-          [get_pins -of_objects $old_net -filter "direction==output&&is_hierarchical==0"]]
-        set old_input_net [get_nets -of_objects \
-          [get_pins -of_objects $old_driver -filter "direction==input"]]
-        dict set tapped_nets [get_full_name $old_input_net] 1
-        dict unset tapped_nets $net_name
-        odb::dbInst_destroy [sta::sta_to_db_inst $old_driver]
-        odb::dbNet_destroy [sta::sta_to_db_net $old_net]
-      }
-      utl::info FLW 975 [format "%d port registers of %s on %s moved %d stages up, to %.3f ns\
-        against a mean of %.3f ns" $count $clock $buffer $stage [expr { $arrival * 1e9 }] \
-        [expr { $mean * 1e9 }]]
     }
   }
-}
-if { [info exists ::env(VFB_ECO_PORT_SKEW)] } {
-  unset_case_analysis [get_ports $::env(VFB_ECO_TEST_PINS)]
+  unset_case_analysis $test_pins
 }
 utl::info FLW 976 "$clock_taps late port register groups given clock taps of their own"
 
