@@ -444,6 +444,36 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - 54 items, 10 gate shapes, ratio 257
      -
+   * - second ECO round on sign-off's parasitics (``eco2``, from ``ecoT``)
+     - ``07b54c4``
+     - top
+     - ECO, GDS
+     - +0.32 (flow); sign-off's -0.11 -> +0.06 (4 cells resized)
+     - 0.00 (flow)
+     - -0.68 -> +0.05 ECO (56 buffers)
+     - 0
+     - 0 router markers, 0 antenna
+     - 6 clock taps; 41 drivers upsized, 144 loads buffered; 0 slew pins (flow)
+   * - sign-off of ``eco2``, every check in one run, ``--record``
+     - ``07b54c4``
+     - top
+     - sign-off
+     - +0.087 (func, slow)
+     - 0.000
+     - +0.027 (fast)
+     -
+     - 0 (deck); LVS 11 of 11
+     - port skew 1.353 ns; 1 split net; IR 0.378%; 78.78 mW
+   * - flat timing and own checks on ``eco2``
+     - ``07b54c4`` and the verify fixes after it
+     - both
+     - scan, four-state, flat timing, activity, power, antenna
+     - +0.374 (func), +0.472 (shift) flat
+     - 0.000
+     - +0.176 flat (slow), +0.020 (fast)
+     -
+     - antenna: 74 items, 14 gate shapes, ratio 274.9
+     - 350 drivers partially annotated; boundary skew 0.450 ns
 
 Records
 -------
@@ -459,3 +489,4 @@ Records
 - ``top-clock-tree.rst``: the top's balancing buffers and two clock tree trials.
 - ``clock-tree-rework.rst``: the causes of the late clocks at both levels and the reworked trees.
 - ``top-eco-repair.rst``: the top's setup, slew and hold ECO on the second build, and its sign-off.
+- ``top-eco-second-round.rst``: the ECO round on sign-off's own parasitics, the clock taps of late port registers, and the top's first complete sign-off run.
