@@ -195,7 +195,10 @@ Own checks on eco2
    * - ``make activity``, ``make gating-share``
      - pass: 3 runs, 16 macros; 98.92% of 15,324 flops gated
    * - ``make power-report``
-     - see below
+     - pass: workload 120.67 mW, idle 12.04 mW, half 43.28 mW (typical corner); idle
+       over workload for standard cells 10.6%, half over workload 35.9%; static drop at
+       full load top 0.540% VDD and 0.628% VSS, partition 0.068% and 0.080%; at 1.25 x
+       full load across both levels 0.760% VDD and 0.885% VSS
    * - ``make antenna-top`` (first run on the top)
      - fail: 74 items on 14 gate shapes, worst cumulative ratio 274.9 against 200; 44
        items in the partition's cell, 30 on gates at the partitions' south edges

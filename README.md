@@ -61,7 +61,7 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Half aperture / full load | at most 70% | 35.9% | same |
 | Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share` on both levels' final netlists, top `eco2` |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | `make activity`, same netlists |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.543% VDD, 0.635% VSS; partition 0.068%, 0.080%. At 1.25 x: 0.764% VDD, 0.893% VSS across both levels | `verify/power_report.py all`, same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.540% VDD, 0.628% VSS; partition 0.068%, 0.080%. At 1.25 x: 0.760% VDD, 0.885% VSS across both levels | `verify/power_report.py all` on `eco2`, `runs/top-eco-second-round.rst` |
 
 ## Layout of the repository
 
