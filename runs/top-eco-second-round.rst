@@ -210,10 +210,62 @@ Flat timing first counted 6,717 SPEF warnings as failures. All of them name the
 repair's ``ANTENNA_N`` diodes, so the script now counts both apart. The same warnings
 had failed the run on ``ecoT`` too.
 
+Third round (eco3)
+------------------
+
+The third round ran from ``eco2`` with sign-off's parasitics of ``eco2`` (commit
+``d7e9c61``'s script, eight threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - clock taps, functional mode
+     - ``u_top_regs/u_port``'s clock gate 7 stages up (to 5.232 ns, mean 5.120 ns);
+       ``u_capture_regs/u_port``'s 14 stages up (to 5.320 ns, mean 5.065 ns)
+   * - clock taps, shift mode
+     - 12 groups, 27 registers, 5 to 13 stages up, all within 0.48 ns of the mean
+   * - setup, slew, hold
+     - +0.22 ns after resizing; 3 drivers upsized, 20 loads buffered; hold +0.04 ns
+       before repair, +0.05 ns after, with no buffer added
+   * - incremental routing
+     - 44 cells added, resized or moved, 84 nets; 0 markers; antennas repaired
+   * - flow's final report
+     - setup +0.24 ns, TNS 0; slew within the limit
+
+Sign-off's timing checks on ``eco3`` (``--only parasitics,slack,clocks,electrical``,
+four jobs, commit ``e44d770``) came out worse than on ``eco2``, so ``eco2`` stays the
+best database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco3
+     - eco2
+   * - slack
+     - setup +0.025 ns; hold -0.108 ns (fast, ``u_capture_to_core_sync/stage1_q[0]`` to
+       the scan input of ``u_pending_sync/q[0]``, 2 endpoints)
+     - setup +0.087 ns, hold +0.027 ns
+   * - electrical
+     - 4 slew pins at slow, worst the new tap buffer ``u_capture/eco_clock_tap_10...``
+       at 1.031 ns against 1.0 ns
+     - met
+   * - clocks
+     - ``capture_clk`` 0.967 ns in func and mbist (``u_capture/valid_q``): moving the
+       port module's clock gate lowered the mean to 4.982 ns
+     - 1.353 ns
+
+The taps are judged against a mean that they move themselves, and the long input wire
+of a tap buffer is estimated in the round but extracted only at sign-off. The round
+needs the mean taken again after each move and a repeater on taps over a few hundred
+microns. ``make eco-top`` runs this third round as committed.
+
 What is open
 ------------
 
-- ``eco3``: the third round was started from ``eco2`` with sign-off's parasitics of
-  ``eco2``; its sign-off has not run.
+- ``eco3`` misses hold, slew and skew (above); its other checks, DRC and LVS among
+  them, have not run on it.
 - The split net, the antenna ratios at both levels, the abutting state macros, the
   partition's clock insertion and the fixed latency (``signoff/pending``).

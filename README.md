@@ -16,8 +16,8 @@ the second on sign-off's own parasitics (`eco2`, commit `07b54c4`,
 setup, hold, slew, DRC and LVS. It misses the port-register skew of the register
 ports behind their clock gates and of the scan paths in shift mode, and one net that
 the extraction splits, while three checks failed only on pending rows that are now
-removed. A third ECO round for the skew is written and was started; it has no sign-off
-run. Every miss that is known stands in `signoff/pending` and in the table below.
+removed. A third ECO round for the skew ran, but sign-off's timing checks found it
+worse (hold -0.108 ns, 4 slew pins, skew 0.967 ns), so `eco2` stays the best database. Every miss that is known stands in `signoff/pending` and in the table below.
 
 The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and CI runs coverage.
@@ -105,7 +105,8 @@ Every miss below stands in `signoff/pending` with its figure.
 - The top's port-register skew misses behind the register ports' clock gates (1.35 ns
   on `capture_clk`, 0.64 ns on `core_clk`) and on the scan paths in shift mode (1.80 ns
   against 1.2 ns). The third ECO round (`eco3`) moves those clock gates and searches the
-  shift mode; it was started on `eco2` and has no sign-off run.
+  shift mode; on `eco2` it left hold -0.108 ns, 4 slew pins and 0.967 ns of skew, since
+  the taps move the mean they aim at (`runs/top-eco-second-round.rst`).
 - Sign-off's extraction splits one net (`u_velocity/u_arctan2/net31358`) that its
   routing check and LVS find whole. Routing it again gave the same wiring, and ordering
   the database's wires did not join the parts.
