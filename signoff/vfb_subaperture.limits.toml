@@ -32,3 +32,7 @@ period_ns = 40.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1866700.0

@@ -88,3 +88,7 @@ load_ff = 20.0
 figure = "pixel_lane_cycles"
 value = "bench_pixel_cycles * bench_lanes"
 max = 8.16
+
+[[goal]]
+figure = "die_area_um2"
+max = 19921700.0
