@@ -334,3 +334,15 @@ clock-report-partition:
 clock-report-top:
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)
+
+# clock tree levels and sink latency, rising and falling, at each corner in a session of
+# its own, e.g. make clock-levels-partition STAGE=4_cts
+# The flow's run target ends in tee, which hides a failure, so the closing line is looked for.
+.PHONY: clock-levels-partition
+clock-levels-partition:
+	for corner in slow fast; do \
+	  $(call orfs,$(PARTITION)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_levels.tcl \
+	    VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_levels_$(STAGE)_$$corner || exit 1; \
+	  grep -q FLW-0989 $(BUILD)/$(PARTITION)/logs/ihp-sg13g2/$(PARTITION)/base/clock_levels_$(STAGE)_$$corner.log \
+	    || { echo "clock levels at $$corner did not finish"; exit 1; }; \
+	done

@@ -115,6 +115,139 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold 0.45 [get_pins -quiet */u_macro/*CLK]
 estimate_parasitics -placement
 
+# clock gates with more than one load
+# A gate is a size-1 cell. The partition's root gate drove two tree roots at 0.33 ns
+# with a slew of 0.29 ns, which slowed the stage after it by another 0.14 ns, so such a
+# gate drives its loads through one buffer beside it.
+proc clock_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set gate_buffers 0
+foreach gate [expr { [info exists ::env(VFB_CLOCK_GATE_BUFFER)] ? [$block getInsts] : {} }] {
+  if { [[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL) } {
+    continue
+  }
+  set net [[$gate getFirstOutput] getNet]
+  if { $net eq "NULL" || [llength [clock_loads $net]] < 2 } {
+    continue
+  }
+  set pins {}
+  foreach iterm [clock_loads $net] {
+    lappend pins [get_pins [$iterm getName]]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  insert_buffer -buffer_cell $::env(VFB_CLOCK_GATE_BUFFER) -net [get_nets [$net getName]] \
+    -load_pins $pins -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+    -buffer_name clkgate_$gate_buffers
+  incr gate_buffers
+}
+utl::info FLW 960 "$gate_buffers clock gates given a buffer"
+
+# delay buffers after the gate buffers
+# Branches that are not behind a buffered gate, such as free-running registers, now
+# arrive late against the rest. While a clock's latest sink is behind a delay buffer,
+# and taking that buffer out makes the clock's latest arrival earlier, it goes.
+proc clock_loads_of { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc clock_sinks { net } {
+  set sinks {}
+  foreach iterm [clock_loads $net] {
+    set output [[$iterm getInst] getFirstOutput]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" } {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc latest { sinks } {
+  set high -1e9
+  foreach iterm $sinks {
+    set high [expr { max($high, [get_property [get_pins [$iterm getName]] arrival_max_rise]) }]
+  }
+  return $high
+}
+
+set delay_removed 0
+foreach clock [expr { $gate_buffers > 0 ? [all_clocks] : {} }] {
+  set port [$block findBTerm [get_full_name [get_property $clock sources]]]
+  if { $port eq "NULL" } {
+    continue
+  }
+  set root [$port getNet]
+  while { 1 } {
+    estimate_parasitics -placement
+    set sinks [clock_sinks $root]
+    set last ""
+    set high -1e9
+    foreach iterm $sinks {
+      set rise [get_property [get_pins [$iterm getName]] arrival_max_rise]
+      if { $rise > $high } {
+        set high $rise
+        set last $iterm
+      }
+    }
+    set candidate "NULL"
+    set net [$last getNet]
+    while { $candidate eq "NULL" } {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { [string match delaybuf_* [$inst getName]] } {
+        set candidate $inst
+      }
+      set inputs [clock_loads_of $inst]
+      if { [llength $inputs] == 0 } {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if { $candidate eq "NULL" } {
+      break
+    }
+    set behind [clock_sinks [[$candidate getFirstOutput] getNet]]
+    set others {}
+    foreach iterm $sinks {
+      if { [lsearch -exact $behind $iterm] < 0 } {
+        lappend others $iterm
+      }
+    }
+    set input [get_property [get_pins [[lindex [clock_loads_of $candidate] 0] getName]] arrival_max_rise]
+    set output [get_property [get_pins [[$candidate getFirstOutput] getName]] arrival_max_rise]
+    if { [llength $others] == 0
+         || $high - max([latest $others], $high - ($output - $input)) < 0.01 } {
+      break
+    }
+    remove_buffers [get_cells [$candidate getName]]
+    incr delay_removed
+  }
+}
+utl::info FLW 961 "$delay_removed delay buffers removed after the gate buffers"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

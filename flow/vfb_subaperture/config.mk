@@ -27,3 +27,9 @@ export PLACE_DENSITY = 0.62
 # hold ECO on the routed database
 export VFB_ECO_CORE_INPUTS = pixel_* subaperture_enable mbist_mode mbist_start core_rst_n
 export VFB_ECO_CAPTURE_INPUTS = capture_w* capture_rst_n
+
+# clock tree, partition only
+# Gated tree roots are loads of a size-1 gate, so they are buf_8 rather than buf_16, and a
+# gate with more than one load drives them through a buf_8 beside it (post_cts.tcl).
+export CTS_ARGS += -root_buf sg13g2_buf_8
+export VFB_CLOCK_GATE_BUFFER = sg13g2_buf_8
