@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -13,27 +14,44 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW = ROOT / "build" / "flow"
 SCRIPT = ROOT / "verify" / "flat_timing.tcl"
+JOIN = ROOT / "verify" / "flat_spef.py"
 MODES = ("func", "shift", "mbist")
 PARTITIONS = tuple(f"u_subaperture{index}" for index in range(4))
 CORNERS = ("slow", "fast")
+CELL_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def variant(level):
+    """the last ECO round's flow variant where it has run"""
+    results = FLOW / level / "results" / "ihp-sg13g2" / level
+    name = next((name for name in ("eco3", "eco2", "eco") if (results / name / "6_final.odb").is_file()),
+                "base")
+    return results / name
 
 
 def final(level, suffix):
-    """the level's final views, from the last ECO round's flow variant where it has run"""
-    results = FLOW / level / "results" / "ihp-sg13g2" / level
-    variant = next((name for name in ("eco3", "eco2", "eco") if (results / name / "6_final.odb").is_file()),
-                   "base")
-    return results / variant / f"6_final.{suffix}"
+    return variant(level) / f"6_final.{suffix}"
+
+
+def corner_spef(level, corner):
+    """the variant's own extraction of the corner where one was written, else its 6_final.spef"""
+    folder = variant(level)
+    found = sorted(path for path in folder.glob("*.spef")
+                   if corner in path.name and not path.name.startswith("6_0_"))
+    if len(found) > 1:
+        raise SystemExit(f"more than one {corner} SPEF in {folder}: {[path.name for path in found]}")
+    return found[0] if found else folder / "6_final.spef"
 
 
 NOT_SEEN = """\
 Not seen by this run:
 - crosstalk, because coupling capacitance is taken to ground, so there is no delta delay or noise
-- coupling between the top's wires and the partitions', since each extraction stops at the partition pins
+- coupling between the top's wires and the partitions', since each level is extracted on its own
+  and the two extractions meet only at the partition pins
 - differences between the four partitions' surroundings, as all four take the same extraction
 - supply drop on delay, as each corner is timed at its nominal supply
-- max and min RC, unless an extraction is given for each corner (the flow writes one, at nominal RC)
-- the antenna diodes, which the final netlists leave out, and the parasitics of the nets they sit on
+- the antenna diodes that the final netlists leave out, other than as their Liberty pin
+  capacitance at their node of the extraction
 - paths inside the SRAM macros, which are timed by their Liberty models alone
 """
 
@@ -53,11 +71,36 @@ def parse_summary(path):
 
 
 def spef(args, level, corner):
-    fast = getattr(args, f"{level}_spef_fast")
-    return fast if corner == "fast" and fast else getattr(args, f"{level}_spef")
+    return getattr(args, f"{level}_spef_{corner}") or corner_spef(
+        "vfb_top" if level == "top" else "vfb_subaperture", corner)
 
 
-def run_session(mode, corner, args, sdc, out):
+def own_process():
+    with open("/proc/self/oom_score_adj", "w") as handle:
+        handle.write("1000")
+
+
+def join_spef(args, corner, out, omit=()):
+    """one SPEF of both levels for the corner, joined at the partition pins"""
+    out.parent.mkdir(parents=True, exist_ok=True)
+    liberty = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lib" / \
+        f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
+    command = [sys.executable, str(JOIN),
+               "--top-netlist", str(args.top_netlist), "--top-spef", str(spef(args, "top", corner)),
+               "--partition-netlist", str(args.partition_netlist),
+               "--partition-spef", str(spef(args, "partition", corner)),
+               "--liberty", str(liberty), "--out", str(out)]
+    for net in omit:
+        command += ["--omit", net]
+    with open(out.with_suffix(".log"), "w") as handle:
+        code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                              preexec_fn=own_process).returncode
+    if code != 0 or not out.is_file():
+        raise SystemExit(f"joining the {corner} SPEF failed, see {out.with_suffix('.log')}")
+    return json.loads(out.with_suffix(".json").read_text())
+
+
+def run_session(mode, corner, args, sdc, out, joined):
     out.mkdir(parents=True, exist_ok=True)
     summary = out / "summary.txt"
     if summary.exists():
@@ -70,10 +113,8 @@ def run_session(mode, corner, args, sdc, out):
         FLAT_SDC=str(sdc),
         FLAT_TOP_NETLIST=str(args.top_netlist),
         FLAT_PARTITION_NETLIST=str(args.partition_netlist),
-        FLAT_PARTITION_SPEF=str(spef(args, "partition", corner)),
-        FLAT_TOP_SPEF="none" if args.without_top_spef else str(spef(args, "top", corner)),
+        FLAT_SPEF=str(joined),
         FLAT_OUT=str(out),
-        FLAT_UNANNOTATED_LIMIT=str(args.unannotated_limit),
         FLAT_SKEW_LIMIT_NS=str(args.skew_limit),
     )
     start = time.time()
@@ -83,7 +124,7 @@ def run_session(mode, corner, args, sdc, out):
             process = subprocess.run(
                 ["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)],
                 cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT,
-                timeout=args.timeout)
+                timeout=args.timeout, preexec_fn=own_process)
             code = process.returncode
         except subprocess.TimeoutExpired:
             code = "timeout"
@@ -101,14 +142,19 @@ def run_session(mode, corner, args, sdc, out):
                 seconds=time.time() - start, log=log)
 
 
-def report(results, args, path):
+def report(results, args, joins, path):
     lines = []
     lines.append(f"{'top netlist':22} {args.top_netlist}")
     lines.append(f"{'partition netlist':22} {args.partition_netlist}")
     for corner in args.corners:
-        top = "none" if args.without_top_spef else spef(args, "top", corner)
-        lines.append(f"{'top SPEF, ' + corner:22} {top}")
+        lines.append(f"{'top SPEF, ' + corner:22} {spef(args, 'top', corner)}")
         lines.append(f"{'partition SPEF, ' + corner:22} {spef(args, 'partition', corner)}")
+    lines.append("")
+    lines.append("Joined SPEF per corner: nets written, top nets joined to partition nets, pins "
+                 "joined, diodes folded (top, partitions), coupling capacitors grounded:")
+    for corner, stats in joins.items():
+        lines.append(f"{corner:6} {stats['nets']} {stats['joined_nets']} {stats['joined_pins']} "
+                     f"{stats['diodes_top']} {stats['diodes_partition']} {stats['coupling_grounded']}")
     lines.append("")
     lines.append(f"{'mode':6} {'corner':6} {'WNS ns':>8} {'TNS ns':>10} {'hold ns':>8} "
                  f"{'hold TNS':>10} {'skew ns':>8}  verdict")
@@ -153,11 +199,29 @@ def report(results, args, path):
     lines.append("The port shift is how far the mean over both levels' registers, which the top's "
                  "SDC takes as its port reference here, lies from the mean over the top's own.")
     lines.append("")
+    lines.append("Annotation: drivers unannotated (top, partition, boundary), partially annotated "
+                 "(top, partition, boundary), unannotated loads, unannotated drivers without loads:")
+    for result in results:
+        values = result["values"]
+        counts = [values.get(f"unannotated_{kind}_drivers", "-") for kind in ("top", "partition", "boundary")]
+        counts += [values.get(f"partially_annotated_{kind}_drivers", "-")
+                   for kind in ("top", "partition", "boundary")]
+        counts += [values.get("unannotated_loads", "-"), values.get("loadless_unannotated_drivers", "-")]
+        lines.append(f"{result['mode']:6} {result['corner']:6} " + " ".join(f"{count:>5}" for count in counts)
+                     + f"   SPEF warnings {values.get('spef_other_warnings', '-')}, "
+                     f"diodes {values.get('spef_antenna_warnings', '-')}")
+    lines.append("")
     for result in results:
         for failure in result["failures"]:
             lines.append(f"FAIL {result['mode']} {result['corner']}: {failure}")
     lines.append("")
-    lines.append(NOT_SEEN)
+    lines.append(NOT_SEEN.rstrip())
+    for corner in args.corners:
+        if spef(args, "top", corner).name == "6_final.spef" or \
+                spef(args, "partition", corner).name == "6_final.spef":
+            lines.append(f"- minimum and maximum RC at the {corner} corner: a level without an "
+                         f"extraction of its own for the corner gives its flow SPEF at nominal RC")
+    lines.append("")
     text = "\n".join(lines)
     path.write_text(text + "\n")
     print(text)
@@ -181,14 +245,24 @@ def halved_sdc(out):
     return out / "func.sdc"
 
 
+def omitted_net(stats):
+    """the top net on u_subaperture0's pin pixel_x[0]"""
+    for net, instance, port in stats["joins"]:
+        if instance == "u_subaperture0" and port == "pixel_x[0]":
+            return net
+    raise SystemExit("no joined net on u_subaperture0/pixel_x[0]")
+
+
 def self_test(args):
     base = args.out / "self_test"
     passed = True
+    joined = base / "spef" / "slow.spef"
+    joins = join_spef(args, "slow", joined)
 
     missing = argparse.Namespace(**vars(args))
     missing.top_netlist = base / "missing_top.v"
     result = run_session("func", "slow", missing, ROOT / "constraints/vfb_top/func.sdc",
-                         base / "missing_netlist")
+                         base / "missing_netlist", joined)
     caught = bool(result["failures"]) and "missing file" in (result["log"].read_text())
     print(f"missing netlist: {'caught' if caught else 'NOT caught'}")
     passed &= caught
@@ -196,15 +270,27 @@ def self_test(args):
     unlinked = argparse.Namespace(**vars(args))
     unlinked.partition_netlist = args.top_netlist
     result = run_session("func", "slow", unlinked, ROOT / "constraints/vfb_top/func.sdc",
-                         base / "unlinked_partition")
+                         base / "unlinked_partition", joined)
     caught = bool(result["failures"]) and "vfb_subaperture" in result["log"].read_text()
     print(f"partition netlist without vfb_subaperture: {'caught' if caught else 'NOT caught'}")
     passed &= caught
 
-    result = run_session("func", "slow", args, halved_sdc(base / "sdc"), base / "halved_period")
+    result = run_session("func", "slow", args, halved_sdc(base / "sdc"), base / "halved_period", joined)
     wns = result["values"].get("setup_wns_ns")
     caught = bool(result["failures"]) and wns is not None and float(wns) < 0
     print(f"halved clock periods: setup WNS {wns} ns, {'caught' if caught else 'NOT caught'}")
+    passed &= caught
+
+    # the driver of the left-out net is in the top and its loads are in both levels
+    net = omitted_net(joins)
+    stats = join_spef(args, "slow", base / "spef" / "omitted.spef", omit=[net])
+    result = run_session("func", "slow", args, ROOT / "constraints/vfb_top/func.sdc",
+                         base / "omitted_net", base / "spef" / "omitted.spef")
+    boundary = result["values"].get("unannotated_boundary_drivers")
+    caught = (stats["omitted_nets"] == [net] and bool(result["failures"])
+              and boundary is not None and int(boundary) >= 1)
+    print(f"net {net} left out of the joined SPEF: {boundary} unannotated boundary drivers, "
+          f"{'caught' if caught else 'NOT caught'}")
     passed &= caught
 
     print("SELF-TEST PASS" if passed else "SELF-TEST FAIL")
@@ -215,55 +301,49 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", type=Path, default=final("vfb_top", "v"))
     parser.add_argument("--partition-netlist", type=Path, default=final("vfb_subaperture", "v"))
-    parser.add_argument("--top-spef", type=Path, default=final("vfb_top", "spef"))
-    parser.add_argument("--partition-spef", type=Path, default=final("vfb_subaperture", "spef"))
-    parser.add_argument("--top-spef-fast", type=Path,
-                        help="min-RC extraction of the top for the fast corner (default: --top-spef)")
-    parser.add_argument("--partition-spef-fast", type=Path,
-                        help="min-RC extraction of the partition (default: --partition-spef)")
-    parser.add_argument("--without-top-spef", action="store_true",
-                        help="time the top's nets without parasitics; the run can then not pass")
+    for level in ("top", "partition"):
+        for corner in CORNERS:
+            parser.add_argument(f"--{level}-spef-{corner}", type=Path,
+                                help=f"{level} SPEF for the {corner} corner (default: the final "
+                                     f"variant's {corner} extraction, else its 6_final.spef)")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "verify" / "flat")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
-    parser.add_argument("--unannotated-limit", type=int, default=50,
-                        help="unannotated drivers allowed in each of top, partitions and boundary")
     parser.add_argument("--skew-limit", type=float, default=0.6,
                         help="core_clk boundary skew allowed, ns")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
-    if args.self_test:
-        return self_test(args)
-
     inputs = [args.top_netlist, args.partition_netlist]
-    inputs += [spef(args, "partition", corner) for corner in args.corners]
-    if not args.without_top_spef:
-        inputs += [spef(args, "top", corner) for corner in args.corners]
+    inputs += [spef(args, level, corner) for level in ("top", "partition") for corner in args.corners]
     missing = [path for path in dict.fromkeys(inputs) if not path.is_file()]
     for path in missing:
         print(f"missing input {path}")
     if missing:
         return 1
 
+    if args.self_test:
+        return self_test(args)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {corner: pool.submit(join_spef, args, corner, args.out / "spef" / f"{corner}.spef")
+                   for corner in args.corners}
+        joins = {corner: future.result() for corner, future in futures.items()}
+
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_session, mode, corner, args,
                                ROOT / "constraints" / "vfb_top" / f"{mode}.sdc",
-                               args.out / f"{mode}_{corner}")
+                               args.out / f"{mode}_{corner}", args.out / "spef" / f"{corner}.spef")
                    for mode, corner in sessions]
         results = [future.result() for future in futures]
 
-    report(results, args, args.out / "flat_timing.rpt")
-    failed = any(result["failures"] for result in results)
-    if failed:
+    report(results, args, joins, args.out / "flat_timing.rpt")
+    if any(result["failures"] for result in results):
         print("FLAT TIMING FAIL")
         return 1
-    if args.without_top_spef:
-        print("FLAT TIMING INCOMPLETE: the top's nets had no parasitics")
-        return 2
     print("FLAT TIMING PASS")
     return 0
 

@@ -36,11 +36,9 @@ set corner [setting FLAT_CORNER]
 set sdc_file [need_file [file join $root [setting FLAT_SDC]]]
 set top_netlist [need_file [setting FLAT_TOP_NETLIST]]
 set partition_netlist [need_file [setting FLAT_PARTITION_NETLIST]]
-set partition_spef [need_file [setting FLAT_PARTITION_SPEF]]
-set top_spef [setting FLAT_TOP_SPEF none]
+set spef_file [need_file [setting FLAT_SPEF]]
 set partition_crossings [need_file [file join $root [setting FLAT_PARTITION_CROSSINGS constraints/vfb_subaperture/crossings.sdc]]]
 set out [setting FLAT_OUT]
-set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 50]
 set skew_limit [setting FLAT_SKEW_LIMIT_NS 0.6]
 set path_count [setting FLAT_PATH_COUNT 5]
 set partitions {u_subaperture0 u_subaperture1 u_subaperture2 u_subaperture3}
@@ -90,16 +88,9 @@ foreach instance $partitions {
 }
 
 # parasitics
-# antenna diodes are left out of the final netlist while the extraction names them, so
-# those warnings are counted apart and every other one fails the run; the diodes are the
-# repair's (ANTENNA_n) and those beside the partitions' pins (antenna_n_in, antenna_n_out)
-set spef_text ""
-if { $top_spef ne "none" } {
-  append spef_text [captured { read_spef [need_file $top_spef] }]
-}
-foreach instance $partitions {
-  append spef_text [captured { read_spef -path $instance $partition_spef }]
-}
+# both levels come in one SPEF joined at the partition pins, which folds the diodes
+# that the netlists leave out into plain nodes; any diode warning left is counted apart
+set spef_text [captured { read_spef $spef_file }]
 set antenna_warnings 0
 set spef_warnings 0
 foreach line [split $spef_text \n] {
@@ -113,9 +104,6 @@ foreach line [split $spef_text \n] {
 record spef_antenna_warnings $antenna_warnings
 record spef_other_warnings $spef_warnings
 
-# a driver without loads (clock-tree dummy loads, unused SRAM outputs) needs no
-# parasitics, and a net that crosses the boundary is annotated by both levels, so it is
-# counted apart
 proc level_of { name } {
   if { [regexp {^(u_subaperture[0-3])/} $name -> instance] } {
     return $instance
@@ -123,6 +111,7 @@ proc level_of { name } {
   return top
 }
 
+# levels of a driver and its leaf loads, or nothing for a driver without loads
 proc driver_span { name } {
   set pin [get_pins -quiet $name]
   if { $pin ne "" } {
@@ -135,7 +124,7 @@ proc driver_span { name } {
   if { $net eq "" || $net eq "NULL" } {
     return {}
   }
-  set levels {}
+  set levels [dict create [level_of $name] 1]
   set loads 0
   set iterator [$net connected_pin_iterator]
   while { [$iterator has_next] } {
@@ -154,35 +143,68 @@ proc driver_span { name } {
   return [dict keys $levels]
 }
 
-set annotation [captured { report_parasitic_annotation -report_unannotated }]
-set unannotated [dict create top {} partition {} boundary {}]
-set listing 0
-foreach line [split $annotation \n] {
-  if { [regexp {^Found \d+ (partially )?unannotated drivers} $line] } {
-    set listing 1
-    continue
-  }
-  if { !$listing || ![regexp {^\s+(\S+)$} $line -> name] } continue
+proc driver_kind { name } {
   set span [driver_span $name]
-  if { ![llength $span] } continue
-  set driver_level [level_of $name]
-  if { [llength $span] > 1 || [lindex $span 0] ne $driver_level } {
-    dict lappend unannotated boundary $name
-  } elseif { $driver_level eq "top" } {
-    dict lappend unannotated top $name
-  } else {
-    dict lappend unannotated partition $name
+  if { ![llength $span] } {
+    return loadless
   }
+  if { [llength $span] > 1 } {
+    return boundary
+  }
+  return [expr { $span eq "top" ? "top" : "partition" }]
+}
+
+# the report lists each driver after one space and a partial driver's loads after two
+set annotation [captured { report_parasitic_annotation -report_unannotated }]
+set found [dict create]
+set listed [dict create unannotated 0 partial 0]
+set section ""
+set unannotated {}
+foreach line [split $annotation \n] {
+  if { $line eq "" } continue
+  if { [regexp {^Found (\d+) unannotated drivers\.$} $line -> count] } {
+    set section unannotated
+    dict set found unannotated $count
+  } elseif { [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count] } {
+    set section partial
+    dict set found partial $count
+  } elseif { $section ne "" && [regexp {^ (\S+)$} $line -> name] } {
+    dict incr listed $section
+    set kind [driver_kind $name]
+    lappend unannotated [list [expr { $section eq "partial" ? "partial_$kind" : $kind }] $name]
+  } elseif { $section eq "partial" && [regexp {^  (\S+)$} $line -> name] } {
+    lappend unannotated [list load $name]
+  } else {
+    error "unparsed line in the annotation report: $line"
+  }
+}
+foreach section {unannotated partial} {
+  if { ![dict exists $found $section] } {
+    error "the annotation report has no count of $section drivers"
+  }
+  if { [dict get $found $section] != [dict get $listed $section] } {
+    error "the annotation report counts [dict get $found $section] $section drivers and lists [dict get $listed $section]"
+  }
+}
+set counts [dict create]
+foreach kind {top partition boundary partial_top partial_partition partial_boundary partial_loadless loadless load} {
+  dict set counts $kind 0
 }
 set handle [open [file join $out unannotated.txt] w]
-dict for {kind names} $unannotated {
-  record unannotated_${kind}_drivers [llength $names]
-  foreach name $names {
-    puts $handle "$kind $name"
-  }
+foreach item $unannotated {
+  lassign $item kind name
+  dict incr counts $kind
+  puts $handle "$kind $name"
 }
 close $handle
-record top_spef $top_spef
+foreach kind {top partition boundary} {
+  record unannotated_${kind}_drivers [dict get $counts $kind]
+  record partially_annotated_${kind}_drivers [dict get $counts partial_$kind]
+}
+record partially_annotated_loadless_drivers [dict get $counts partial_loadless]
+record unannotated_loads [dict get $counts load]
+record loadless_unannotated_drivers [dict get $counts loadless]
+record spef $spef_file
 
 # constraints
 # the SDC reads its sourced files relative to the repository root, and SIGNOFF_MODE selects
@@ -331,12 +353,10 @@ if { $wns < 0 } { lappend failures "setup slack [ns $wns] ns" }
 if { $whs < 0 } { lappend failures "hold slack [ns $whs] ns" }
 if { $spef_warnings } { lappend failures "$spef_warnings SPEF warnings" }
 if { $sdc_warnings } { lappend failures "$sdc_warnings SDC warnings" }
-# without the top's SPEF only the partitions' own nets are held to the limit
-set checked [expr { $top_spef eq "none" ? {partition} : {partition top boundary} }]
-foreach kind $checked {
-  set count [llength [dict get $unannotated $kind]]
-  if { $count > $unannotated_limit } {
-    lappend failures "$count unannotated $kind drivers"
+# a driver without loads has no wire to annotate, so it is listed but does not fail
+dict for {kind count} $counts {
+  if { $count && $kind ne "loadless" } {
+    lappend failures "$count unannotated: $kind"
   }
 }
 dict for {instance skew} $core_skew {
