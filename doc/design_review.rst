@@ -82,7 +82,8 @@ are runs of the top-level testbench (``test=...``) or of the reference model's t
      - medium
      - About 0.6 ns reserved at each core boundary, 0.4 ns minimum arrival at the fast
        corner, ring budgets of 19 ns, core tree root at the die centre.
-     - flat timing of both levels at slow and fast in every mode (not run yet)
+     - flat timing of both levels at slow and fast in every mode, on parasitics joined at
+       the partition pins (``runs/flat-timing.rst``)
    * - R1
      - The beat counter stops while the capture root gate is shut, so after an idle gap of
        4m + 2 beats channel 4w + 2 is stored as channel 4w.

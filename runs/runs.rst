@@ -474,6 +474,16 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - antenna: 74 items, 14 gate shapes, ratio 274.9
      - 350 drivers partially annotated; boundary skew 0.450 ns
+   * - flat timing on joined parasitics, ``eco2``
+     - ``9331ee5``
+     - both
+     - six sessions, one SPEF joined at the partition pins
+     - +0.374 (func), +0.472 (shift) flat
+     - 0.000
+     - +0.176 flat (slow), +0.050 (fast)
+     -
+     -
+     - 1 driver partially annotated (split top net); boundary skew 0.450 ns
 
 Records
 -------
@@ -490,3 +500,5 @@ Records
 - ``clock-tree-rework.rst``: the causes of the late clocks at both levels and the reworked trees.
 - ``top-eco-repair.rst``: the top's setup, slew and hold ECO on the second build, and its sign-off.
 - ``top-eco-second-round.rst``: the ECO round on sign-off's own parasitics, the clock taps of late port registers, and the top's first complete sign-off run.
+- ``flat-timing.rst``: flat timing on one SPEF joined at the partition pins, with every
+  boundary net whole.

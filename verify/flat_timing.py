@@ -50,8 +50,6 @@ Not seen by this run:
   and the two extractions meet only at the partition pins
 - differences between the four partitions' surroundings, as all four take the same extraction
 - supply drop on delay, as each corner is timed at its nominal supply
-- the antenna diodes that the final netlists leave out, other than as their Liberty pin
-  capacitance at their node of the extraction
 - paths inside the SRAM macros, which are timed by their Liberty models alone
 """
 
@@ -219,8 +217,8 @@ def report(results, args, joins, path):
     for corner in args.corners:
         if spef(args, "top", corner).name == "6_final.spef" or \
                 spef(args, "partition", corner).name == "6_final.spef":
-            lines.append(f"- minimum and maximum RC at the {corner} corner: a level without an "
-                         f"extraction of its own for the corner gives its flow SPEF at nominal RC")
+            lines.append(f"- minimum and maximum RC at the {corner} corner, since a level without "
+                         f"an extraction of its own for the corner gives its flow SPEF at nominal RC")
     lines.append("")
     text = "\n".join(lines)
     path.write_text(text + "\n")

@@ -48,7 +48,7 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Top slew and clocks | within limits | slew, capacitance and fanout met in every mode and corner; port-register skew 1.353 ns on `capture_clk` (0.75 ns) and 0.643 ns on `core_clk` (0.5 ns) behind the register ports' clock gates, 1.796 ns on `capture_clk` in shift (1.2 ns) (miss); clock slew within 150 ps | same |
 | Top routing, antenna, grid, IR, power | clean, within 1.1% | routing (no open or short), antenna, placement, grid, macros, corners, levels, goals and the constraint checks pass; IR 0.378% VDD, 0.346% VSS; 78.78 mW with the partitions; parasitics fails on one net that the extraction splits (miss) | same |
 | Top DRC and LVS | clean | the kit's decks find no violation that sign-off counts; LVS 11 of 11 items pass. The decks mark 1,606 M1.b and 8 NW.b1 where state macros abut, between two black boxes, which sign-off does not count (listed as a miss) | same |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast | setup and hold met in every mode (func setup +0.374 ns, hold +0.176 ns at slow and +0.020 ns at fast); 54 top and 296 boundary drivers partially annotated, over the script's limit of 50 (miss); core clock boundary skew 0.450 ns within 0.6 ns | `verify/flat_timing.py` on `eco2`, `runs/top-eco-second-round.rst` |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | both levels' parasitics joined at the partition pins; setup and hold met in every mode (func setup +0.374 ns, hold +0.176 ns at slow and +0.050 ns at fast); one top driver partially annotated, on the net that the top's extraction splits (miss); core clock boundary skew 0.450 ns within 0.6 ns | `verify/flat_timing.py` on `eco2`, commit `9331ee5`, `runs/flat-timing.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
 | Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off of `eco2`, commit `07b54c4` |
 | Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 3 of 3 items pass | partition sign-off run, commit `03de958`; top sign-off of `ecoT` |
