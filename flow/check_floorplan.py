@@ -28,8 +28,10 @@ TARGETS = {
         "supply_pins": 6,
         "chains": 16,
         "partition_channel_um": 30.0,
+        "state_gap_um": 20.0,
     },
 }
+STATE = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 MIN_LAYER = "Metal2"
 MAX_LAYER = "Metal5"
 CHAIN_LIMIT = 400
@@ -143,6 +145,25 @@ def check_placement(block, target, findings):
             findings.check(gap == 0 or gap >= halo,
                            f"{first.getName()} and {second.getName()} are {um(block, gap):.1f} um apart")
     return macros
+
+
+def check_state_gaps(block, target, findings):
+    """Every pair of state macros must stand at least the planned gap apart."""
+    if "state_gap_um" not in target:
+        return 0
+    gap_needed = int(round(target["state_gap_um"] * block.getDbUnitsPerMicron()))
+    states = [inst for inst in block.getInsts() if inst.getMaster().getName() == STATE]
+    findings.check(len(states) == 8, f"{len(states)} state macros, not 8")
+    pairs = 0
+    for index, first in enumerate(states):
+        for second in states[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            gap = max(b.xMin() - a.xMax(), a.xMin() - b.xMax(), b.yMin() - a.yMax(), a.yMin() - b.yMax())
+            pairs += 1
+            findings.check(gap >= gap_needed,
+                           f"state macros {first.getName()} and {second.getName()} are "
+                           f"{um(block, gap):.2f} um apart, under {target['state_gap_um']:.0f} um")
+    return pairs
 
 
 def pin_place(block, bterm):
@@ -318,6 +339,7 @@ def run(level, odb_path, config_path):
     odb.read_db(database, odb_path)
     block = database.getChip().getBlock()
     check_placement(block, target, findings)
+    check_state_gaps(block, target, findings)
     check_pins(block, level, target, findings)
     check_chains(block, target, findings)
     for item in findings.items:
@@ -326,8 +348,42 @@ def run(level, odb_path, config_path):
     return not findings.items
 
 
+def state_block(lef_dir, gap_um):
+    """A block holding the 8 state macros in two rows of four, pairs `gap_um` apart."""
+    database = odb.dbDatabase.create()
+    tech_lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+    odb.read_lef(database, tech_lef)
+    library = odb.read_lef(database, os.path.join(lef_dir, STATE + ".lef"))
+    master = library.findMaster(STATE)
+    block = odb.dbBlock_create(odb.dbChip_create(database, database.getTech()), "state_block")
+    dbu = block.getDbUnitsPerMicron()
+    width, height = master.getWidth(), master.getHeight()
+    gap = int(round(gap_um * dbu))
+    channel = 300 * dbu
+    for row in range(2):
+        for column in range(4):
+            inst = odb.dbInst_create(block, master, f"g_row[{row}].g_column[{column}].u_macro")
+            x = column * width + (column % 2) * gap + (channel + gap if column >= 2 else 0)
+            inst.setLocation(x, row * (height + 320 * dbu))
+            inst.setPlacementStatus("FIRM")
+    return block
+
+
 def self_test(odb_path):
-    """A settings file with the routing layers and chain limit wrong must fail."""
+    """A settings file with the routing layers and chain limit wrong must fail, and so
+    must a state block whose pairs abut, while one with the planned gap passes."""
+    lef_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    target = TARGETS["top"]
+    for gap, must_pass in ((0.0, False), (target["state_gap_um"], True)):
+        findings = Findings()
+        pairs = check_state_gaps(state_block(lef_dir, gap), target, findings)
+        for item in findings.items:
+            print(f"FAIL {item}")
+        if pairs != 28 or (not findings.items) != must_pass:
+            print(f"self-test: a state block with {gap:.0f} um gaps gave {len(findings.items)} findings")
+            return False
+        print(f"self-test: a state block with {gap:.0f} um gaps gave {len(findings.items)} findings, as it must")
+
     folder = os.path.join(ROOT, "build", "flow", "check_floorplan")
     os.makedirs(folder, exist_ok=True)
     bad = os.path.join(folder, "config.mk")

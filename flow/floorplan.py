@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -18,6 +19,8 @@ GROWTH = 1.10
 
 BANK = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 STATE = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+LIMITS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                      "signoff", "vfb_top.limits.toml")
 
 LEVELS = {
     "partition": {
@@ -32,6 +35,7 @@ LEVELS = {
         "partition_channel": 30.0,
         "state_channel_x": 300.0,
         "state_channel_y": 320.0,
+        "state_gap": 20.0,
         "halo": 20.0,
         "tree_band": 250.0,
         "south_band": 250.0,
@@ -73,18 +77,42 @@ def die_of(floorplan_mk):
     return float(match.group(1)), float(match.group(2))
 
 
+def die_area_goal():
+    with open(LIMITS, "rb") as limits:
+        goals = tomllib.load(limits).get("goal", [])
+    for goal in goals:
+        if goal.get("figure") == "die_area_um2":
+            return goal["max"]
+    sys.exit(f"floorplan.py: no die_area_um2 goal in {LIMITS}")
+
+
 def top_outline(cells, lef_dir, partition_mk):
     level = LEVELS["top"]
     partition_width, partition_height = die_of(partition_mk)
     state_width, state_height = macro_size(lef_dir, STATE)
     macro_area = 4 * partition_width * partition_height + 8 * state_width * state_height
-    core_width = snap_up(4 * partition_width + 3 * level["partition_channel"], SITE_WIDTH)
+    row_width = snap_up(4 * partition_width + 3 * level["partition_channel"], SITE_WIDTH)
+    state_block_width = 4 * state_width + 2 * level["state_gap"] + level["state_channel_x"]
     state_block_height = 2 * state_height + level["state_channel_y"] + 2 * level["halo"]
     structural = (partition_height + level["tree_band"] + state_block_height
                   + level["south_band"])
     needed = (placed_cell_area(cells) + macro_area) / level["utilization"]
-    core_width = snap_up(max(core_width, math.sqrt(level["aspect"] * needed)), SITE_WIDTH)
+    core_width = snap_up(max(row_width, state_block_width, math.sqrt(level["aspect"] * needed)),
+                         SITE_WIDTH)
     core_height = snap_up(max(needed / core_width, structural), ROW_HEIGHT)
+
+    # The die area goal is locked, so a grown partition raises utilization instead of
+    # the die. Width gives way first, down to the partition row.
+    goal = die_area_goal()
+    if (core_width + 2 * MARGIN_X) * (core_height + 2 * MARGIN_Y) > goal:
+        fitted = math.floor((goal / (core_height + 2 * MARGIN_Y) - 2 * MARGIN_X) / SITE_WIDTH)
+        core_width = max(fitted * SITE_WIDTH, row_width, state_block_width)
+        if (core_width + 2 * MARGIN_X) * (core_height + 2 * MARGIN_Y) > goal:
+            fitted = math.floor((goal / (core_width + 2 * MARGIN_X) - 2 * MARGIN_Y) / ROW_HEIGHT)
+            core_height = max(fitted * ROW_HEIGHT, snap_up(structural, ROW_HEIGHT))
+        if (core_width + 2 * MARGIN_X) * (core_height + 2 * MARGIN_Y) > goal:
+            sys.exit(f"floorplan.py: the top's structure needs more than the die goal of {goal:.0f} um2")
+        print(f"top: die held to the goal of {goal:.0f} um2")
     level["partition_width"] = partition_width
     level["partition_height"] = partition_height
     return core_width, core_height, macro_area

@@ -44,11 +44,14 @@ for { set index 0 } { $index < 4 } { incr index } {
 # State block: state row 0 above and row 1 below a horizontal channel that both
 # rows' pins face, columns 0 to 3 west to east with a vertical channel between
 # columns 1 and 2. Column c of both rows thus meets across the channel.
+# The macros of a pair keep a gap of a halo. Abutting, their Metal1 and N-well edges
+# stood closer than the kit's M1.b and NW.b1 spacing in the merged layout.
 set ram_width [[[dict get $rams 0,0] getMaster] getWidth]
 set ram_height [[[dict get $rams 0,0] getMaster] getHeight]
 set channel_x [expr { $::env(VFB_STATE_CHANNEL_X) * $dbu }]
 set channel_y [expr { $::env(VFB_STATE_CHANNEL_Y) * $dbu }]
-set block_width [expr { 4 * $ram_width + $channel_x }]
+set gap [expr { $::env(VFB_STATE_GAP) * $dbu }]
+set block_width [expr { 4 * $ram_width + 2 * $gap + $channel_x }]
 set west [expr { ([$core xMin] + [$core xMax] - $block_width) / 2 }]
 set south_edge [expr { [$core yMin] + $::env(VFB_SOUTH_BAND) * $dbu }]
 set north_edge [expr { $partition_y - $::env(VFB_TREE_BAND) * $dbu }]
@@ -56,7 +59,8 @@ set middle [expr { ($south_edge + $north_edge) / 2 }]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach key [dict keys $rams] {
   lassign [split $key ,] row column
-  set x [expr { $west + $column * $ram_width + ($column >= 2 ? $channel_x : 0) }]
+  set x [expr { $west + $column * $ram_width + ($column >= 2 ? $channel_x : 0)
+                + ($column % 2) * $gap + ($column >= 2 ? $gap : 0) }]
   set x [expr { $x / $grid * $grid }]
   if { $row == 0 } {
     place_fixed [dict get $rams $key] $x [expr { ($middle + $channel_y / 2) / $grid * $grid }] R0
