@@ -334,3 +334,26 @@ clock-report-partition:
 clock-report-top:
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)
+
+# clock arrival of the top's port registers against their clock's mean, in each mode at
+# each corner, e.g. make port-skew-top STAGE=4_cts
+PORT_SKEW_MODES = func mbist shift
+port_skew = $(call orfs,$(TOP)) CORNERS=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_skew.tcl \
+  VFB_STAGE=$(STAGE) VFB_MODE=$(1) RUN_LOG_NAME_STEM=port_skew_$(STAGE)_$(1)_$(2)
+.PHONY: port-skew-top check-port-skew
+port-skew-top:
+	status=0; \
+	for mode in $(PORT_SKEW_MODES); do \
+	  for corner in slow fast; do \
+	    $(call port_skew,$$mode,$$corner) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# one core port register delayed by a chain of buffers must fail the check
+check-port-skew:
+	if $(call port_skew,func,slow) VFB_PORT_SKEW_SELF_TEST=1; then \
+	  echo "check-port-skew: the delayed register passed"; exit 1; \
+	fi
+	grep -q "FLW-0996" $(BUILD)/$(TOP)/logs/ihp-sg13g2/$(TOP)/base/port_skew_$(STAGE)_func_slow.log
+	@echo "check-port-skew: the delayed register failed as it must"

@@ -415,16 +415,28 @@ access in progress, ``mbist_mode`` and ``test_mode``; its capture gate for ``cap
 and the registered write and ``test_mode``. Registers with load enables are gated by
 cells inferred at synthesis.
 
-The flow builds both levels' clock trees with ``sg13g2_buf_16`` only. Leaves hold at most
+The flow builds both levels' clock trees with ``sg13g2_buf_16``. Leaves hold at most
 eight registers within 60 um, clock gates and macro pins are clustered in fours within
 100 um, repeaters stand every 300 um, and a tree driver with more than eight loads is
-split after the tree is built, so that every sink below it gains the same stage. The
-top's tree allows for the partitions' insertion delay from their timing views, so a
-partition's clock pin is reached earlier than the top's registers by about that delay.
-The top's root gates are placed at the mean position of their loads before the tree is
-built, because the tree's root buffer stands there and a size-1 gate cannot drive a long
-wire to it. The core root gate therefore sits about 600 um south of the die centre,
-which the plan named for it. The latencies that result are in the run records.
+split after the tree is built, so that every sink below it gains the same stage.
+
+At the top, the core and capture clocks each run from their pin at the south centre up a
+spine of buffers, one every 300 um, to their root gate at the die centre. The core root
+gate is fixed there in the floorplan and the capture root gate stands beside it. The
+free-running branch of each clock starts at the pin, ahead of the spine. The partitions'
+core and capture clock pins hang on an H-tree of the flow's own from each root gate: a
+trunk north to the band below the partition row, arms east and west to the middle of each
+partition pair, and from there to each pin, so the four paths are equal by symmetry. The
+tree builder makes every other tree below the pins, the spines and the gates, and does
+not balance them against each other.
+
+Balancing then follows from timed arrivals at the slow corner. The registers below each
+group's top buffer, up to the nearest clock gate, form a group, and each group gets a
+chain of ``sg13g2_buf_2`` ahead of its top buffer until its mean arrival is that of the
+latest group of its clock. A partition's pins count with the clock insertion of its
+timing view, so they are reached early by that amount. Port registers thus share one
+arrival per clock with the rest of their clock's registers. The latencies that result
+are in the run records.
 
 Memories
 --------
@@ -467,7 +479,11 @@ row lies the tree band with the partial-sum adders, the quadrature stage and the
 sequencer. The eight state macros stand at the centre in two rows of four around a
 cross-shaped channel: row 0 faces down (R0) and row 1 faces up (MX), so both rows' pins
 face the horizontal arm, which holds the read-modify-write datapath. The horizontal arm
-is 320 um high and the vertical arm 300 um wide. Neither macro passes vertical wires,
+is 320 um high and the vertical arm 300 um wide. The two macros of a pair stand a macro
+halo (20 um) apart, because their own Metal1 and N-well shapes reach their edges. The
+gap clears the kit's Metal1 space (M1.b, 0.18 um) and N-well spacing (NW.b1, 1.8 um)
+and leaves room for a TopMetal1 strap of the top's grid (2.2 um wide, with 1.64 um of
+space on each side). Rows stop a halo short of every macro, so no cell stands in the gap. Neither macro passes vertical wires,
 because both block Metal2 and Metal4, so every net between the south strip and the
 north half that does not go round the block uses the vertical arm, the capture wires of
 the two middle partitions among them. The macros' 2,000 signal pins all sit on Metal2 at
@@ -481,7 +497,9 @@ sit at the centre of the south edge, and ring, trigger, TAP, scan and reset pins
 the west edge.
 
 ``flow/floorplan.py`` derives both outlines from the synthesized cell area, so the
-numbers below follow the netlist.
+numbers below follow the netlist. The top's die is held within the die-area goal: where
+the area would exceed it, the width gives way first, down to the partition row, and the
+utilization rises instead.
 
 .. list-table::
    :header-rows: 1

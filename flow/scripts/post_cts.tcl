@@ -103,6 +103,39 @@ foreach net [expr { [info exists ::env(VFB_CLOCK_FAR_LOADS)] ? [$block getNets] 
 }
 utl::info FLW 959 "$far_groups groups of distant clock loads buffered"
 
+# designed branches to the partitions and balancing, where the step before the builder
+# set the partitions' pins aside (the top)
+set aside {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "vfb_subaperture" } {
+    foreach pin_name {core_clk capture_clk} {
+      set pin [$inst findITerm $pin_name]
+      if { [$pin getNet] eq "NULL" } {
+        lappend aside $pin
+      }
+    }
+  }
+}
+if { [llength $aside] } {
+  source $::env(VFB_SCRIPTS)/clock_tree.tcl
+  set partition_pins {}
+  foreach {clock gate_name} {core_clk u_core_gate/u_gate capture_clk u_capture_gate/u_gate} {
+    set insertion [partition_insertion $clock]
+    set pins {}
+    foreach pin $aside {
+      if { [[$pin getMTerm] getName] eq $clock } {
+        lappend pins $pin
+        lappend partition_pins [list $pin $insertion]
+      }
+    }
+    partition_tree [$block findInst $gate_name] $pins clkpart_[lindex [split $clock _] 0]
+    utl::info FLW 985 [format "%s: partitions' pins on a designed tree, aimed %.3f ns early" \
+      $clock $insertion]
+  }
+  balance_clock_groups $partition_pins 5
+  global_connect
+}
+
 # Port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists, and timing is repaired after.
 set ::clock_tree_built 1

@@ -39,7 +39,7 @@ export PLACE_DENSITY = 0.60
 export VFB_SCAN_GATED_FIRST = 1
 
 # clock tree
-export PRE_CTS_TCL = $(VFB_SCRIPTS)/root_gate_cts.tcl
+export PRE_CTS_TCL = $(VFB_SCRIPTS)/clock_design.tcl
 export VFB_CLOCK_FAR_LOADS = 1
 
 # routing
