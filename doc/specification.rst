@@ -415,28 +415,26 @@ access in progress, ``mbist_mode`` and ``test_mode``; its capture gate for ``cap
 and the registered write and ``test_mode``. Registers with load enables are gated by
 cells inferred at synthesis.
 
-The flow builds both levels' clock trees with ``sg13g2_buf_16``. Leaves hold at most
+The flow builds both levels' clock trees with ``sg13g2_buf_16`` only. Leaves hold at most
 eight registers within 60 um, clock gates and macro pins are clustered in fours within
 100 um, repeaters stand every 300 um, and a tree driver with more than eight loads is
-split after the tree is built, so that every sink below it gains the same stage.
+split after the tree is built, so that every sink below it gains the same stage. The
+top's tree allows for the partitions' insertion delay from their timing views, so a
+partition's clock pin is reached earlier than the top's registers by about that delay.
+The top's root gates are placed at the mean position of their loads before the tree is
+built, because the tree's root buffer stands there and a size-1 gate cannot drive a long
+wire to it. The core root gate therefore sits about 600 um south of the die centre,
+which the plan named for it. The latencies that result are in the run records.
 
-At the top, the core and capture clocks each run from their pin at the south centre up a
-spine of buffers, one every 300 um, to their root gate at the die centre. The core root
-gate is fixed there in the floorplan and the capture root gate stands beside it. The
-free-running branch of each clock starts at the pin, ahead of the spine. The partitions'
-core and capture clock pins hang on an H-tree of the flow's own from each root gate: a
-trunk north to the band below the partition row, arms east and west to the middle of each
-partition pair, and from there to each pin, so the four paths are equal by symmetry. The
-tree builder makes every other tree below the pins, the spines and the gates, and does
-not balance them against each other.
-
-Balancing then follows from timed arrivals at the slow corner. The registers below each
-group's top buffer, up to the nearest clock gate, form a group, and each group gets a
-chain of ``sg13g2_buf_2`` ahead of its top buffer until its mean arrival is that of the
-latest group of its clock. A partition's pins count with the clock insertion of its
-timing view, so they are reached early by that amount. Port registers thus share one
-arrival per clock with the rest of their clock's registers. The latencies that result
-are in the run records.
+A designed top tree is selected by ``VFB_CLOCK_DESIGN = 1``. The core and capture
+clocks then run up spines of buffers, one every 300 um, to root gates at the die centre,
+the partitions' core and capture pins hang on an H-tree of the flow's own from each root
+gate (a trunk to the band below the partition row, arms to the middle of each partition
+pair, then one branch to each pin), and the builder makes the other trees without
+balancing them. Chains of ``sg13g2_buf_2`` then raise each register group below a gate
+to the latest mean arrival of its clock at the slow corner, with a partition's pins
+counted with the insertion of its timing view. Its first build did not close, as the run
+records describe, so it is not the default.
 
 Memories
 --------

@@ -39,7 +39,15 @@ export PLACE_DENSITY = 0.60
 export VFB_SCAN_GATED_FIRST = 1
 
 # clock tree
+# VFB_CLOCK_DESIGN = 1 selects the designed tree (spines, partition H-trees, balancing
+# from timed arrivals). It is not the default yet, because its first build put the spines behind
+# the builder's own tree and the gated roots 560 um from their gates.
+VFB_CLOCK_DESIGN ?= 0
+ifeq ($(VFB_CLOCK_DESIGN),1)
 export PRE_CTS_TCL = $(VFB_SCRIPTS)/clock_design.tcl
+else
+export PRE_CTS_TCL = $(VFB_SCRIPTS)/root_gate_cts.tcl
+endif
 export VFB_CLOCK_FAR_LOADS = 1
 
 # routing
