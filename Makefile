@@ -344,7 +344,7 @@ port_skew = $(call orfs,$(TOP)) CORNERS=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scrip
 port-skew-top:
 	status=0; \
 	for mode in $(PORT_SKEW_MODES); do \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    $(call port_skew,$$mode,$$corner) || status=1; \
 	  done; \
 	done; \

@@ -20,7 +20,27 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VFB_STAGE).odb
 set ::env(SIGNOFF_MODE) $mode
 cd $::env(VFB_ROOT)
+
 read_sdc constraints/vfb_top/$mode.sdc
+
+# An input bounded by set_max_delay -ignore_clock_latency (a reset, or the trigger) is
+# not timed from the clock's mean, and sign-off leaves its registers out. Those inputs
+# are found in the constraints as the timer holds them.
+set written $::env(OBJECTS_DIR)/port_skew_${mode}_$skew_corner.sdc
+write_sdc -no_timestamp $written
+set file [open $written]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+set ::bounded_inputs {}
+foreach line [split $text "\n"] {
+  if { ![string match set_max_delay* $line] || ![string match *-ignore_clock_latency* $line]
+       || ![regexp -- {-from (.*?)( -to | -through |$)} $line -> from] } {
+    continue
+  }
+  foreach {match name} [regexp -all -inline {get_ports \{?([^\]\}]+)\}?\]} $from] {
+    lappend ::bounded_inputs $name
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -82,47 +102,41 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set inputs {}
-foreach port [all_inputs] {
-  if { [get_full_name $port] ni $clock_ports } {
-    lappend inputs $port
-  }
-}
 
+# Each port is searched alone, so that a register reached from a bounded input and a
+# timed one is still found on the timed path.
 set registers [dict create]
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
-                -endpoint_path_count 1] {
-  set clock [same_clock $path]
-  if { $clock eq "" } {
+foreach port [all_inputs] {
+  set port_name [get_full_name $port]
+  if { $port_name in $clock_ports || $port_name in $::bounded_inputs } {
     continue
   }
-  set clock_pin [port_register [get_property $path endpoint]]
-  if { $clock_pin ne "" } {
-    dict set registers $clock_pin $clock
+  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1] {
+    set clock [same_clock $path]
+    if { $clock eq "" } {
+      continue
+    }
+    set clock_pin [port_register [get_property $path endpoint]]
+    if { $clock_pin ne "" } {
+      dict set registers $clock_pin $clock
+    }
   }
 }
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
-                -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-  set clock [same_clock $path]
-  if { $clock eq "" } {
-    continue
-  }
-  set clock_pin [port_register [get_property $path startpoint]]
-  if { $clock_pin ne "" } {
-    dict set registers $clock_pin $clock
-  }
-}
-
-# The register ports' held data goes to the ring node through a qualified crossing and
-# is counted with the port registers of its clock.
-foreach inst [$block getInsts] {
-  if { [regexp {^u_(top|capture)_regs/u_port/held_} [$inst getName]]
-       && [string match sg13g2_*df* [[$inst getMaster] getName]] } {
-    set iterm [$inst findITerm CLK]
-    lassign [clock_source $iterm] clock inverted
-    dict set registers [$iterm getName] $clock
+foreach port [all_outputs] {
+  foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    set clock [same_clock $path]
+    if { $clock eq "" } {
+      continue
+    }
+    set clock_pin [port_register [get_property $path startpoint]]
+    if { $clock_pin ne "" } {
+      dict set registers $clock_pin $clock
+    }
   }
 }
+utl::info FLW 998 "$mode: inputs left out as bounded, not timed: [lsort -unique $::bounded_inputs]"
 
 set report [open $::env(REPORTS_DIR)/port_skew_$::env(VFB_STAGE)_${mode}_$skew_corner.txt w]
 set by_clock [dict create]
