@@ -404,3 +404,88 @@ proc balance_clock_groups { partition_pins rounds } {
   }
   estimate_parasitics -placement
 }
+
+# Inputs bounded by set_max_delay -ignore_clock_latency (resets, the trigger) are not
+# timed from the clock's mean, and sign-off leaves their registers out of the port
+# registers. They are read from the constraints as the timer holds them.
+proc bounded_inputs { written } {
+  write_sdc -no_timestamp $written
+  set file [open $written]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  set names {}
+  foreach line [split $text "\n"] {
+    if { ![string match set_max_delay* $line] || ![string match *-ignore_clock_latency* $line]
+         || ![regexp -- {-from (.*?)( -to | -through |$)} $line -> from] } {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {get_ports \{?([^\]\}]+)\}?\]} $from] {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc port_register { pin } {
+  set cell [get_cells -quiet -of_objects $pin]
+  if { [llength $cell] != 1 } {
+    return ""
+  }
+  # the database escapes the brackets of flattened register names
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+  if { $inst eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+    return ""
+  }
+  return [[$inst findITerm CLK] getName]
+}
+
+proc same_clock { path } {
+  if { $path eq "NULL" || $path eq "" } {
+    return ""
+  }
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  if { $start_clock in {"" NULL} || $end_clock in {"" NULL} } {
+    return ""
+  }
+  set clock [get_name $start_clock]
+  return [expr { $clock eq [get_name $end_clock] ? $clock : "" }]
+}
+
+# Port registers as sign-off counts them: registers at the ends of timed paths between
+# ports and registers of one clock, as a dict of clock pin to clock. Each input is
+# searched alone, so that a register that a bounded input also reaches is still found.
+proc port_registers { skip_inputs } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set registers [dict create]
+  foreach port [all_inputs] {
+    set port_name [get_full_name $port]
+    if { $port_name in $clock_ports || $port_name in $skip_inputs } {
+      continue
+    }
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      set clock [same_clock $path]
+      set clock_pin [port_register [get_property $path endpoint]]
+      if { $clock ne "" && $clock_pin ne "" } {
+        dict set registers $clock_pin $clock
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+      set clock [same_clock $path]
+      set clock_pin [port_register [get_property $path startpoint]]
+      if { $clock ne "" && $clock_pin ne "" } {
+        dict set registers $clock_pin $clock
+      }
+    }
+  }
+  return $registers
+}

@@ -23,24 +23,6 @@ cd $::env(VFB_ROOT)
 
 read_sdc constraints/vfb_top/$mode.sdc
 
-# An input bounded by set_max_delay -ignore_clock_latency (a reset, or the trigger) is
-# not timed from the clock's mean, and sign-off leaves its registers out. Those inputs
-# are found in the constraints as the timer holds them.
-set written $::env(OBJECTS_DIR)/port_skew_${mode}_$skew_corner.sdc
-write_sdc -no_timestamp $written
-set file [open $written]
-set text [string map [list "\\\n" " "] [read $file]]
-close $file
-set ::bounded_inputs {}
-foreach line [split $text "\n"] {
-  if { ![string match set_max_delay* $line] || ![string match *-ignore_clock_latency* $line]
-       || ![regexp -- {-from (.*?)( -to | -through |$)} $line -> from] } {
-    continue
-  }
-  foreach {match name} [regexp -all -inline {get_ports \{?([^\]\}]+)\}?\]} $from] {
-    lappend ::bounded_inputs $name
-  }
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -70,73 +52,9 @@ if { [info exists ::env(VFB_PORT_SKEW_SELF_TEST)] && $::env(VFB_PORT_SKEW_SELF_T
 }
 
 # registers at the ends of paths from and to ports of the same clock
-proc port_register { pin } {
-  set cell [get_cells -quiet -of_objects $pin]
-  if { [llength $cell] != 1 } {
-    return ""
-  }
-  # the database escapes the brackets of flattened register names
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
-  if { $inst eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
-    return ""
-  }
-  return [[$inst findITerm CLK] getName]
-}
-
-proc same_clock { path } {
-  if { $path eq "NULL" || $path eq "" } {
-    return ""
-  }
-  set start_clock [get_property $path startpoint_clock]
-  set end_clock [get_property $path endpoint_clock]
-  if { $start_clock in {"" NULL} || $end_clock in {"" NULL} } {
-    return ""
-  }
-  set clock [get_name $start_clock]
-  return [expr { $clock eq [get_name $end_clock] ? $clock : "" }]
-}
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-# Each port is searched alone, so that a register reached from a bounded input and a
-# timed one is still found on the timed path.
-set registers [dict create]
-foreach port [all_inputs] {
-  set port_name [get_full_name $port]
-  if { $port_name in $clock_ports || $port_name in $::bounded_inputs } {
-    continue
-  }
-  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000000 \
-                  -endpoint_path_count 1] {
-    set clock [same_clock $path]
-    if { $clock eq "" } {
-      continue
-    }
-    set clock_pin [port_register [get_property $path endpoint]]
-    if { $clock_pin ne "" } {
-      dict set registers $clock_pin $clock
-    }
-  }
-}
-foreach port [all_outputs] {
-  foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000000 \
-                  -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
-    set clock [same_clock $path]
-    if { $clock eq "" } {
-      continue
-    }
-    set clock_pin [port_register [get_property $path startpoint]]
-    if { $clock_pin ne "" } {
-      dict set registers $clock_pin $clock
-    }
-  }
-}
-utl::info FLW 998 "$mode: inputs left out as bounded, not timed: [lsort -unique $::bounded_inputs]"
+set bounded [bounded_inputs $::env(OBJECTS_DIR)/port_skew_${mode}_$skew_corner.sdc]
+utl::info FLW 998 "$mode: inputs left out as bounded, not timed: $bounded"
+set registers [port_registers $bounded]
 
 set report [open $::env(REPORTS_DIR)/port_skew_$::env(VFB_STAGE)_${mode}_$skew_corner.txt w]
 set by_clock [dict create]

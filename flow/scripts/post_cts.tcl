@@ -281,6 +281,11 @@ foreach clock [expr { $gate_buffers > 0 ? [all_clocks] : {} }] {
 }
 utl::info FLW 961 "$delay_removed delay buffers removed after the gate buffers"
 
+# port-register branches
+if { [info exists ::env(VFB_PORT_TEST_PINS)] } {
+  source $::env(VFB_SCRIPTS)/port_branches.tcl
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -49,6 +49,9 @@ else
 export PRE_CTS_TCL = $(VFB_SCRIPTS)/root_gate_cts.tcl
 endif
 export VFB_CLOCK_FAR_LOADS = 1
+# Port registers get branches of their own after the tree (port_branches.tcl), judged
+# in the functional mode and, with these pins held at 1, in shift.
+export VFB_PORT_TEST_PINS = test_mode scan_en
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
