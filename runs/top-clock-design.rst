@@ -25,55 +25,57 @@ top was routed.
 Port registers before
 ---------------------
 
-Port registers are taken as sign-off describes them: every register at the end of a
-timed path from or to a port of its own clock, and the register ports' held data.
 ``flow/scripts/port_skew.tcl`` (``make port-skew-top STAGE=4_cts``) reads each mode's
 sign-off constraints on the tree-stage database with placement parasitics, one corner a
-session, and compares each port register's arrival with its clock's mean. It is the
-project's own check, not sign-off's clocks check, which only a whole sign-off run judges. Its
-self-test (``make check-port-skew``) delays ``u_result_fifo/result_valid`` by 12 buffers.
-On the main build's tree (flow of ``03de958``, func at the fast corner, which otherwise
-passes) core_clk then failed at +0.592 ns against 0.5 ns.
+session, and compares each port register's arrival with the mean of its clock's port
+registers. It is the project's own check, not sign-off's clocks check, which only a whole
+sign-off run judges.
 
-The main build's tree, by this check (worst deviation from the mean, in ns):
+A port register is a register at either end of a timed path between a port and a
+register of the same clock. Each input is searched on its own. Inputs bounded by
+``set_max_delay -ignore_clock_latency`` (the resets and ``trigger`` outside shift) are
+left out, since they are not timed from the clock's mean, and they are read from the
+constraints as the timer holds them (``write_sdc``). The register ports' held data is no
+longer added as a whole; only the held registers that end a scan chain are port
+registers. The first version counted 295, 105, 74 and 25 port registers in func and 365
+capture registers in shift. On the main build's tree (``before``, the database that
+became eco2) the check now counts 260 capture_clk, 71 core_clk, 73 ring_clk and 23 tck
+registers in func and 333 capture_clk registers in shift, which are sign-off's counts
+for eco2. The placement of this build stitches its scan chains differently, and there
+the counts are 260, 70, 73 and 23, and 332 in shift.
+
+Its self-test (``make check-port-skew``) delays ``u_result_fifo/result_valid`` by 12
+buffers. On the tree of this build it fails as it must, with core_clk at +1.338 ns
+against 0.5 ns (``FLW-0996``), while every other clock passes.
+
+The main build's tree, by the aligned check at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, corner
+   * - Mode
      - capture_clk
      - core_clk
      - ring_clk
      - tck
-   * - func and mbist, slow
-     - +1.165 (295 registers, 38 over 0.75)
-     - -0.863 (105, 5 over 0.5)
-     - +0.310
-     - +0.681
-   * - func and mbist, fast
-     - +0.237
-     - -0.308
-     - -0.398
-     - +0.427
-   * - shift, slow (limit 1.2)
-     - +1.139 (365)
-     - +0.597 (628)
+   * - func and mbist
+     - +1.316 (3 over 0.75)
+     - -0.757 (4 over 0.5)
+     - +0.314
+     - +0.193
+   * - shift (limit 1.2)
+     - +1.246 (2 over)
+     - +0.626
      - +0.331
      - +0.643
-   * - shift, fast
-     - -0.375
-     - +0.413
-     - -0.369
-     - -0.398
 
-The worst are the register ports' held data behind their own clock gate (+1.165 ns at
-``u_capture_regs/u_port/held_status[1]``) and the first register of a scan chain. Because
-``scan_in`` is timed against the clock of its chain in every mode, a chain's first and
-last registers are port registers in func too (``u_autocorr/write_data[18]``, -0.863 ns).
-Any register near the west edge can end a chain, so the whole tree of a clock has to
-arrive together, not only a branch for the named port registers. Insertion at the
-registers was 5.14 / 5.64 / 6.30 ns (core, min / mean / max) and 5.38 / 5.78 / 6.88 ns
-(capture) at the slow corner (``clock-tree-rework.rst``).
+The late capture registers are ``u_capture/valid_q`` and two held registers at scan
+chain ends behind ``u_capture_regs/u_port/_04_``. The early core registers are the
+first registers of scan chains (``u_autocorr/write_data[18]``, -0.757 ns, and state
+RAM read registers), because ``scan_in`` is timed against the clock of its chain in
+every mode. Insertion at the sinks of that tree, from its clock report at the slow
+corner, is 3.670 / 5.636 / 6.302 ns (core_clk, min / mean / max) and
+3.294 / 5.769 / 6.879 ns (capture_clk).
 
 Designed tree
 -------------
@@ -136,6 +138,122 @@ stopped. No tree-stage database was written, so neither the port-register check 
 ``make timing-top STAGE=4_cts`` has figures for the designed tree. The designed tree is
 therefore not the default, and the committed flow still builds the earlier tree.
 
+Port-register branches
+----------------------
+
+The default flow keeps the builder's tree with the root gates at the mean of their
+loads, and then gives the port registers branches of their own
+(``flow/scripts/port_branches.tcl``, sourced by ``post_cts.tcl`` ahead of the timing
+repair, set by ``VFB_PORT_TEST_PINS``). In the flow's session it finds the port
+registers as the check does, in func and then in shift (``test_mode`` and ``scan_en``
+held at 0 or 1), and takes the mean arrival of each clock's port registers at the slow
+corner. Port registers on one leaf net that stand more than 40% of the limit from that
+mean form a group, and each group moves:
+
+- A late group is fed by a new ``sg13g2_buf_8`` beside it, whose input taps the latest
+  net above it that arrives at least 0.25 ns before the mean and has fewer than 8 loads.
+- Where that tap lies above a clock gate, the gate is cloned for the group, with the
+  same clock, enable and test inputs, and the clone drives the group. The original gate
+  keeps its other registers, so the netlist stays equivalent.
+- An early group waits behind ``sg13g2_buf_2`` stages on a leaf of its own until it is
+  within half the margin.
+- Buffers and gates left without loads by a move are removed.
+
+Each move is measured again, and up to three rounds are made for each clock, because a
+move shifts the mean a little. The step created 77 cells, of which 42 tap buffers, 13
+padding buffers and 3 gate clones remain (``portgate_*``, for
+``u_top_regs/u_port/held_read_data[27]`` and ``[28]`` and
+``u_capture_regs/u_port/held_read_data[23]``). The 256 capture data registers
+(``u_capture/data_q``) and the 49 result registers stay behind their shared gates, since
+they make up the mean. Their branches are therefore balanced to them, not built apart
+from the internal registers, and the target is the port registers' own mean rather than
+that of the internal registers they exchange data with.
+
+The tree stage of this build (``make cts`` with this flow, two threads, then
+``make port-skew-top STAGE=4_cts``), worst deviation from the mean in ns, every limit met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - capture_clk (0.75)
+     - core_clk (0.5)
+     - ring_clk (1.2)
+     - tck (1.2)
+   * - func and mbist, slow
+     - +0.288
+     - +0.309
+     - +0.414
+     - +0.216
+   * - func and mbist, typical
+     - -0.333
+     - +0.236
+     - -0.166
+     - +0.336
+   * - func and mbist, fast
+     - -0.414
+     - +0.317
+     - -0.249
+     - +0.371
+   * - shift, slow (1.2 for all)
+     - -0.445
+     - +0.734
+     - +0.401
+     - +0.397
+   * - shift, typical
+     - -0.523
+     - +0.752
+     - -0.157
+     - -0.483
+   * - shift, fast
+     - -0.517
+     - +0.766
+     - -0.232
+     - -0.498
+
+The worst core_clk register in shift is ``u_velocity/u_arctan2/busy[2]``, which the step
+judged against its own margin of 0.48 ns and left at +0.739 ns. The tree and timing at
+the stage, against the main build's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Main build's tree
+     - Branches (default)
+     - Branches, buffer beside root gates
+   * - core_clk sinks, min / mean / max
+     - 3.670 / 5.636 / 6.302 ns
+     - 3.922 / 6.032 / 6.820 ns
+     - 3.849 / 5.938 / 6.505 ns
+   * - capture_clk sinks
+     - 3.294 / 5.769 / 6.879 ns
+     - 3.489 / 6.059 / 7.017 ns
+     - 3.402 / 5.979 / 7.018 ns
+   * - ring_clk sinks
+     - 3.515 / 4.388 / 4.727 ns
+     - 4.161 / 5.157 / 5.569 ns
+     - 4.161 / 4.886 / 5.031 ns
+   * - setup / hold after the repair
+     - +0.22 / +0.06 ns
+     - +0.20 / +0.07 ns
+     - +0.20 / +0.07 ns
+   * - hold buffers
+     - 2,239
+     - 2,720
+     - 2,713
+
+Sink figures come from ``make clock-report-top STAGE=4_cts``. ``make timing-top
+STAGE=4_cts`` on the default gives setup +0.203 ns and hold +0.087 ns at slow, and setup
++2.115 ns and hold +0.069 ns at fast. Insertion rose by about 0.4 ns against the main
+build. That build had another placement, and the tree before the step was not saved, so
+the two causes were not separated. The last column sets the partition's buffer beside
+every clock gate with more than one load (``VFB_CLOCK_GATE_BUFFER = sg13g2_buf_8``, which
+at the top means the two root gates) and its trim of delay buffers, which removed 21.
+It lowered the core mean by 0.09 ns and the core maximum by 0.3 ns, but its port
+registers were not checked, so it is not the default. The root gates were not moved back
+to the die centre.
+
 RTL structure
 -------------
 
@@ -153,11 +271,16 @@ RTL structure
 What is open
 ------------
 
-- The designed tree needs the spine placed after the builder (or the free-running branch
-  on a net of its own), a buffer beside each gate that drives its gated root, and the
-  root buffers at the root point. Then balancing from timed arrivals can be judged.
-- Setup and hold after the tree, and the port-register check in every mode, for a tree
-  that completes.
+- Global route of the default tree stage: see below.
+- Sign-off's clocks check needs a routed and extracted top, so the figures above are
+  the project's check at placement parasitics only.
+- The capture data and result registers are balanced rather than on branches of their
+  own. A branch built apart would need the input register block of ``vfb_capture.sv``
+  on ``clk`` behind its own gate, and a separate enable for ``result_data`` in
+  ``vfb_result_fifo.sv``.
+- The buffer beside the root gates was not checked for port-register skew, and root
+  gates at the die centre were not tried with it.
+- The designed tree (``VFB_CLOCK_DESIGN = 1``) was not rebuilt.
 - The kit's decks on a routed top with the gap.
 - The ECO's clock taps (``VFB_ECO_PORT_SKEW``, ``VFB_ECO_SHIFT_PORT_SKEW``,
-  ``VFB_ECO_GATE_MOVE_MAX``) stay until a tree meets the port-register limits by itself.
+  ``VFB_ECO_GATE_MOVE_MAX``) stay until a routed top meets the limits without them.

@@ -248,4 +248,4 @@ foreach {mode test_value} {func 0 shift 1} {
   }
   unset_case_analysis $::test_pins
 }
-utl::info FLW 964 "$::branch_count cells on port-register branches"
+utl::info FLW 964 "$::branch_count cells added for port-register branches"
