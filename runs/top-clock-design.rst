@@ -250,8 +250,9 @@ build. That build had another placement, and the tree before the step was not sa
 the two causes were not separated. The last column sets the partition's buffer beside
 every clock gate with more than one load (``VFB_CLOCK_GATE_BUFFER = sg13g2_buf_8``, which
 at the top means the two root gates) and its trim of delay buffers, which removed 21.
-It lowered the core mean by 0.09 ns and the core maximum by 0.3 ns, but its port
-registers were not checked, so it is not the default. The root gates were not moved back
+It lowered the core mean by 0.09 ns and the core maximum by 0.3 ns. Its port
+registers were checked only in func at the slow corner, where they pass (worst
+capture_clk +0.427 ns), so it is not the default. The root gates were not moved back
 to the die centre.
 
 RTL structure
@@ -278,8 +279,8 @@ What is open
   own. A branch built apart would need the input register block of ``vfb_capture.sv``
   on ``clk`` behind its own gate, and a separate enable for ``result_data`` in
   ``vfb_result_fifo.sv``.
-- The buffer beside the root gates was not checked for port-register skew, and root
-  gates at the die centre were not tried with it.
+- The buffer beside the root gates was checked for port-register skew only in func at
+  slow, and root gates at the die centre were not tried with it.
 - The designed tree (``VFB_CLOCK_DESIGN = 1``) was not rebuilt.
 - The kit's decks on a routed top with the gap.
 - The ECO's clock taps (``VFB_ECO_PORT_SKEW``, ``VFB_ECO_SHIFT_PORT_SKEW``,
