@@ -1,5 +1,5 @@
-Top: state macro gap and a designed clock tree
-==============================================
+Top: state macro gap and the clock tree
+====================================
 
 State macro gap
 ---------------
@@ -255,6 +255,22 @@ registers were checked only in func at the slow corner, where they pass (worst
 capture_clk +0.427 ns), so it is not the default. The root gates were not moved back
 to the die centre.
 
+Global route
+------------
+
+The default tree stage was routed globally (the flow's ``grt`` stage, two threads, since
+two more were taken by the checks). The router left no overflow::
+
+   Total          7434469        792348           10.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 6618031 um
+
+Setup after the route was -0.524 ns at ``u_sequencer/product_x[31]`` (the main build
+had -0.233 ns there), and the repair met it at +0.008 ns. Hold repair found 759
+endpoints (886 in the main build) and, after 630 iterations, still stood at -0.302 ns at
+``u_pending_sync/stage1_q[0]/SCD`` when the run was stopped to keep within the time
+given. No global-route database was written, so the port-register check was not run
+there.
+
 RTL structure
 -------------
 
@@ -272,7 +288,8 @@ RTL structure
 What is open
 ------------
 
-- Global route of the default tree stage: see below.
+- A complete global route, and the port-register check on it. Hold at
+  ``u_pending_sync/stage1_q[0]/SCD`` (-0.302 ns) was not repaired within 630 iterations.
 - Sign-off's clocks check needs a routed and extracted top, so the figures above are
   the project's check at placement parasitics only.
 - The capture data and result registers are balanced rather than on branches of their
