@@ -1,5 +1,5 @@
 Top: state macro gap and the clock tree
-====================================
+=======================================
 
 State macro gap
 ---------------
