@@ -426,6 +426,16 @@ built, because the tree's root buffer stands there and a size-1 gate cannot driv
 wire to it. The core root gate therefore sits about 600 um south of the die centre,
 which the plan named for it. The latencies that result are in the run records.
 
+A designed top tree is selected by ``VFB_CLOCK_DESIGN = 1``. The core and capture
+clocks then run up spines of buffers, one every 300 um, to root gates at the die centre,
+the partitions' core and capture pins hang on an H-tree of the flow's own from each root
+gate (a trunk to the band below the partition row, arms to the middle of each partition
+pair, then one branch to each pin), and the builder makes the other trees without
+balancing them. Chains of ``sg13g2_buf_2`` then raise each register group below a gate
+to the latest mean arrival of its clock at the slow corner, with a partition's pins
+counted with the insertion of its timing view. Its first build did not close, as the run
+records describe, so it is not the default.
+
 Memories
 --------
 
@@ -467,7 +477,11 @@ row lies the tree band with the partial-sum adders, the quadrature stage and the
 sequencer. The eight state macros stand at the centre in two rows of four around a
 cross-shaped channel: row 0 faces down (R0) and row 1 faces up (MX), so both rows' pins
 face the horizontal arm, which holds the read-modify-write datapath. The horizontal arm
-is 320 um high and the vertical arm 300 um wide. Neither macro passes vertical wires,
+is 320 um high and the vertical arm 300 um wide. The two macros of a pair stand a macro
+halo (20 um) apart, because their own Metal1 and N-well shapes reach their edges. The
+gap clears the kit's Metal1 space (M1.b, 0.18 um) and N-well spacing (NW.b1, 1.8 um)
+and leaves room for a TopMetal1 strap of the top's grid (2.2 um wide, with 1.64 um of
+space on each side). Rows stop a halo short of every macro, so no cell stands in the gap. Neither macro passes vertical wires,
 because both block Metal2 and Metal4, so every net between the south strip and the
 north half that does not go round the block uses the vertical arm, the capture wires of
 the two middle partitions among them. The macros' 2,000 signal pins all sit on Metal2 at
@@ -481,7 +495,9 @@ sit at the centre of the south edge, and ring, trigger, TAP, scan and reset pins
 the west edge.
 
 ``flow/floorplan.py`` derives both outlines from the synthesized cell area, so the
-numbers below follow the netlist.
+numbers below follow the netlist. The top's die is held within the die-area goal: where
+the area would exceed it, the width gives way first, down to the partition row, and the
+utilization rises instead.
 
 .. list-table::
    :header-rows: 1
