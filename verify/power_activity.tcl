@@ -106,32 +106,58 @@ record activity_unannotated_pins $unannotated
 
 # power by instance
 # standard-cell power leaves out the SRAM macros, which are listed apart
+# An instance counts as clock when every output it has is on the clock network, the
+# rule by which report_power forms its Clock group.
+proc in_clock_network { cell } {
+  set pins [$cell pin_iterator]
+  set clock 1
+  while { [$pins has_next] } {
+    set pin [$pins next]
+    if { [get_property $pin direction] in {output tristate bidirect} && ![sta::is_clock $pin] } {
+      set clock 0
+      break
+    }
+  }
+  $pins finish
+  return $clock
+}
+
 set handle [open [file join $out instances.tsv] w]
-puts $handle "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+puts $handle "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 array set level_power {}
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage total
-  puts $handle "$name\t$master\t$internal\t$switching\t$leakage\t$total"
+  if { [string match RM_IHPSG13_* $master] } {
+    set group macro
+  } elseif { [in_clock_network $cell] } {
+    set group clock
+  } else {
+    set group logic
+  }
+  puts $handle "$name\t$master\t$group\t$internal\t$switching\t$leakage\t$total"
   set level top
   regexp {^(u_subaperture[0-3])/} $name -> level
-  set kind [expr { [string match RM_IHPSG13_* $master] ? "macro" : "cells" }]
-  if { ![info exists level_power($level,$kind)] } {
-    set level_power($level,$kind) 0.0
+  set kind [expr { $group eq "macro" ? "macro" : "cells" }]
+  foreach {key value} [list $kind $total leakage $leakage clock [expr { $group eq "clock" ? $total : 0.0 }]] {
+    if { ![info exists level_power($level,$key)] } {
+      set level_power($level,$key) 0.0
+    }
+    set level_power($level,$key) [expr { $level_power($level,$key) + $value }]
   }
-  set level_power($level,$kind) [expr { $level_power($level,$kind) + $total }]
 }
 close $handle
 
 set cells 0.0
 set macros 0.0
 foreach level [concat top $partitions] {
-  foreach kind {cells macro} {
+  foreach kind {cells macro clock leakage} {
     if { ![info exists level_power($level,$kind)] } {
       error "no $kind power found in $level"
     }
-    record power_${kind}_${level}_mw [format %.4f [expr { 1e3 * $level_power($level,$kind) }]]
+    set digits [expr { $kind eq "leakage" ? 6 : 4 }]
+    record power_${kind}_${level}_mw [format %.${digits}f [expr { 1e3 * $level_power($level,$kind) }]]
   }
   set cells [expr { $cells + $level_power($level,cells) }]
   set macros [expr { $macros + $level_power($level,macro) }]

@@ -21,6 +21,7 @@ set power_file [need_file [setting GRID_POWER]]
 set scale [setting GRID_SCALE 1.0]
 set supply [setting GRID_SUPPLY_V 1.2]
 set out [setting GRID_OUT]
+set currents [setting GRID_CURRENTS 0]
 file mkdir $out
 set summary [open [file join $out summary.txt] w]
 
@@ -85,14 +86,36 @@ record power_mw [format %.4f [expr { 1e3 * $expected }]]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# tap shapes, for the currents through them
+set handle [open [file join $out taps.tsv] w]
+puts $handle "net\tlayer\txmin\tymin\txmax\tymax"
+foreach name {VDD VSS} {
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $handle [join [list $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax]] \t]
+      }
+    }
+  }
+}
+close $handle
+set units [$block getDbUnitsPerMicron]
+record units_per_um $units
+record die_width_um [expr { double([[$block getDieArea] dx]) / $units }]
+record die_height_um [expr { double([[$block getDieArea] dy]) / $units }]
+
 # drop by rail
 foreach name {VDD VSS} {
   tee -variable connectivity [list check_power_grid -net $name]
   if { ![regexp {All shapes on net \S+ are connected} $connectivity] } {
     error "$name grid is not connected"
   }
-  tee -variable report \
-    [list analyze_power_grid -net $name -voltage_file [file join $out $name.voltage.csv]]
+  set options [list -net $name -voltage_file [file join $out $name.voltage.csv]]
+  if { $currents } {
+    lappend options -enable_em -em_outfile [file join $out $name.current.csv]
+  }
+  tee -variable report [list analyze_power_grid {*}$options]
   if { ![regexp {Total power\s*:\s*(\S+) W} $report -> total]
        || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $report -> worst] } {
     error "IR report for $name not understood"

@@ -4,6 +4,7 @@ levels' grids at those loads and at 1.25 times the workload."""
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -11,7 +12,11 @@ import sys
 import time
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "verify"))
+import drop_map  # noqa: E402
+
 FLOW = ROOT / "build" / "flow"
 VERIFY = ROOT / "verify"
 RUNS = ("workload", "idle", "half")
@@ -117,13 +122,19 @@ def power_check(args, activities):
                      f"{values.get('activity_annotated_pct', '-'):>8}%  {results[run]['activity']} "
                      f"({results[run]['seconds']:.0f} s)")
     lines.append("")
-    lines.append("Power by level, standard cells and SRAM macros apart (mW):")
-    lines.append(f"{'run':9} {'level':15} {'cells':>10} {'macros':>10}")
+    lines.append("Power by level, standard cells and SRAM macros apart, with the clock network's "
+                 "cells and all leakage within them (mW):")
+    lines.append(f"{'run':9} {'level':15} {'cells':>10} {'macros':>10} {'total':>10} {'clock':>10} "
+                 f"{'leakage':>10}")
     for run in RUNS:
         values = results[run]["values"]
         for level in ("top",) + PARTITIONS:
-            lines.append(f"{run:9} {level:15} {values.get(f'power_cells_{level}_mw', '-'):>10} "
-                         f"{values.get(f'power_macro_{level}_mw', '-'):>10}")
+            cells = values.get(f"power_cells_{level}_mw")
+            macros = values.get(f"power_macro_{level}_mw")
+            total = f"{float(cells) + float(macros):.4f}" if cells and macros else "-"
+            lines.append(f"{run:9} {level:15} {cells or '-':>10} {macros or '-':>10} {total:>10} "
+                         f"{values.get(f'power_clock_{level}_mw', '-'):>10} "
+                         f"{values.get(f'power_leakage_{level}_mw', '-'):>10}")
     lines.append("")
 
     macros = {}
@@ -133,7 +144,7 @@ def power_check(args, activities):
             continue
         with open(instances) as handle:
             for line in handle:
-                name, cell, *_powers, total = line.rstrip("\n").split("\t")
+                name, cell, _group, *_powers, total = line.rstrip("\n").split("\t")
                 if cell.startswith("RM_IHPSG13_"):
                     macros.setdefault(name, {})[run] = 1e3 * float(total)
     if macros:
@@ -145,6 +156,8 @@ def power_check(args, activities):
         lines.append("")
 
     problems = [f"{run}: {problem}" for run in RUNS for problem in results[run]["problems"]]
+    if not problems:
+        problems += clock_group_check(args, results, lines)
     if not problems:
         workload = results["workload"]["values"]
         idle = results["idle"]["values"]
@@ -164,6 +177,25 @@ def power_check(args, activities):
     return results, problems
 
 
+def clock_group_check(args, results, lines):
+    """The clock power summed by level must match report_power's own Clock group."""
+    problems = []
+    for run in RUNS:
+        report = args.out / run / "power.json"
+        if not report.is_file():
+            problems.append(f"{run}: missing {report}")
+            continue
+        reported = 1e3 * float(json.loads(report.read_text())["Clock"]["total"])
+        values = results[run]["values"]
+        summed = sum(float(values[f"power_clock_{level}_mw"]) for level in ("top",) + PARTITIONS)
+        lines.append(f"{run:9} clock network {summed:.4f} mW by level, {reported:.4f} mW in report_power")
+        if abs(summed - reported) > 0.005 * reported + 0.001:
+            problems.append(f"{run}: clock power by level sums to {summed:.4f} mW, "
+                            f"report_power gives {reported:.4f} mW")
+    lines.append("")
+    return problems
+
+
 # grid
 
 def level_tables(instances, out):
@@ -174,7 +206,7 @@ def level_tables(instances, out):
     with open(instances) as handle:
         next(handle)
         for line in handle:
-            name, _cell, _internal, _switching, _leakage, total = line.rstrip("\n").split("\t")
+            name, _cell, _group, _internal, _switching, _leakage, total = line.rstrip("\n").split("\t")
             power = float(total)
             level, _, rest = name.partition("/")
             if level in partitions and rest:
@@ -194,10 +226,11 @@ def level_tables(instances, out):
     return paths, chosen
 
 
-def grid_session(level, database, table, scale, args, out):
+def grid_session(level, database, table, scale, args, out, currents=False):
     env = dict(os.environ)
     env.update(GRID_DATABASE=str(database), GRID_LEVEL=level, GRID_POWER=str(table),
-               GRID_SCALE=str(scale), GRID_SUPPLY_V=str(args.supply), GRID_OUT=str(out))
+               GRID_SCALE=str(scale), GRID_SUPPLY_V=str(args.supply), GRID_OUT=str(out),
+               GRID_CURRENTS="1" if currents else "0")
     values, problems, seconds = run_tool(
         ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
          str(VERIFY / "power_grid.tcl")], env, out, "openroad.log", args.timeout)
@@ -206,6 +239,54 @@ def grid_session(level, database, table, scale, args, out):
 
 LOADS = (("workload", "workload", 1.0), ("idle", "idle", 1.0), ("half", "half", 1.0),
          ("workload_1.25", "workload", 1.25))
+EDGES = ("south", "west", "north", "east")
+
+
+def tap_currents(folder, values):
+    """Current through each supply pin shape of a grid run with its resistor currents: the
+    sum over the resistors that join a node on the pin's shape to a node off it. Every such
+    current flows away from (VDD) or towards (VSS) the source, so magnitudes add."""
+    scale = float(values["units_per_um"])
+    die = (float(values["die_width_um"]), float(values["die_height_um"]))
+    taps = {}
+    with open(folder / "taps.tsv") as handle:
+        next(handle)
+        for line in handle:
+            net, layer, *corners = line.rstrip("\n").split("\t")
+            x0, y0, x1, y1 = (int(value) / scale for value in corners)
+            taps.setdefault(net, []).append([layer, x0, y0, x1, y1, 0.0])
+    for net, shapes in taps.items():
+        layers = {shape[0] for shape in shapes}
+
+        def on_tap(layer, x, y):
+            if layer not in layers:
+                return None
+            for index, (tap_layer, x0, y0, x1, y1, _current) in enumerate(shapes):
+                if layer == tap_layer and x0 <= x <= x1 and y0 <= y <= y1:
+                    return index
+            return None
+
+        path = folder / f"{net}.current.csv"
+        with open(path) as handle:
+            header = next(handle).rstrip("\n").split(",")
+            if header[-1] != "Current" or len(header) != 7:
+                raise InputError(f"{path}: unexpected columns {header}")
+            for line in handle:
+                layer0, x0, y0, layer1, x1, y1, current = line.rstrip("\n").split(",")
+                first = on_tap(layer0, float(x0), float(y0))
+                second = on_tap(layer1, float(x1), float(y1))
+                if first != second:
+                    for index in (first, second):
+                        if index is not None:
+                            shapes[index][5] += abs(float(current))
+    rows = []
+    for net in ("VDD", "VSS"):
+        for layer, x0, y0, x1, y1, current in taps.get(net, []):
+            gaps = {"south": y0, "north": die[1] - y1, "west": x0, "east": die[0] - x1}
+            edge = min(EDGES, key=lambda name: gaps[name])
+            along = (x0 + x1) / 2 if edge in ("south", "north") else (y0 + y1) / 2
+            rows.append((net, edge, along, layer, 1e3 * current))
+    return rows
 
 
 def grid_check(args, databases):
@@ -221,7 +302,8 @@ def grid_check(args, databases):
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {(load, level): pool.submit(grid_session, level, database, table, scale, args,
-                                              args.out / load / level)
+                                              args.out / load / level,
+                                              (load, level) == ("workload", "top"))
                    for load, level, database, table, scale in jobs}
         results = {key: future.result() for key, future in futures.items()}
 
@@ -260,10 +342,57 @@ def grid_check(args, databases):
             if total > args.total_limit:
                 problems.append(f"{rail} drop {total:.3f}% across both levels at 1.25 x full load, "
                                 f"limit {args.total_limit}%")
+    if not problems:
+        problems += tap_report(args, results, lines)
+        problems += drop_maps(args, results, lines)
     lines += [f"FAIL {problem}" for problem in problems]
     text = "\n".join(lines)
     (args.out / "grid.rpt").write_text(text + "\n")
     print(text)
+    return problems
+
+
+def tap_report(args, results, lines):
+    """Tap currents of the top at full load, whose sum per rail must be the load's current."""
+    problems = []
+    values = results[("workload", "top")]["values"]
+    folder = args.out / "workload" / "top"
+    try:
+        rows = tap_currents(folder, values)
+    except (OSError, KeyError, ValueError, StopIteration) as error:
+        return [f"tap currents of {folder}: {error}"]
+    expected = float(values["power_mw"]) / args.supply
+    lines.append(f"top taps at full load, {expected:.3f} mA a rail drawn (1.25 x: {1.25 * expected:.3f} mA)")
+    lines.append(f"{'rail':5} {'edge':6} {'position um':>12} {'layer':10} {'mA':>9}")
+    for rail in ("VDD", "VSS"):
+        on_rail = [row for row in rows if row[0] == rail]
+        for net, edge, along, layer, current in on_rail:
+            lines.append(f"{net:5} {edge:6} {along:12.2f} {layer:10} {current:9.3f}")
+        total = sum(row[4] for row in on_rail)
+        verdict = "ok" if abs(total - expected) <= 0.01 * expected else "MISS"
+        lines.append(f"{rail:5} sum of {len(on_rail)} taps {total:.3f} mA against {expected:.3f} mA  {verdict}")
+        if len(on_rail) != 6:
+            problems.append(f"top {rail} has {len(on_rail)} tap shapes, not 6")
+        if verdict != "ok":
+            problems.append(f"top {rail} tap currents sum to {total:.3f} mA, not the {expected:.3f} mA drawn")
+    lines.append("")
+    return problems
+
+
+def drop_maps(args, results, lines):
+    problems = []
+    for level in ("top", "partition"):
+        folder = args.out / "workload" / level
+        values = results[("workload", level)]["values"]
+        out = folder / "drop_map.png"
+        try:
+            die = (float(values["die_width_um"]), float(values["die_height_um"]))
+            worst = drop_map.render(folder, args.supply, die, out)
+        except (OSError, KeyError, ValueError) as error:
+            problems.append(f"drop map of {folder}: {error}")
+            continue
+        lines.append(f"drop map {out}, 0 to {worst:.3f} mV")
+    lines.append("")
     return problems
 
 
@@ -335,6 +464,40 @@ def overload(args):
     return caught and linear
 
 
+def clock_mismatch(args):
+    """A level's clock power lost from the sums must disagree with report_power."""
+    results = {run: {"values": parse_summary(args.power_dir / run / "summary.txt")} for run in RUNS}
+    results["workload"]["values"]["power_clock_top_mw"] = "0.0"
+    test = argparse.Namespace(**vars(args))
+    test.out = args.power_dir
+    problems = clock_group_check(test, results, [])
+    caught = any(problem.startswith("workload: clock power by level") for problem in problems)
+    print(f"top clock power left out of the sums: {'caught' if caught else 'NOT caught'}")
+    return caught
+
+
+def tap_shortfall(args):
+    """The top's full-load run with one VDD tap left out of the tap list must miss the sum."""
+    source = args.power_dir / "workload" / "top"
+    test = argparse.Namespace(**vars(args))
+    test.out = args.out / "self_test" / "tap_shortfall"
+    out = test.out / "workload" / "top"
+    out.mkdir(parents=True, exist_ok=True)
+    taps = (source / "taps.tsv").read_text().splitlines()
+    first_vdd = next(index for index, line in enumerate(taps) if line.startswith("VDD\t"))
+    (out / "taps.tsv").write_text("\n".join(taps[:first_vdd] + taps[first_vdd + 1:]) + "\n")
+    for rail in ("VDD", "VSS"):
+        link = out / f"{rail}.current.csv"
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        link.symlink_to(source / f"{rail}.current.csv")
+    results = {("workload", "top"): {"values": parse_summary(source / "summary.txt")}}
+    problems = tap_report(test, results, [])
+    caught = any("VDD tap currents sum to" in problem for problem in problems)
+    print(f"a VDD tap left out of the list: {'caught' if caught else 'NOT caught'}")
+    return caught
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=("power", "grid", "all"))
@@ -375,8 +538,10 @@ def main():
         passed = True
         if args.step in ("power", "all"):
             passed &= missing_activity(args)
+            passed &= clock_mismatch(args)
             passed &= busy_idle(args)
         if args.step in ("grid", "all"):
+            passed &= tap_shortfall(args)
             passed &= tapless(args)
             passed &= overload(args)
         print("SELF-TEST PASS" if passed else "SELF-TEST FAIL")
