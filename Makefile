@@ -334,3 +334,21 @@ clock-report-partition:
 clock-report-top:
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=clock_$(STAGE)
+
+# hand-off
+# Views of both levels from their final databases into build/views, and the pin order as
+# built into doc/pin_order.rst. Both follow the sign-off runs in make signoff.
+.PHONY: views check-views pin-order check-pin-order
+OWN_CHECKS += pin-order views
+
+views:
+	$(PYTHON) flow/views.py --jobs $(NUM_CORES) --threads $(NUM_CORES)
+
+check-views:
+	$(PYTHON) flow/views.py --self-test
+
+pin-order:
+	openroad -python -no_splash -exit flow/pin_order.py
+
+check-pin-order:
+	openroad -python -no_splash -exit flow/pin_order.py --self-test
