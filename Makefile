@@ -339,10 +339,10 @@ clock-report-top:
 # Views of both levels from their final databases into build/views, and the pin order as
 # built into doc/pin_order.rst. Both follow the sign-off runs in make signoff.
 .PHONY: views check-views pin-order check-pin-order
-OWN_CHECKS += pin-order views
+OWN_CHECKS += views pin-order
 
 views:
-	$(PYTHON) flow/views.py --jobs $(NUM_CORES) --threads $(NUM_CORES)
+	$(PYTHON) flow/views.py --jobs $(SIGNOFF_TOP_JOBS) --threads $(NUM_CORES)
 
 check-views:
 	$(PYTHON) flow/views.py --self-test

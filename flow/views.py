@@ -69,10 +69,15 @@ def liberty_files(level, corner):
     return files
 
 
-def parasitics(level, jobs):
+def parasitics(level, jobs, database, reuse):
     """Sign-off's own extraction, one SPEF a corner. Its check may fail on a split net, but
     the files are all that is taken, so their presence is tested instead."""
     out = SIGNOFF_OUT / f"views-parasitics-{level}"
+    found = {corner: out / "parasitics" / f"{rc}.spef" for corner, (_cells, _macro, rc) in CORNERS.items()}
+    if reuse and all(path.is_file() and path.stat().st_mtime > database.stat().st_mtime
+                     for path in found.values()):
+        print(f"{level}: sign-off's SPEF files in {relative(out)} are newer than the database, reused")
+        return found, "reused"
     command = ["signoff", "run", f"signoff/{level}.toml", "--only", "parasitics", "-j", str(jobs),
                "--out", relative(out)]
     with open(VIEWS / "logs" / f"{level}_parasitics.log", "w") as log:
@@ -141,6 +146,10 @@ def check_files(folder, level):
         path = folder / name
         if not path.is_file() or path.stat().st_size == 0:
             raise ViewError(f"{level}: {name} is missing or empty")
+    for corner in CORNERS:
+        report = (folder / f"{level}_clock_latency_{corner}.rpt").read_text()
+        if "mean arrival of core_clk" not in report:
+            raise ViewError(f"{level}_clock_latency_{corner}.rpt gives no mean arrival of core_clk")
     if f"MACRO {level}" not in (folder / f"{level}.lef").read_text():
         raise ViewError(f"{level}.lef holds no MACRO {level}")
     plain = (folder / f"{level}.v").read_text()
@@ -185,7 +194,7 @@ def build(level, args):
     commit = checkout()
     sources = {}
 
-    spefs, code = parasitics(level, args.jobs)
+    spefs, code = parasitics(level, args.jobs, database, args.reuse_parasitics)
     for corner, path in spefs.items():
         shutil.copyfile(path, folder / f"{level}_{corner}.spef")
         sources[f"{level}_{corner}.spef"] = (f"sign-off's extraction of {stage}/6_final.odb at {corner} "
@@ -263,6 +272,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     parser.add_argument("--self-test", action="store_true", help="feed the checks bad copies of written views")
+    parser.add_argument("--reuse-parasitics", action="store_true",
+                        help="take sign-off's SPEF files of an earlier views run where they are newer "
+                             "than the database")
     args = parser.parse_args()
     unknown = set(args.levels) - set(LEVELS)
     if unknown:

@@ -53,8 +53,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # insertion delay of every clock at its registers, from the clock port
+# The mean leaves out macro and partition clock pins, as the port budgets do.
 if { "clocks" in $write } {
-  report_clock_latency -digits 3 > [file join $out ${level}_clock_latency_$corner.rpt]
+  set report [file join $out ${level}_clock_latency_$corner.rpt]
+  report_clock_latency -digits 3 > $report
+  set handle [open $report a]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $handle "mean arrival of $name at the level's own registers [format %.3f [mean_clock_arrival $name]]"
+  }
+  close $handle
 }
 
 if { "sdc" in $write } {
