@@ -1,0 +1,456 @@
+Vercelli-VFB integration notes
+==============================
+
+``vfb_top`` is delivered as one hard block of 6296.64 x 3163.86 um for the chip to place
+once. It contains four placed copies of the ``vfb_subaperture`` partition
+(``u_subaperture0`` to ``u_subaperture3``, R0, in a row along its north edge) and eight
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` state macros. Every signal pin is on the south or
+west edge, every supply pin is a TopMetal2 tap, and the block routes signals on Metal1
+to Metal5. The design is not signed off, and the limits that are still missed are
+listed at the end of this page.
+
+Views
+-----
+
+``make views`` writes the views of both levels from their final databases into
+``build/views/vfb_top`` and ``build/views/vfb_subaperture``, and ``make signoff``
+writes them too. Each folder holds a ``manifest.tsv`` with every file's size, SHA-256,
+source stage and the commit of the checkout that wrote it. Nothing in these folders is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the top's with the partition's cell, the SRAM macros and the standard
+       cells in full
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions over the occupied layers
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V
+       and -40 C, each written in a session of its own
+   * - ``LEVEL.v``, ``LEVEL_supplies.v``
+     - netlists without and with supply pins, both without fill, tap and antenna cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - sign-off's own extraction of the final database at each corner, written with
+       ``|`` as the hierarchy divider, which the reading tool must be set to
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - constraints of each mode as resolved on the final database, port delays given
+       against the register nearest the clock's mean arrival (``-reference_pin``)
+   * - ``LEVEL_clock_latency_CORNER.rpt``
+     - insertion delay of each clock at the level's registers in the functional mode
+
+The partition's Liberty and LEF are the files that the top was built and signed off
+with, copied unchanged. The partition's timing models were written from its flow
+extraction, while the top's use sign-off's extraction of each corner.
+
+Instantiation
+-------------
+
+The block is instantiated as ``vfb_top`` with the ports of the interface manual (Top-level
+ports). For timing at chip level the top's Liberty is enough. A flat analysis reads
+``vfb_top.v`` and ``vfb_subaperture.v`` with the SPEF of both levels, the partition's
+SPEF read once for each of its four instances. A gate-level
+simulation needs both netlists, the kit's standard-cell models and the kit's Verilog
+models of both SRAM macros. ``test_mode`` and ``scan_en`` must be held at 0 in
+operation. The host configures the block through the register ring, whose frames and
+register map are given in the interface manual (Register ring).
+
+Clocks
+------
+
+The four clocks are mutually asynchronous and enter at the block's pins. Each level
+gates its core and capture domains behind root gates (``u_core_gate/u_gate``,
+``u_capture_gate/u_gate``), with short free-running branches ahead of the top's gates.
+The chip supplies each clock at its pin with no skew requirement between clocks.
+
+.. list-table:: Insertion from the top's clock pins in ns, mean at the top's own registers (earliest and latest sink)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 9.71 ns
+     - south, centre
+     - 5.120 (3.144 to 6.447)
+     - 3.301 (1.959 to 4.157)
+     - 2.294 (1.382 to 2.944)
+   * - ``capture_clk``
+     - 25 ns
+     - south, centre
+     - 5.065 (2.505 to 7.203)
+     - 3.302 (1.681 to 4.642)
+     - 2.306 (1.191 to 3.279)
+   * - ``ring_clk``
+     - 40 ns
+     - west
+     - 3.171 (2.164 to 4.109)
+     - 2.069 (1.856 to 2.673)
+     - 1.453 (1.305 to 1.887)
+   * - ``tck``
+     - 40 ns
+     - west
+     - 2.809 (2.383 to 3.890)
+     - 1.828 (1.547 to 2.573)
+     - 1.277 (1.074 to 1.837)
+
+The mean leaves out the partitions' and macros' clock pins and is the arrival that the
+port budgets count from. The range is that of the rising edge at every sink with the
+mode's derates. The earliest sinks of ``core_clk`` and ``capture_clk`` at every corner,
+and of ``ring_clk`` at the slow corner, are the partitions' clock pins, which the top's
+tree reaches early by about the partition's own insertion, given below from its clock
+pins. The figures come
+from ``LEVEL_clock_latency_CORNER.rpt`` of the views run named under Runs.
+
+.. list-table:: Insertion from the partition's clock pins in ns, mean (earliest and latest register)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 1.756 (1.529 to 2.015)
+     - 1.124 (0.975 to 1.281)
+     - 0.759 (0.656 to 0.889)
+   * - ``capture_clk``
+     - 1.711 (1.582 to 2.468)
+     - 1.077 (0.982 to 1.559)
+     - 0.713 (0.637 to 1.075)
+   * - ``ring_clk``
+     - 0.845 (0.783 to 0.909)
+     - 0.539 (0.500 to 0.581)
+     - 0.360 (0.333 to 0.390)
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a two-flop synchronizer
+of its own clock. The pin must stay low for at least four cycles of that clock, and the
+first transfer on the domain's ports is allowed in the fourth cycle after the release
+(the first cycle whose rising edge is the fourth after the pin rises). What each reset
+clears and what the other domains then do is given in the interface manual (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - First legal transfer
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 cycles (38.84 ns)
+     - the result stream from the fourth cycle
+   * - ``capture_rst_n``
+     - ``capture_clk``
+     - 4 cycles (100 ns)
+     - beat 0 of the capture bus at the fourth edge
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 cycles (160 ns)
+     - a frame byte on ``ring_in_data`` in the fourth cycle
+   * - ``trst_n``
+     - ``tck``
+     - 4 cycles (160 ns)
+     - ``tms`` and ``tdi`` sampled in the fourth cycle
+
+The trigger is asynchronous but must rise while beat 1 or 2 of a sample period is on the
+capture bus and stay high for at least 8 ``capture_clk`` cycles.
+
+Port budgets
+------------
+
+Every input and output delay is measured from the clock edge at the mean arrival of the
+top's own registers, which follows the edge at the clock pin by the mean insertion in
+the clocks table (5.120 ns for ``core_clk`` and 5.065 ns for ``capture_clk`` at the slow
+corner). The delivered SDC expresses this with ``-reference_pin``. The full table, with
+the partition's own budgets, is in the interface manual (Port timing). Minimum input
+delays are 0 ns at every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - capture
+     - ``capture_valid``, ``capture_data``
+     - ``capture_clk``
+     - 11.0 ns
+     -
+   * - results
+     - ``result_ready``
+     - ``core_clk``
+     - 4.9 ns
+     -
+   * - results
+     - ``result_valid``, ``result_data``
+     - ``core_clk``
+     -
+     - 4.4 ns
+   * - ring
+     - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 18.0 ns
+     -
+   * - ring
+     - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 18.0 ns
+   * - TAP
+     - ``tms``, ``tdi``
+     - ``tck``
+     - 16.0 ns
+     -
+   * - TAP
+     - ``tdo``, launched on the falling edge
+     - ``tck``
+     -
+     - 16.0 ns
+   * - scan, functional and BIST modes
+     - ``scan_in``, ``scan_out``
+     - the clock of the register next to the port
+     - 40% of the period
+     - 40% of the period
+   * - every port in shift mode
+     - all
+     - every clock at 40 ns
+     - 16.0 ns
+     - 16.0 ns
+
+Pin order
+---------
+
+``doc/pin_order.rst`` lists every pin of both levels as built, with its edge, layer and
+position, and is generated from the final databases by ``make pin-order``. On the
+south edge the 256 ``capture_data`` pins run west to east in the front end's order, pin
+``p`` carrying ``capture_data[32 (p mod 8) + (p div 8)]``, split into two groups of 128
+on either side of a central group that holds ``capture_rst_n``, ``capture_valid``,
+``capture_clk``, ``result_data``, ``result_valid``, ``result_ready``, ``core_rst_n`` and
+``core_clk``. The west edge holds, from south to north, the top's own scan ports, the
+ring, the trigger, the TAP, ``scan_en`` and ``test_mode``, then the partitions' scan
+ports. Signal pins are on Metal2 (south) and Metal3 (west).
+
+Supply
+------
+
+Each rail is fed at six TopMetal2 taps of 10 um, two on the north edge at a third and
+two thirds of the width, and two on each of the west and east edges at a third and two
+thirds of the height. The taps are the block's only supply pins. The north taps lie on
+the northernmost TopMetal2 strap, 18.7 um (VDD) and 48.9 um (VSS) inside the die edge.
+The chip grid must reach all twelve.
+
+.. list-table:: Tap currents at full load, 120.665 mW (mA)
+   :header-rows: 1
+
+   * - Tap
+     - VDD
+     - VSS
+   * - north, x 2098.88 um
+     - 34.39
+     - 30.13
+   * - north, x 4197.76 um
+     - 33.23
+     - 29.88
+   * - west, lower
+     - 8.76
+     - 9.74
+   * - west, upper
+     - 7.94
+     - 10.76
+   * - east, lower
+     - 8.34
+     - 9.32
+   * - east, upper
+     - 7.91
+     - 10.72
+
+Every current scales with the load, by 1.25 at the static drop limit's load. Inside the
+block the drop at full load is 0.540% on VDD and 0.628% on VSS for the top and a further
+0.068% and 0.080% inside a partition, against the shares of 1.1% and 0.5%. The power and
+drop figures, the loads behind them and the drop maps are in the power manual.
+
+Test access
+-----------
+
+Scan
+~~~~
+
+``test_mode`` opens every clock gate, bypasses the reset synchronizers and holds every
+``MEN`` low. ``scan_en`` selects the scan inputs. In shift mode every clock pin runs at
+40 ns with both held at 1. Outside shift mode both are held at 0, except that
+``test_mode`` may change while every reset pin is low or before the first clock edge
+after power-up.
+
+.. list-table:: Scan chains (80 chains, 15,324 flops)
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops each
+   * - 0, 1
+     - top
+     - ``capture_clk``
+     - 310
+   * - 2 to 13
+     - top
+     - ``core_clk``
+     - 386 (chain 2), 387
+   * - 14
+     - top
+     - ``ring_clk``
+     - 131
+   * - 15
+     - top
+     - ``tck``, falling-edge flops first
+     - 210
+   * - 16 + 16 s
+     - ``u_subaperture<s>``
+     - ``capture_clk``
+     - 77
+   * - 17 + 16 s to 30 + 16 s
+     - ``u_subaperture<s>``
+     - ``core_clk``
+     - 160 or 161
+   * - 31 + 16 s
+     - ``u_subaperture<s>``
+     - ``ring_clk``
+     - 105
+
+A chain is driven on ``scan_in[n]`` and observed on ``scan_out[n]``. The longest chain
+holds 387 flops, so a full load takes 387 shift cycles.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001.
+Data registers shift least significant bit first, and unlisted codes select
+``BYPASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0b0001
+     - ``IDCODE``
+     - 32 bits, 0x1564_6001
+   * - 0b1000
+     - ``MBIST_CTRL``
+     - 2 bits, bit 0 ``mbist_mode``, bit 1 start at Update-DR
+   * - 0b1001
+     - ``MBIST_STATUS``
+     - 165 bits, done of the top and ``u_subaperture0`` to 3 in bits 4:0, then their
+       signatures from bit 5
+   * - 0b1111
+     - ``BYPASS``
+     - 1 bit
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on every macro at core speed, with ``core_clk`` at 9.71 ns and
+``tck`` at 40 ns, no functional traffic and ``test_mode`` at 0. The sequence is:
+
+1. Load ``MBIST_CTRL`` and update it with 0b01 (``mbist_mode`` set).
+2. Wait at least 8 ``tck`` cycles.
+3. Update ``MBIST_CTRL`` with 0b11 to start every engine.
+4. Load ``MBIST_STATUS`` and capture it until bits 4:0 are all 1.
+5. Compare the five signatures with the table below.
+6. Update ``MBIST_CTRL`` with 0b00. The macros return to functional use 8 ``tck``
+   cycles later.
+
+.. list-table:: Expected signatures of fault-free macros
+   :header-rows: 1
+
+   * - Bits of ``MBIST_STATUS``
+     - Engine
+     - Signature
+   * - 36:5
+     - top, eight state macros
+     - 0xCE53_48CC
+   * - 68:37, 100:69, 132:101, 164:133
+     - ``u_subaperture0`` to ``u_subaperture3``, two banks each
+     - 0x05B0_DD36
+
+The signatures are computed by the reference model (``tests/cases/mbist.hex``, written
+by ``tests/cases/generate.py``). Gate-level simulation of both final netlists with the
+testbench's ``mbist`` test reads exactly these values (sign-off of ``eco2``, commit
+``07b54c4``).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Run
+   * - views, insertion delays
+     - ``make views`` with the scripts of commit ``de3d5b2``, on the top's ``eco2`` database
+       (commit ``07b54c4``) and the partition's ``eco`` database (commit ``03de958``)
+   * - scan chains
+     - ``make scan-top`` at commit ``2769af2`` on the same netlists, every chain passes
+   * - tap currents and drop
+     - ``make power-report`` at commit ``2769af2``, see the power manual
+   * - pin order
+     - ``make pin-order`` at the commit named in ``doc/pin_order.rst``
+
+Known limits and open items
+---------------------------
+
+These are the misses that stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+     - What it means for integration
+   * - port-register skew of the top
+     - ``capture_clk`` 1.353 ns against 0.75 ns and ``core_clk`` 0.643 ns against 0.5 ns
+       in the functional and BIST modes, 1.796 ns against 1.2 ns on ``capture_clk`` in
+       shift mode
+     - the budgets above hold at the registers named in the SDC, and a few port
+       registers behind the register ports' clock gates see their clock later
+   * - partition clock insertion
+     - 1.74 ns rising and 1.90 ns falling at the slow corner against 1.5 ns
+     - none at chip level, since the top's tree allows for it
+   * - split net
+     - ``u_velocity/u_arctan2/net31358`` is extracted in two parts by sign-off's
+       extraction, while routing and LVS find it whole
+     - the top's SPEF carries that net in two parts
+   * - antenna ratios
+     - worst cumulative ratio 257 in the partition and 274.9 at the top against 200,
+       with the diode counted only from its own layer
+     - sign-off's own antenna check passes, and the stricter count is the project's own
+   * - abutting state macros
+     - the kit's decks mark Metal1 spacing and N-well spacing where state macros of
+       columns 0 and 1, and 2 and 3, abut
+     - the merged GDS breaks those rules between the macros until a new top build
+       separates them
+   * - flat timing
+     - setup and hold met in every mode at both corners, with 54 top and 296 boundary
+       drivers partially annotated
+     - nets that cross the partition edge carry each level's part of the parasitics
+       only
+   * - fixed latency
+     - 13 core cycles from a partition's bank address to its partial sum against 10
+     - none at the block's ports
+
+The third ECO round (``eco3``) ran but was found worse by sign-off's timing checks, so
+``eco2`` is the best database of the top. The views and figures on this page come from
+``eco2``, and both levels are due to be rebuilt. The views and this page's figures will
+then be written again from the new final databases.
