@@ -104,8 +104,6 @@ if { !$annotated || $unannotated eq "" } {
 record activity_annotated_pins $annotated
 record activity_unannotated_pins $unannotated
 
-# power by instance
-# standard-cell power leaves out the SRAM macros, which are listed apart
 # An instance counts as clock when every output it has is on the clock network, the
 # rule by which report_power forms its Clock group.
 proc in_clock_network { cell } {
@@ -122,6 +120,8 @@ proc in_clock_network { cell } {
   return $clock
 }
 
+# power by instance
+# standard-cell power leaves out the SRAM macros, which are listed apart
 set handle [open [file join $out instances.tsv] w]
 puts $handle "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 array set level_power {}
