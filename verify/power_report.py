@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Power ratios of the testbench's workload, idle and half runs, and static drop of both
-levels' grids at those loads and at 1.25 times the workload."""
+levels' grids at those loads and at 1.25 times the workload, with the top's tap currents."""
 
 import argparse
 import concurrent.futures
