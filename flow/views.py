@@ -111,10 +111,18 @@ def session(level, database, corner, mode, spef, write, out, threads, timeout):
     if code != 0 or errors or "views: done" not in text:
         raise ViewError(f"{corner} {mode} session of {level} ended with {code}: "
                         f"{errors[0] if errors else 'see ' + relative(log)}")
+    unread = spef_warnings(text, spef)
+    if unread:
+        raise ViewError(f"{len(unread)} warnings on {Path(spef).name} in {relative(log)}, first: {unread[0]}")
     print(f"{level}: {corner} {mode} session wrote {', '.join(write)} ({time.time() - start:.0f} s)")
 
 
 # checks
+
+def spef_warnings(text, spef):
+    """A SPEF that names a net or pin the database lacks would leave it without parasitics."""
+    return [line for line in text.splitlines() if line.startswith("[WARNING") and Path(spef).name in line]
+
 
 def cell_delays(path):
     """the mean of every cell_rise and cell_fall table value in a Liberty file"""
@@ -247,6 +255,13 @@ def self_test(level):
     """Bad copies of a level's written views, each of which must fail the checks."""
     folder = VIEWS / level
     caught = True
+    log = VIEWS / "logs" / f"{level}_slow_func.log"
+    spef = SIGNOFF_OUT / f"views-parasitics-{level}" / "parasitics" / f"{CORNERS['slow'][2]}.spef"
+    text = log.read_text(errors="replace") + (
+        f"[WARNING STA-1650] {spef} line 1, net clknet_0_core_clk not found.\n")
+    found = spef_warnings(text, spef)
+    print(f"a SPEF net missing from the database: {'caught' if found else 'NOT caught'}")
+    caught &= bool(found)
     for case in ("fast model copied from slow", "SDC of shift mode missing"):
         test = VIEWS / "self_test" / level
         if test.exists():
