@@ -369,3 +369,21 @@ clock-levels-partition:
 	  grep -q FLW-0989 $(BUILD)/$(PARTITION)/logs/ihp-sg13g2/$(PARTITION)/base/clock_levels_$(STAGE)_$$corner.log \
 	    || { echo "clock levels at $$corner did not finish"; exit 1; }; \
 	done
+
+# hand-off
+# Views of both levels from their final databases into build/views, and the pin order as
+# built into doc/pin_order.rst. Both follow the sign-off runs in make signoff.
+.PHONY: views check-views pin-order check-pin-order
+OWN_CHECKS += views pin-order
+
+views:
+	$(PYTHON) flow/views.py --jobs $(SIGNOFF_TOP_JOBS) --threads $(NUM_CORES)
+
+check-views:
+	$(PYTHON) flow/views.py --self-test
+
+pin-order:
+	openroad -python -no_splash -exit flow/pin_order.py
+
+check-pin-order:
+	openroad -python -no_splash -exit flow/pin_order.py --self-test
