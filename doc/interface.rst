@@ -469,125 +469,207 @@ running, and the register keeps its value. The control register is never refused
 Top registers (hop count 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Addresses 0x10 to 0x1F belong to the top's capture domain and every other address to its
+core domain. Width counts the bits that a register holds. Its other bits read as 0 and
+are ignored by a write.
+
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
-     - Domain
-     - Reset
      - Fields
+     - Width
+     - Reset
+     - Access
+     - Domain
+     - Write while armed or busy
    * - 0x00
      - ``ID``
-     - core
-     - 0x5646_0001
      - bits 31:16 0x5646, bits 15:8 node type 0 (top), bits 7:0 ``LANES``
+     - 32
+     - 0x5646_0001
+     - read only
+     - core
+     - ignored, served
    * - 0x01
      - ``CONTROL``
-     - core
-     - 0
      - bit 0 ``arm``
+     - 1
+     - 0
+     - read, write
+     - core
+     - performed
    * - 0x02
      - ``STATUS``
-     - core
-     - 0
      - bit 0 armed, bit 1 pass running, bit 2 bank busy, bit 3 last write refused,
-       bits 15:8 emission index in the ensemble, read only
+       bits 15:8 emission index in the ensemble
+     - 12
+     - 0
+     - read only
+     - core
+     - ignored, served
    * - 0x03
      - ``ENSEMBLE``
-     - core
-     - 8
      - bits 8:0 emissions per ensemble, 2 to 256
+     - 9
+     - 8
+     - read, write
+     - core
+     - refused
    * - 0x04
      - ``APERTURE``
-     - core
-     - 0xF
      - bits 3:0 ``subaperture_enable`` of ``u_subaperture0`` to ``u_subaperture3``
+     - 4
+     - 0xF
+     - read, write
+     - core
+     - refused
    * - 0x05
      - ``LINE_SHIFT``
-     - core
-     - 0
      - bits 3:0 right shift of the quadrature lines before storage
+     - 4
+     - 0
+     - read, write
+     - core
+     - refused
    * - 0x06
      - ``ORIGIN``
-     - core
-     - 0
      - bits 15:0 ``x0``, bits 31:16 ``z0`` (signed, 6 fraction bits)
+     - 32
+     - 0
+     - read, write
+     - core
+     - refused
    * - 0x07
      - ``STEP``
-     - core
-     - 0
      - bits 15:0 ``x_step``, bits 31:16 ``z_step`` (signed, 6 fraction bits)
+     - 32
+     - 0
+     - read, write
+     - core
+     - refused
    * - 0x08
      - ``ANGLE``
-     - core
-     - 0x0000_4000
      - bits 15:0 ``cos_theta``, bits 31:16 ``sin_theta`` (signed, 14 fraction bits)
+     - 32
+     - 0x0000_4000
+     - read, write
+     - core
+     - refused
    * - 0x09
      - ``DELAY_OFFSET``
-     - core
+     - bits 17:0 delay offset in samples (signed, 6 fraction bits)
+     - 18
      - 0
-     - bits 17:0 delay offset in samples, signed, 6 fraction bits
+     - read, write
+     - core
+     - refused
    * - 0x0A
      - ``REGION``
-     - core
-     - 0
      - bits 5:0 rows in the region, 0 meaning 64
+     - 6
+     - 0
+     - read, write
+     - core
+     - refused
    * - 0x0B
      - ``DROPPED``
-     - core
+     - bits 15:0 dropped triggers since core reset, saturating
+     - 16
      - 0
-     - bits 15:0 dropped triggers since core reset, saturating, read only
+     - read only
+     - core
+     - ignored, served
    * - 0x10
      - ``SKIP``
-     - capture
-     - 0
      - bits 15:0 samples skipped after the trigger before the window opens
+     - 16
+     - 0
+     - read, write
+     - capture
+     - refused while armed or while a window is pending or open
 
-Addresses 0x01 (bit 0 only ever accepted) and the read-only registers are never refused.
-Writes to 0x03 to 0x0A are refused while armed or busy. A write to ``SKIP`` is
-refused while armed or while a window is open. Writes to read-only registers are ignored
-and served.
+For the core registers, armed or busy means that ``STATUS`` bit 0, 1 or 2 is set in the
+access cycle. A refused write leaves the register as it was, returns status bit 1 and
+sets ``STATUS`` bit 3. That bit holds the outcome of the last write to any core-domain
+address of the top, so a served write clears it, and a write to ``SKIP`` leaves it
+alone. ``SKIP`` is refused while the capture unit's synchronized copy of ``arm`` is high,
+from a taken trigger to the window's first beat, and while the window is open. After a
+disarm it is therefore writable during the pass, while the core registers are not.
+``CONTROL`` is never refused. Writes to read-only registers change nothing and are
+served. Addresses not listed are not decoded.
 
 Partition registers (hop count 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All partition registers are in the partition's core domain.
-
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
-     - Reset
      - Fields
+     - Width
+     - Reset
+     - Access
+     - Domain
+     - Write while armed or busy
    * - 0x00
      - ``ID``
-     - 0x5646_0101
      - bits 31:16 0x5646, bits 15:8 node type 1 (partition), bits 7:0 ``LANES``
+     - 32
+     - 0x5646_0101
+     - read only
+     - partition core
+     - ignored, served
    * - 0x01 to 0x08
      - ``CHANNEL_X0`` to ``CHANNEL_X7``
+     - bits 15:0 lateral position ``x_c`` of the partition's channel 0 to 7 (signed, 6
+       fraction bits)
+     - 16
      - 0
-     - bits 15:0 lateral position ``x_c`` of the partition's channel 0 to 7 (signed, 6 fraction bits)
+     - read, write
+     - partition core
+     - refused
    * - 0x09
      - ``DEMOD``
+     - bits 15:0 ``k_d``, demodulation phase per sample (unsigned, in units of 2^-16 turn)
+     - 16
      - 0
-     - bits 15:0 ``k_d``, demodulation phase per sample, unsigned, in units of 2^-16 turn
+     - read, write
+     - partition core
+     - refused
    * - 0x0A
      - ``APOD``
-     - 0
      - bits 15:0 peak offset ``p`` (unsigned, 6 fraction bits), bits 19:16 ``apod_shift``
+     - 20
+     - 0
+     - read, write
+     - partition core
+     - refused
    * - 0x0B
      - ``STATUS``
+     - bit 3 last write refused
+     - 1
      - 0
-     - bit 3 last write refused, read only
+     - read only
+     - partition core
+     - ignored, served
    * - 0x20 to 0x3F
      - ``APOD_TABLE0`` to ``APOD_TABLE31``
+     - bits 11:0 half-window weight ``h`` (unsigned)
+     - 12
      - 0
-     - bits 11:0 half-window weight ``h``, unsigned
+     - read, write
+     - partition core
+     - refused
 
-``pixel_armed`` is high while the block is armed or the banks are busy, so partition
-registers refuse writes from the acceptance of a window to the end of its pass.
+A partition is armed or busy while its registered copy of ``pixel_armed`` or of
+``pixel_pass`` is high. ``pixel_armed`` is high while the block is armed or the banks
+are busy, so partition registers refuse writes from the acceptance of a window to the
+end of its pass. A refused write leaves the register as it was, returns status bit 1
+and sets ``STATUS`` bit 3, which holds the outcome of the last write to any address of
+that partition. Addresses not listed are not decoded.
 
 Partition channel ``c`` of ``u_subaperture<s>`` is scanner channel ``8s + c``.
 
