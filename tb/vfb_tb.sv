@@ -1169,6 +1169,135 @@ module vfb_tb;
     endcase
   endfunction
 
+  // register map of the interface manual, one row per register or run of registers
+  typedef struct packed {
+    logic [6:0]  address;
+    logic [6:0]  count;
+    logic [31:0] reset_value;
+    logic [31:0] writable;
+    logic        refused_when_armed;
+    logic        capture_domain;
+  } map_row_t;
+
+  localparam int TOP_ROWS = 13;
+  localparam int PARTITION_ROWS = 6;
+
+  map_row_t top_map [TOP_ROWS] = '{
+    '{7'h00, 7'd1, 32'h5646_0001, 32'h0000_0000, 1'b0, 1'b0},
+    '{7'h01, 7'd1, 32'h0000_0000, 32'h0000_0001, 1'b0, 1'b0},
+    '{7'h02, 7'd1, 32'h0000_0000, 32'h0000_0000, 1'b0, 1'b0},
+    '{7'h03, 7'd1, 32'h0000_0008, 32'h0000_01FF, 1'b1, 1'b0},
+    '{7'h04, 7'd1, 32'h0000_000F, 32'h0000_000F, 1'b1, 1'b0},
+    '{7'h05, 7'd1, 32'h0000_0000, 32'h0000_000F, 1'b1, 1'b0},
+    '{7'h06, 7'd1, 32'h0000_0000, 32'hFFFF_FFFF, 1'b1, 1'b0},
+    '{7'h07, 7'd1, 32'h0000_0000, 32'hFFFF_FFFF, 1'b1, 1'b0},
+    '{7'h08, 7'd1, 32'h0000_4000, 32'hFFFF_FFFF, 1'b1, 1'b0},
+    '{7'h09, 7'd1, 32'h0000_0000, 32'h0003_FFFF, 1'b1, 1'b0},
+    '{7'h0A, 7'd1, 32'h0000_0000, 32'h0000_003F, 1'b1, 1'b0},
+    '{7'h0B, 7'd1, 32'h0000_0000, 32'h0000_0000, 1'b0, 1'b0},
+    '{7'h10, 7'd1, 32'h0000_0000, 32'h0000_FFFF, 1'b1, 1'b1}
+  };
+
+  map_row_t partition_map [PARTITION_ROWS] = '{
+    '{7'h00, 7'd1, 32'h5646_0101, 32'h0000_0000, 1'b0, 1'b0},
+    '{7'h01, 7'd8, 32'h0000_0000, 32'h0000_FFFF, 1'b1, 1'b0},
+    '{7'h09, 7'd1, 32'h0000_0000, 32'h0000_FFFF, 1'b1, 1'b0},
+    '{7'h0A, 7'd1, 32'h0000_0000, 32'h000F_FFFF, 1'b1, 1'b0},
+    '{7'h0B, 7'd1, 32'h0000_0000, 32'h0000_0000, 1'b0, 1'b0},
+    '{7'h20, 7'd32, 32'h0000_0000, 32'h0000_0FFF, 1'b1, 1'b0}
+  };
+
+  function automatic int map_rows(input int node);
+    return (node == 0) ? TOP_ROWS : PARTITION_ROWS;
+  endfunction
+
+  function automatic map_row_t map_row(input int node, input int row);
+    return (node == 0) ? top_map[row] : partition_map[row];
+  endfunction
+
+  // different at every node and address, with bits outside the fields set too
+  function automatic logic [31:0] walk_value(input int node, input logic [6:0] address, input int pattern);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (32'(address) * 32'd8 + 32'(node) + 32'd1);
+    return (pattern == 0) ? value : ~value;
+  endfunction
+
+  // STATUS while armed and idle: the armed bit at the top, and bit 3 for a refused write
+  function automatic logic [31:0] armed_status(input int node, input bit refused);
+    return {28'h0, refused, 2'b00, node == 0};
+  endfunction
+
+  // Every register of every node: its reset value, each field bit at 0 and at 1 while
+  // disarmed, and a refused write while armed. A served write to ID clears the STATUS
+  // bit of the first refusal in each row, so the next row's refusal must set it again.
+  task automatic register_map_walk;
+    map_row_t row;
+    logic [6:0] address;
+    logic [6:0] id_address;
+    logic [6:0] status_address;
+    phase = "register map at reset";
+    for (int node = 0; node <= 4; node++)
+      for (int r = 0; r < map_rows(node); r++) begin
+        row = map_row(node, r);
+        for (int i = 0; i < int'(row.count); i++)
+          ring_read_expect(8'(node), row.address + 7'(i), row.reset_value);
+      end
+
+    phase = "register map field bits while disarmed";
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int node = 0; node <= 4; node++)
+        for (int r = 0; r < map_rows(node); r++) begin
+          row = map_row(node, r);
+          for (int i = 0; i < int'(row.count); i++) begin
+            address = row.address + 7'(i);
+            if (!(node == 0 && address == TOP_CONTROL))
+              ring_write(8'(node), address, walk_value(node, address, pattern));
+          end
+        end
+      for (int node = 0; node <= 4; node++)
+        for (int r = 0; r < map_rows(node); r++) begin
+          row = map_row(node, r);
+          for (int i = 0; i < int'(row.count); i++) begin
+            address = row.address + 7'(i);
+            if (row.writable == 0)
+              ring_read_expect(8'(node), address, row.reset_value);
+            else if (!(node == 0 && address == TOP_CONTROL))
+              ring_read_expect(8'(node), address, walk_value(node, address, pattern) & row.writable);
+          end
+        end
+    end
+
+    // back to the reset values, which the refusals below must keep
+    pulse_core_reset(4);
+    pulse_capture_reset(4);
+    wait_core(8);
+
+    phase = "register map refusals while armed";
+    ring_write(0, TOP_CONTROL, 32'hFFFF_FFFF);
+    ring_read_expect(0, TOP_CONTROL, 32'h1);
+    for (int node = 0; node <= 4; node++) begin
+      id_address = (node == 0) ? TOP_ID : PART_ID;
+      status_address = (node == 0) ? TOP_STATUS : PART_STATUS;
+      for (int r = 0; r < map_rows(node); r++) begin
+        row = map_row(node, r);
+        for (int i = 0; i < int'(row.count); i++) begin
+          address = row.address + 7'(i);
+          if (row.refused_when_armed) begin
+            ring_write_refused(8'(node), address, ~row.reset_value);
+            if (i == 0) begin
+              ring_read_expect(8'(node), status_address, armed_status(node, !row.capture_domain));
+              ring_write(8'(node), id_address, 32'h0);
+            end
+            ring_read_expect(8'(node), address, row.reset_value);
+          end
+        end
+      end
+    end
+    ring_write(0, TOP_CONTROL, 32'hFFFF_FFFE);
+    ring_read_expect(0, TOP_CONTROL, 32'h0);
+    ring_read_expect(0, TOP_STATUS, 32'h0);
+  endtask
+
   // test hooks
   task automatic after_arm_hook;
     logic [31:0] data;
@@ -1457,8 +1586,10 @@ module vfb_tb;
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] previous;
-    phase = "script with a dropped trigger";
     ring_gap_mode = 1;
+    register_map_walk();
+
+    phase = "script with a dropped trigger";
     play_script(0);
     if (!dropped_ensemble[0]) fail("no trigger was dropped");
     ring_read_expect(0, TOP_DROPPED, 32'h1);
@@ -1512,36 +1643,6 @@ module vfb_tb;
     undecoded_access(4, {1'b1, 7'h1F}, 32'h8765_4321);
     undecoded_access(1, {1'b0, 7'h0C}, 32'h0);
     undecoded_access(2, {1'b0, 7'h60}, 32'h0);
-
-    // every field bit at 0 and at 1
-    phase = "register read-back while idle and disarmed";
-    for (int pattern = 0; pattern < 3; pattern++) begin
-      for (int address = int'(TOP_ENSEMBLE); address <= int'(TOP_REGION); address++) begin
-        value = pattern_value(7'(address), pattern);
-        ring_write(0, 7'(address), value);
-        ring_read_expect(0, 7'(address), value);
-      end
-      value = (pattern == 0) ? 32'h0000_A5A5 : (pattern == 1) ? 32'h0000_5A5A : 32'h0000_FFFF;
-      ring_write(0, TOP_SKIP, value);
-      ring_read_expect(0, TOP_SKIP, value);
-      for (int hop = 1; hop <= 4; hop++) begin
-        value = (pattern_value(TOP_ORIGIN, pattern) & 32'hFFFF) ^ 32'(hop);
-        ring_write(8'(hop), PART_DEMOD, value);
-        ring_read_expect(8'(hop), PART_DEMOD, value);
-      end
-    end
-
-    // the other partition registers with both patterns, all written before any is read
-    for (int pattern = 0; pattern < 2; pattern++) begin
-      for (int hop = 1; hop <= 4; hop++)
-        for (int address = 1; address <= 7'h3F; address++)
-          if (partition_mask(7'(address)) != 0)
-            ring_write(8'(hop), 7'(address), pattern_value(7'h7F, pattern) & partition_mask(7'(address)));
-      for (int hop = 1; hop <= 4; hop++)
-        for (int address = 1; address <= 7'h3F; address++)
-          if (partition_mask(7'(address)) != 0)
-            ring_read_expect(8'(hop), 7'(address), pattern_value(7'h7F, pattern) & partition_mask(7'(address)));
-    end
 
     refusal_edge();
     disarmed_window_access();
@@ -1602,14 +1703,6 @@ module vfb_tb;
     if (!returned || reply[0] != 8'hFF || reply[1] != command || reply[6] != 8'b101 || reply_data(reply) != data)
       fail($sformatf("hop %0d command %h at an undecoded address: reply %s", hop, command, reply_text(reply)));
   endtask
-
-  // field bits of the partition's beamforming registers other than DEMOD
-  function automatic logic [31:0] partition_mask(input logic [6:0] address);
-    if (address >= 7'h01 && address <= 7'h08) return 32'h0000_FFFF;
-    if (address == 7'h0A) return 32'h000F_FFFF;
-    if (address >= 7'h20 && address <= 7'h3F) return 32'h0000_0FFF;
-    return 32'h0;
-  endfunction
 
   // One window taken while armed, disarmed during it, and a DEMOD write whose frame starts
   // offset ns from the window's last beat. Either outcome is legal, but a refused write
@@ -1679,20 +1772,6 @@ module vfb_tb;
         fail($sformatf("partition %0d: %0d served and %0d refused writes, expected both", hop - 1, outcomes[0], outcomes[1]));
     end
   endtask
-
-  function automatic logic [31:0] pattern_value(input logic [6:0] address, input int pattern);
-    logic [31:0] bits;
-    logic [31:0] mask;
-    bits = (pattern == 0) ? 32'hA5A5_A5A5 : (pattern == 1) ? 32'h5A5A_5A5A : 32'hFFFF_FFFF;
-    case (address)
-      TOP_ENSEMBLE: return (pattern == 0) ? 32'd165 : (pattern == 1) ? 32'd90 : 32'd256;
-      TOP_APERTURE, TOP_LINE_SHIFT: mask = 32'hF;
-      TOP_DELAY_OFFSET: mask = 32'h3_FFFF;
-      TOP_REGION: mask = 32'h3F;
-      default: mask = 32'hFFFF_FFFF;
-    endcase
-    return bits & mask;
-  endfunction
 
   task automatic test_stall;
     int open_lengths [PHASE_READS];
@@ -2134,7 +2213,8 @@ module vfb_tb;
 
     watchdog_ns = 3.0e6;
     if (test_name == "workload") watchdog_ns = 4.0e6;
-    if (test_name == "reset_min" || test_name == "ring") watchdog_ns = 6.0e6;
+    if (test_name == "reset_min") watchdog_ns = 6.0e6;
+    if (test_name == "ring") watchdog_ns = 9.0e6;
     start_watchdog(watchdog_ns);
     start_clocks();
     power_up();
