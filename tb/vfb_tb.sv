@@ -1745,6 +1745,8 @@ module vfb_tb;
 
   // a search for each partition's refusal edge, so that some writes land in the cycles
   // around it; the edge comes earlier for every node a frame passes
+  localparam int EDGE_REPEATS = 8;
+
   task automatic refusal_edge;
     realtime served_at;
     realtime refused_at;
@@ -1752,6 +1754,9 @@ module vfb_tb;
     bit refused;
     int outcomes [2];
     phase = "partition writes across the acceptance of a window";
+
+    // gaps between frame bytes would move each access by several core cycles
+    ring_gap_mode = 0;
     ring_write(0, TOP_ENSEMBLE, 32'd2);
     ring_write(0, TOP_REGION, 32'd1);
     ring_write(0, TOP_SKIP, 32'd0);
@@ -1768,9 +1773,19 @@ module vfb_tb;
         if (refused) refused_at = offset;
         else served_at = offset;
       end
+
+      // The window's beats move by k capture cycles against the ring clock in repeat k,
+      // which takes the write's access through each core cycle around the locking edge,
+      // the last cycle before it included.
+      for (int k = 0; k < EDGE_REPEATS; k++) begin
+        gap_left = k;
+        refusal_attempt(8'(hop), served_at - 20.0, refused);
+        outcomes[refused]++;
+      end
       if (outcomes[0] == 0 || outcomes[1] == 0)
         fail($sformatf("partition %0d: %0d served and %0d refused writes, expected both", hop - 1, outcomes[0], outcomes[1]));
     end
+    ring_gap_mode = 1;
   endtask
 
   task automatic test_stall;
