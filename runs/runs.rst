@@ -482,6 +482,7 @@ Records
 - ``first-placement.rst``: both levels placed at 9.71 ns.
 - ``bench-bringup.rst``: the testbench's first runs on the RTL and the two fixes they caused.
 - ``bench-mutants.rst``: the checks that catch three more mutants, and why the four left cannot be seen.
+- ``bench-latency.rst``: the latency checker on the frozen lane, the gate-closing checks and the register map walk.
 - ``partition-route.rst``: the partition to GDS, its first sign-off run and the hold ECO.
 - ``top-congestion.rst``: the top at 2:1 and the state block's channels.
 - ``top-route.rst``: the top to GDS, its first sign-off run and the own checks on it.
