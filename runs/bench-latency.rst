@@ -2,8 +2,9 @@ Latency checker, gate closing and the register map walk
 =======================================================
 
 This record covers the assertion module that measures the partition's fixed latency,
-the testbench checks for design review finding DR11, and a walk of the ring register
-map at every node. Every run below used the frozen lane, whose latency is 13 cycles.
+the testbench checks for design review finding DR11 (a partition core gate that closes
+before the last pixel's sum has left, or stays shut for a ring access while idle), and a
+walk of the ring register map at every node. Every run below used the frozen lane, whose latency is 13 cycles.
 
 Latency checker
 ---------------
