@@ -220,7 +220,7 @@ occupy the west third, bank 1's the east third, and every other pin the middle t
      - 1
      - in
      - core
-     - high from before the first slot of a pass until its last partial sum has left
+     - high from at least 4 cycles before the first slot of a pass until the cycle after its last slot strobe
    * - ``pixel_x``
      - 16
      - in
