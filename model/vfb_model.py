@@ -90,6 +90,8 @@ class Tap:
     sine: int
     even: int
     odd: int
+    even_coefficient: tuple
+    odd_coefficient: tuple
 
 
 def pixel(top, index):
@@ -115,24 +117,31 @@ def channel_tap(partition, channel, position):
 
     h1 = partition.weight(abs(dx - partition.peak_offset))
     h2 = partition.weight(abs(dx + partition.peak_offset))
-    return Tap(channel, tau, sample, COSINE[phase], SINE[phase], h1 + h2, h1 - h2)
+    cosine, sine = COSINE[phase], SINE[phase]
+    even, odd = h1 + h2, h1 - h2
+    return Tap(channel, tau, sample, cosine, sine, even, odd,
+               combine(even, cosine, sine), combine(odd, cosine, sine))
 
 
-def rotate(in_phase, quadrature, cosine, sine):
-    y_i = (in_phase * cosine - quadrature * sine + 16384) >> 15
-    y_q = (in_phase * sine + quadrature * cosine + 16384) >> 15
-    return y_i, y_q
+def combine(weight, cosine, sine):
+    return (weight * cosine + 1024) >> 11, (weight * sine + 1024) >> 11
+
+
+def weigh(in_phase, quadrature, coefficient):
+    re, im = coefficient
+    return (in_phase * re - quadrature * im + 8192) >> 14, (in_phase * im + quadrature * re + 8192) >> 14
 
 
 def partial_sums(taps, window, first_channel):
     left_i = left_q = right_i = right_q = 0
     for tap in taps:
         in_phase, quadrature = window[tap.sample][first_channel + tap.channel]
-        y_i, y_q = rotate(in_phase, quadrature, tap.cosine, tap.sine)
-        left_i += (y_i * tap.even) >> 10
-        left_q += (y_q * tap.even) >> 10
-        right_i += (y_i * tap.odd) >> 10
-        right_q += (y_q * tap.odd) >> 10
+        term_i, term_q = weigh(in_phase, quadrature, tap.even_coefficient)
+        left_i += term_i
+        left_q += term_q
+        term_i, term_q = weigh(in_phase, quadrature, tap.odd_coefficient)
+        right_i += term_i
+        right_q += term_q
     return tuple(wrap(value, 24) for value in (left_i, left_q, right_i, right_q))
 
 

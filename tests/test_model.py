@@ -121,6 +121,23 @@ def test_arctangent_accuracy():
     assert model.arctangent(0, (1 << 47) - 1) == (16384, 47)
 
 
+def test_combined_coefficient_ranges():
+    # the rtl keeps coefficients to 18 bits and terms to 20 bits with no limit
+    samples = [(i, q) for i in (-32768, 32767) for q in (-32768, 32767)]
+    rng = random.Random(5)
+    for phase in range(model.PHASE_STEPS):
+        cosine, sine = model.COSINE[phase], model.SINE[phase]
+        for weight in (8190, 4095, 1, 0, -1, -4095):
+            coefficient = model.combine(weight, cosine, sine)
+            assert all(-(1 << 17) <= value < 1 << 17 for value in coefficient), (phase, weight)
+            for in_phase, quadrature in samples + [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))]:
+                terms = model.weigh(in_phase, quadrature, coefficient)
+                assert all(-(1 << 19) <= value < 1 << 19 for value in terms), (phase, weight, in_phase, quadrature)
+                exact_i = (in_phase * cosine - quadrature * sine) * weight / 2**25
+                exact_q = (in_phase * sine + quadrature * cosine) * weight / 2**25
+                assert abs(terms[0] - exact_i) <= 2.5 and abs(terms[1] - exact_q) <= 2.5
+
+
 def test_window_edges():
     partition = model.Partition(apod_table=[4095] * model.APOD_ENTRIES)
     for tau, sample in ((-33, None), (-32, 0), (16351, 255), (16352, None)):
