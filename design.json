@@ -11,9 +11,11 @@
     "rtl/vfb_isqrt.sv",
     "rtl/vfb_channel_delay.sv",
     "rtl/vfb_apodizer.sv",
-    "rtl/vfb_rotator.sv",
+    "rtl/vfb_coefficient.sv",
+    "rtl/vfb_term.sv",
     "rtl/vfb_lane.sv",
     "rtl/vfb_subaperture_regs.sv",
+    "rtl/vfb_latency_check.sv",
     "rtl/vfb_subaperture.sv",
     "rtl/vfb_reset_sync.sv",
     "rtl/vfb_tap.sv",

@@ -16,7 +16,7 @@ def quarter_table():
 
 
 def coefficients(table, phase):
-    # same quadrant decode as vfb_rotator
+    # same quadrant decode as vfb_coefficient
     quadrant = phase // QUARTER
     index = phase % QUARTER
     near = table[index]

@@ -119,7 +119,8 @@ module vfb_sequencer #(
       else if (pixel_done && !issue)
         outstanding <= outstanding - COUNT_WIDTH'(1);
 
-      if (pixel_pass && all_issued && !pixel_valid && schedule == '0)
+      // each partition keeps its own clock until its last partial sum has left
+      if (pixel_pass && all_issued && !pixel_valid)
         pixel_pass <= 1'b0;
 
       if (pass_end) begin

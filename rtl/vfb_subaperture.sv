@@ -41,9 +41,14 @@ module vfb_subaperture #(
   localparam int STEP_BITS = $clog2(SLOT_CYCLES);
 
   // Cycles from pixel_valid at the pin to psum_valid at the pin: one in the input
-  // register, 14 from issue to the edge at which the bank samples the first address, six
+  // register, 15 from issue to the edge at which the bank samples the first address, three
   // more to the first addition and one per further channel of the slot.
-  localparam int PARTITION_LATENCY = 1 + 14 + 6 + SLOT_CYCLES - 1;
+  localparam int PARTITION_LATENCY = 1 + 15 + 3 + SLOT_CYCLES - 1;
+
+  // Edges that the gate stays open after a slot's last issue, up to the one that clears
+  // psum_valid again.
+  localparam int DRAIN_CYCLES = PARTITION_LATENCY - SLOT_CYCLES;
+  localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
   // free-running core branch
   logic                        enable_q;
@@ -74,6 +79,7 @@ module vfb_subaperture #(
   logic [STEP_BITS-1:0]        step_q;
   logic                        issue_valid;
   logic [STEP_BITS-1:0]        issue_step;
+  logic [DRAIN_BITS-1:0]       drain_count;
 
   // configuration
   logic [7:0][15:0]            channel_x;
@@ -83,6 +89,7 @@ module vfb_subaperture #(
   logic [31:0][11:0]           half_window;
 
   // lanes
+  logic [LANES-1:0]                lane_read_valid;
   logic [LANES-1:0]                lane_read_enable;
   logic [LANES-1:0][STEP_BITS-1:0] lane_read_step;
   logic [LANES-1:0][7:0]           lane_read_sample;
@@ -147,7 +154,8 @@ module vfb_subaperture #(
 
   // The gate stays open while the BIST engine still drives the macros, so bist_enable
   // falls before the clock stops.
-  assign core_gate_enable = (enable_q && pass_q) || port_busy || mbist_mode_q || bist_enable;
+  assign core_gate_enable = (enable_q && pass_q) || drain_count != '0 || port_busy || mbist_mode_q
+                            || bist_enable;
 
   vfb_clock_gate u_core_gate (
     .clk        (core_clk),
@@ -222,6 +230,16 @@ module vfb_subaperture #(
     end
   end
 
+  // pipeline drain
+  always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      drain_count <= '0;
+    else if (issue_valid)
+      drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
+    else if (drain_count != '0)
+      drain_count <= drain_count - DRAIN_BITS'(1);
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     vfb_lane #(
       .STEPS(SLOT_CYCLES)
@@ -238,6 +256,7 @@ module vfb_subaperture #(
       .pixel_x    (pixel_x_q),
       .pixel_z    (pixel_z_q),
       .pixel_t    (pixel_t_q),
+      .read_valid (lane_read_valid[l]),
       .read_enable(lane_read_enable[l]),
       .read_step  (lane_read_step[l]),
       .read_sample(lane_read_sample[l]),
@@ -303,7 +322,7 @@ module vfb_subaperture #(
   end
 
   // partial sums, with the slot position taken from lane 0
-  assign unused_lane_flags = ^{lane_term_valid, lane_term_first, lane_term_last};
+  assign unused_lane_flags = ^{lane_read_valid, lane_term_valid, lane_term_first, lane_term_last};
 
   always_comb begin
     lane_sum_left_i = '0;
@@ -412,8 +431,17 @@ module vfb_subaperture #(
   assign scan_out = '0;
   assign unused_scan = ^{scan_en, scan_in};
 
-  // Fixed latency: psum_valid exactly PARTITION_LATENCY cycles after each slot taken at
-  // the pins. The schedule register only feeds the check, so synthesis removes it.
+  // fixed latency from the first bank address of a slot
+  vfb_latency_check #(.LIMIT(10)) u_latency_check (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .address_strobe(lane_read_valid[0] && lane_read_step[0] == '0),
+    .psum_valid    (psum_valid)
+  );
+
+  // Fixed latency at the pins: psum_valid exactly PARTITION_LATENCY cycles after each
+  // slot taken, and the gate open until then. The schedule register only feeds the
+  // checks, so synthesis removes it.
   assign slot_requested = pixel_valid && subaperture_enable && enable_q && pass_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -424,8 +452,8 @@ module vfb_subaperture #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (pass_q)
-      assert (psum_valid == schedule_q[PARTITION_LATENCY-1]);
+    assert (psum_valid == schedule_q[PARTITION_LATENCY-1]);
+    assert (schedule_q == '0 || core_gate_enable);
   end
 
   // a slot never starts while the previous one is still issuing

@@ -30,7 +30,7 @@ module vfb_top (
   // the partitions are instantiated without overrides.
   localparam int LANES = 1;
   localparam int SLOT = 8 / LANES;
-  localparam int PARTITION_LATENCY = 20 + SLOT;
+  localparam int PARTITION_LATENCY = 18 + SLOT;
 
   // cycles from the partial sum take to the result fifo write
   localparam int RESULT_LATENCY = 31;

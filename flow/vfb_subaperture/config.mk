@@ -6,9 +6,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # sources
 export VERILOG_FILES = $(addprefix $(VFB_ROOT)/rtl/, \
-  vfb_subaperture.sv vfb_lane.sv vfb_channel_delay.sv vfb_isqrt.sv vfb_rotator.sv \
+  vfb_subaperture.sv vfb_lane.sv vfb_channel_delay.sv vfb_isqrt.sv vfb_coefficient.sv vfb_term.sv \
   vfb_apodizer.sv vfb_sine_rom.sv vfb_bank_ram.sv vfb_subaperture_regs.sv vfb_sync.sv \
-  vfb_clock_gate.sv vfb_ring_node.sv vfb_reg_port.sv vfb_mbist.sv)
+  vfb_clock_gate.sv vfb_ring_node.sv vfb_reg_port.sv vfb_mbist.sv vfb_latency_check.sv)
 export SDC_FILE ?= $(VFB_ROOT)/constraints/vfb_subaperture/flow.sdc
 export VFB_SDC_FILE := $(SDC_FILE)
 ifneq ($(LANES),)
