@@ -70,31 +70,12 @@ module vfb_term (
     return rows;
   endfunction
 
-  // rows left after a number of levels of 3:2 compression
-  function automatic int rows_after(input int levels);
-    int count;
-    count = ROWS;
-    for (int level = 0; level < levels; level++)
-      count = count - count / 3;
-    return count;
-  endfunction
-
-  function automatic int levels_to_two();
-    int levels;
-    levels = 0;
-    while (rows_after(levels) > 2)
-      levels++;
-    return levels;
-  endfunction
-
-  localparam int LEVELS = levels_to_two();
-
   logic [15:0]                sample_i;
   logic [15:0]                sample_q;
   logic [3:0][ROWS-1:0][33:0] rows;
-  logic [3:0][19:0]           sum_q;
-  logic [3:0][19:0]           carry_q;
-  logic [3:0]                 low_carry_q;
+  logic [3:0][4:0]            low_q;
+  logic [3:0][14:0]           middle_q;
+  logic [3:0][9:0]            high_q;
   logic [3:0][19:0]           term;
 
   assign sample_i = sample[15:0];
@@ -106,62 +87,41 @@ module vfb_term (
   assign rows[2] = booth_rows(sample_i, odd_re, sample_q, odd_im, 1'b1);
   assign rows[3] = booth_rows(sample_i, odd_im, sample_q, odd_re, 1'b0);
 
-  // The product stage stops at a carry-save pair, with only the carry out of its low 14
-  // bits resolved, because a full adder after the tree does not fit the cycle. The sum
-  // stage adds the pair as it adds the term into the partial sum.
+  // The rows are added in three column slices (bits 13:0, 23:14 and 33:24), because one
+  // carry across all 34 bits does not fit the cycle after placement. Only the carry out
+  // of the low slice is kept, and the sum stage joins the slices into the term.
   for (genvar o = 0; o < 4; o++) begin : g_output
-    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-      localparam int COUNT = rows_after(level);
+    logic [18:0] low;
+    logic [14:0] middle;
+    logic [9:0]  high;
+    logic        unused_low_bits;
 
-      logic [COUNT-1:0][33:0] row;
-
-      if (level == 0) begin : g_rows
-        assign row = rows[o];
-      end else begin : g_compress
-        localparam int PREVIOUS = rows_after(level - 1);
-        localparam int GROUPS = PREVIOUS / 3;
-
-        for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-          logic [33:0] a;
-          logic [33:0] b;
-          logic [33:0] c;
-
-          assign a = g_level[level-1].row[3*g];
-          assign b = g_level[level-1].row[3*g+1];
-          assign c = g_level[level-1].row[3*g+2];
-          assign row[2*g] = a ^ b ^ c;
-          assign row[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
-        end
-
-        for (genvar r = 3 * GROUPS; r < PREVIOUS; r++) begin : g_pass
-          assign row[r - GROUPS] = g_level[level-1].row[r];
-        end
+    always_comb begin
+      low = '0;
+      middle = '0;
+      high = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        low = low + 19'(rows[o][r][13:0]);
+        middle = middle + 15'(rows[o][r][23:14]);
+        high = high + rows[o][r][33:24];
       end
     end
 
-    logic [33:0] pair_sum;
-    logic [33:0] pair_carry;
-    logic [14:0] low_sum;
-    logic        unused_low_bits;
-
-    assign pair_sum = g_level[LEVELS].row[0];
-    assign pair_carry = g_level[LEVELS].row[1];
-    assign low_sum = {1'b0, pair_sum[13:0]} + {1'b0, pair_carry[13:0]};
-    assign unused_low_bits = ^low_sum[13:0];
+    assign unused_low_bits = ^low[13:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sum_q[o] <= '0;
-        carry_q[o] <= '0;
-        low_carry_q[o] <= 1'b0;
+        low_q[o] <= '0;
+        middle_q[o] <= '0;
+        high_q[o] <= '0;
       end else begin
-        sum_q[o] <= pair_sum[33:14];
-        carry_q[o] <= pair_carry[33:14];
-        low_carry_q[o] <= low_sum[14];
+        low_q[o] <= low[18:14];
+        middle_q[o] <= middle;
+        high_q[o] <= high;
       end
     end
 
-    assign term[o] = sum_q[o] + carry_q[o] + 20'(low_carry_q[o]);
+    assign term[o] = {high_q[o], 10'd0} + 20'(middle_q[o]) + 20'(low_q[o]);
   end
 
   assign {right_q, right_i, left_q, left_i} = term;
