@@ -385,7 +385,9 @@ channel delay with its square root runs ahead of cycle 0, and so does the coeffi
 pipeline: the phase and the window indexes at cycle -1, the cosine, sine and weights at
 cycle 0 and the combined coefficients at cycle 1, on the edge that registers the read data.
 The address waits one cycle in its own register for them. None of this is part of the
-count. ``vfb_latency_check`` in the partition checks the count in every testbench run,
+count. The term register holds each term as three column sums of its Booth rows (bits 13:0,
+23:14 and 33:24 of the unshifted product), and the sum stage joins them as it adds the term
+into the partial sum. ``vfb_latency_check`` in the partition checks the count in every testbench run,
 from the cycle in which the address register holds step 0 of a slot.
 
 From ``pixel_valid`` at the partition's pins to ``psum_valid`` at its pins takes

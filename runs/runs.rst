@@ -475,6 +475,27 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - antenna: 74 items, 14 gate shapes, ratio 274.9
      - 350 drivers partially annotated; boundary skew 0.450 ns
 
+   * - lane change, column-slice product stage (``lane-change.rst``)
+     - ``bd398a0``
+     - partition
+     - detailed placement
+     - 0.00 (worst slack +0.600, product stage)
+     - 0.00
+     - not judged before the tree
+     - not routed
+     - not run
+     - 956,836 um2, 53%, die 1431.36 x 1292.76 um
+   * - lane change, early synthesis of the top
+     - ``ffbe17c``
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 31,996 cells; die 6276.96 x 3152.52 um at 52%
+
 Records
 -------
 
@@ -490,3 +511,4 @@ Records
 - ``clock-tree-rework.rst``: the causes of the late clocks at both levels and the reworked trees.
 - ``top-eco-repair.rst``: the top's setup, slew and hold ECO on the second build, and its sign-off.
 - ``top-eco-second-round.rst``: the ECO round on sign-off's own parasitics, the clock taps of late port registers, and the top's first complete sign-off run.
+- ``lane-change.rst``: combined coefficients for the 10-cycle latency, the product stage's three forms and their sizes.

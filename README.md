@@ -56,7 +56,7 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition` on `03de958`; `make scan-top` on `eco2` |
 | No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top` on `eco2` |
 | Antenna rules, a diode counted from its own layer | no violation | partition 54 items on 10 gate shapes, worst ratio 257 against 200; top 74 items on 14 gate shapes, worst 274.9 (miss) | `make antenna-partition` on `03de958`; `make antenna-top` on `eco2`, `runs/top-eco-second-round.rst` |
-| Fixed latency, bank address to partial sum | at most 10 cycles | 13 cycles at `LANES = 1` (miss, follows from the lane count) | specification, Size and lane count |
+| Fixed latency, bank address to partial sum | at most 10 cycles | 10 cycles at `LANES = 1` in the RTL, asserted in every bench run; the routed databases above still hold the earlier 13-cycle lane | `runs/lane-change.rst` |
 | Idle power / full load, standard cells | at most 15% | 10.6% (12.04 of 120.67 mW in all) | `verify/power_report.py all` on both levels' final netlists, top `eco2`, `runs/top-eco-second-round.rst` |
 | Half aperture / full load | at most 70% | 35.9% | same |
 | Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share` on both levels' final netlists, top `eco2` |
@@ -126,7 +126,8 @@ Every miss below stands in `signoff/pending` with its figure.
   means building the top again.
 - The strict antenna check finds gates over the ratio of 200 at both levels (worst 257
   in the partition, 274.9 in the top's GDS).
-- The fixed-latency requirement (10 cycles) is missed at `LANES = 1` (13 cycles).
+- The lane change that meets the fixed latency (10 cycles, `runs/lane-change.rst`) came
+  after the routed databases, so both levels must be built again from it.
 - Four mutants survive the sharper bench of `fdd0003` (partition 1, top 3). No port
   shows any of them in legal use, and `runs/bench-mutants.rst` gives the reason for each.
 - The locked planned sizes (36,000 cells for the partition and 32,000 for the top) are
