@@ -193,6 +193,29 @@ def test_committed_cases_are_current():
             assert (fresh / name).read_bytes() == (committed / name).read_bytes(), name
 
 
+def test_cases_reach_both_peaks_in_every_partition():
+    # every bit of both window indexes takes both values in each partition's own logic
+    half = generate.half()
+    motion = generate.motion()
+    for s in range(model.PARTITIONS):
+        seen = {"upper": set(), "lower": set()}
+        for settings, partitions in half.configurations + motion.configurations:
+            partition = partitions[s]
+            for index in range(settings.pixels):
+                position = model.pixel(settings, index)
+                for x in partition.channel_x:
+                    dx, tau = model.channel_delay(x, position)
+                    if not 0 <= (tau + 32) >> 6 < model.SAMPLES:
+                        continue
+                    for side, distance in (("upper", dx - partition.peak_offset), ("lower", dx + partition.peak_offset)):
+                        scaled = abs(distance) >> partition.apod_shift
+                        if scaled < model.APOD_ENTRIES:
+                            seen[side].add(scaled)
+        for side, indices in seen.items():
+            for bit in range(5):
+                assert {(index >> bit) & 1 for index in indices} == {0, 1}, (s, side, bit, sorted(indices))
+
+
 def channel_samples(settings, partition):
     for index in range(settings.pixels):
         position = model.pixel(settings, index)

@@ -98,14 +98,14 @@ def partitions(demodulation_frequency=DEMODULATION_FREQUENCY, apod_shift=APOD_SH
     ]
 
 
-def top(rows, z0, z_step, ensemble, skip, angle=0.0, x0=X0, aperture=0xF):
+def top(rows, z0, z_step, ensemble, skip, angle=0.0, x0=X0, aperture=0xF, x_step=X_STEP):
     return model.Top(
         ensemble=ensemble,
         aperture=aperture,
         line_shift=LINE_SHIFT,
         x0=x0,
         z0=z0,
-        x_step=X_STEP,
+        x_step=x_step,
         z_step=z_step,
         cos_theta=round(16384 * math.cos(angle)),
         sin_theta=round(16384 * math.sin(angle)),
@@ -271,7 +271,10 @@ def half():
     skip = 8
     rows = 4
     z0, z_step = -40 * 64, 60 * 64
-    case = Case("half", top(rows, z0, z_step, 4, skip), rows * model.COLUMNS)
+
+    # columns 2.5 u apart from -40 u, so that the outer partitions also see the inner peak
+    # of their profiles
+    case = Case("half", top(rows, z0, z_step, 4, skip, x0=-40 * 64, x_step=160), rows * model.COLUMNS)
     case.script.configure(case.settings, case.partitions)
     case.script.arm()
     case.script.add(REFUSED, TOP, APERTURE, 0b0101)
