@@ -138,6 +138,39 @@ the product stage, from ``bank_select_q`` through the bank mux and the sample's 
 The coefficient stage has +0.85 ns (``u_coefficient/even_im[17]``) and the partial-sum
 register +1.47 ns. Design area after placement is 956,836 um2 at 53%.
 
+Function checks
+---------------
+
+On ``873ec60``, with a stand-in for ``vfb_latency_check`` that asserts exactly 10 cycles
+(not committed), ``signoff run ... --only lock,design,bench`` passed at both levels (17 and
+18 items), and ``--only coverage,mutants`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - partition
+     - 99.73%
+     - 99.53%
+     - 28 of 30
+     - 19 of 20
+   * - top
+     - 99.85%
+     - 99.74%
+     - 27 of 30
+     - 18 of 20
+
+Before ``873ec60`` the top caught 26 of 30. The survivor was a stuck bit of the upper
+window index in ``u_subaperture0``, which no case reached, so the half case now spans
+-40 to 37.5 u. Two survivors are in the new logic. ``read_valid`` and ``read_enable``
+without their reset show only when the register starts at 1 and the gate first opens, and
+the drain count without its decrement only keeps the partition gate open after a pass.
+Both need a bench run, the second a partition register read while idle after a pass.
+
 Not done here
 -------------
 
