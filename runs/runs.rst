@@ -485,6 +485,27 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - 1 driver partially annotated (split top net); boundary skew 0.450 ns
 
+   * - lane change, column-slice product stage (``lane-change.rst``)
+     - ``bd398a0``
+     - partition
+     - detailed placement
+     - 0.00 (worst slack +0.600, product stage)
+     - 0.00
+     - not judged before the tree
+     - not routed
+     - not run
+     - 956,836 um2, 53%, die 1431.36 x 1292.76 um
+   * - lane change, early synthesis of the top
+     - ``ffbe17c``
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 31,996 cells; die 6276.96 x 3152.52 um at 52%
+
 Records
 -------
 
@@ -503,3 +524,4 @@ Records
 - ``top-eco-second-round.rst``: the ECO round on sign-off's own parasitics, the clock taps of late port registers, and the top's first complete sign-off run.
 - ``flat-timing.rst``: flat timing on one SPEF joined at the partition pins, with every
   boundary net whole.
+- ``lane-change.rst``: combined coefficients for the 10-cycle latency, the product stage's three forms and their sizes.
