@@ -24,6 +24,9 @@ export VFB_PINS_TCL = $(VFB_SCRIPTS)/pins_partition.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/pin_diodes.tcl
+
 # hold ECO on the routed database
 export VFB_ECO_CORE_INPUTS = pixel_* subaperture_enable mbist_mode mbist_start core_rst_n
 export VFB_ECO_CAPTURE_INPUTS = capture_w* capture_rst_n
