@@ -50,6 +50,10 @@ finish-partition: route-partition
 	cp -p $(call results,$(PARTITION))/6_final.odb $(BUILD)/$(PARTITION)/final.odb
 	cp -p $(call results,$(PARTITION))/6_final.gds $(BUILD)/$(PARTITION)/final.gds
 
+# antenna repair of an ECO's new cells, down to the routing stage's margin
+antenna_eco = $(call orfs,$(1)) FLOW_VARIANT=$(2) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_0_antenna
+
 # The last hold misses of a routed level are mended by an ECO on its database, in a
 # flow variant of its own, which then gives the level's final database and views.
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
@@ -62,6 +66,7 @@ define eco
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call eco_results,$(1))/6_1_fill.odb
+	$(call antenna_eco,$(1),eco)
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp -p $(call eco_results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
 	cp -p $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
@@ -87,6 +92,7 @@ define eco_signoff_round
 	  $(call orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call variant_results,$(1),$(3))/6_1_fill.odb
+	$(call antenna_eco,$(1),$(3))
 	$(call orfs,$(1)) FLOW_VARIANT=$(3) do-6_report do-gds
 	cp -p $(call variant_results,$(1),$(3))/6_final.odb $(BUILD)/$(1)/final.odb
 	cp -p $(call variant_results,$(1),$(3))/6_final.gds $(BUILD)/$(1)/final.gds

@@ -80,6 +80,12 @@ export POST_CTS_TCL = $(VFB_SCRIPTS)/post_cts.tcl
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# antenna repair after detailed routing, down to a margin below the limit
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(VFB_SCRIPTS)/antenna_margin.tcl
+export VFB_ANTENNA_MARGIN = 10
+export VFB_ANTENNA_ROUNDS = 3
+
 # ECO on the routed database
 export VFB_ECO_SETUP_MARGIN = 0.2
 export VFB_ECO_SLEW_MARGIN = 20
