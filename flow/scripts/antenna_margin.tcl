@@ -1,29 +1,96 @@
 # The router's antenna check leaves out a cell's own Metal1 and the vias, which the
 # kit's deck counts, so a gate that it passes at 199.9 reads 203.8 in the layout.
-# Diodes are added down to a margin below the limit instead, each round followed by
-# a route.
-proc antenna_diode_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" } {
-      incr count
+# repair_antennas applies its -ratio_margin to partial ratios only, and the kit gives
+# metal layers cumulative limits alone, so the margin is read from the checker's full
+# report here and each gate within it gets a diode beside it.
+proc antenna_margin_gates { margin report } {
+  check_antennas -verbose -report_file $report
+  set gates [dict create]
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^Net: (.+)$} $line -> net] } {
+      continue
+    }
+    if { [regexp {^\s+Pin:\s+(\S+) \(} $line -> pin] } {
+      continue
+    }
+    if { [regexp {area ratio:\s+([0-9.]+)} $line -> ratio] } {
+      continue
+    }
+    if { [regexp {Required ratio:\s+([0-9.]+) \((Gate|Cumulative) area\)} $line -> limit]
+         && $limit > 0 && $ratio > $limit * (1.0 - $margin / 100.0) } {
+      dict set gates $pin $net
     }
   }
-  return $count
+  close $handle
+  return $gates
 }
 
-# repair_antennas reports true even when it found nothing, so rounds end on the count
+proc antenna_margin_diodes { gates } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set index 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^antenna_([0-9]+)_in$} [$inst getName] -> number] } {
+      set index [expr { max($index, $number) }]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  set nets [dict create]
+  dict for {pin net_name} $gates {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    set net [$block findNet $net_name]
+    if { $inst eq "NULL" || $net eq "NULL" } {
+      utl::error FLW 994 "antenna report names $pin on $net_name, not in the design"
+    }
+    set diode [odb::dbInst_create $block $master antenna_[incr index]_in]
+    lassign [$inst getLocation] x y
+    $diode setLocation [expr { $x - [$master getWidth] }] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    dict set nets $net_name $net
+  }
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
 set antenna_rounds 0
-set antenna_diodes [antenna_diode_count]
+set antenna_report $::env(REPORTS_DIR)/antenna_margin.rpt
 while { $antenna_rounds < $::env(VFB_ANTENNA_ROUNDS) } {
-  repair_antennas -ratio_margin $::env(VFB_ANTENNA_MARGIN)
-  set diodes [antenna_diode_count]
-  if { $diodes == $antenna_diodes } {
+  set gates [antenna_margin_gates $::env(VFB_ANTENNA_MARGIN) $antenna_report]
+  utl::info FLW 993 "[dict size $gates] gates within $::env(VFB_ANTENNA_MARGIN)% of an\
+    antenna limit"
+  if { [dict size $gates] == 0 } {
     break
   }
-  set antenna_diodes $diodes
+  global_route -start_incremental
+  set nets [antenna_margin_diodes $gates]
+  global_route -end_incremental
+  utl::info FLW 995 "diodes beside [dict size $gates] gates, $nets nets routed again"
   detailed_route {*}$::all_args
   incr antenna_rounds
 }
-utl::info FLW 993 "antenna repair with a margin of $::env(VFB_ANTENNA_MARGIN)%:\
-  $antenna_rounds rounds, $antenna_diodes diodes in all"
+if { $antenna_rounds == $::env(VFB_ANTENNA_ROUNDS)
+     && [dict size [antenna_margin_gates $::env(VFB_ANTENNA_MARGIN) $antenna_report]] } {
+  utl::warn FLW 996 "gates within the antenna margin remain after $antenna_rounds rounds"
+}
