@@ -6,6 +6,11 @@ cases through it. A second review added cases R1 to R5. Each finding below holds
 plan as it was, names its fix, and names the test or run that shows the fix. Test names
 are runs of the top-level testbench (``test=...``) or of the reference model's tests.
 
+The plan's revision for the fixed latency (combined coefficients, one product stage) was
+reviewed in the same way (DR10 and DR11), and the lane change that carries it out was
+reviewed against the specification, the RTL and the model before it landed (DR12 and
+DR13). The runs of that review are described in ``runs/lane-review.rst``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 28 18
@@ -84,6 +89,59 @@ are runs of the top-level testbench (``test=...``) or of the reference model's t
        corner, ring budgets of 19 ns, core tree root at the die centre.
      - flat timing of both levels at slow and fast in every mode, on parasitics joined at
        the partition pins (``runs/flat-timing.rst``)
+   * - DR10
+     - The revision expected the lane to grow from ten multipliers to about fourteen, the
+       partition by about 2,400 cells and its outline by about 3%, so the frozen outlines
+       and cell counts would no longer describe the design.
+     - medium
+     - The changed lane is synthesized first and its figures replace the frozen ones. The
+       Booth-row form shrank the partition instead: 27,794 cells (2,287 flops, 1,746
+       buffers apart) against 28,920, and a die of 1431.36 x 1292.76 um against
+       1431.36 x 1304.10 um. The specification's table of the frozen RTL still holds the
+       old figures, so this fix is open until the table is refreshed.
+     - ``make synth-partition`` and ``make floorplan-partition`` of the lane change
+       (``runs/lane-change.rst``, repeated in ``runs/lane-review.rst``). Read: the
+       specification's RTL freeze section. The top's figures come from its early synthesis
+       only.
+   * - DR11
+     - A partition core gate that opens only for an enabled pass, ``mbist_mode`` and
+       ``test_mode`` hangs a ring access to a partition register while idle, stops the last
+       pixel's sum before it leaves, and gives bank writes no clock.
+     - high
+     - The partition core gate also opens for a pipeline not drained (a counter reloaded
+       with 18 by every issued channel, up to the edge that clears ``psum_valid``) and for
+       a register access not yet acknowledged. The capture gate opens for a bank write.
+     - Every run compares every result, the last pixel's included, and an assertion in the
+       partition fails when the gate closes with a slot in flight. ``test=ring`` and
+       ``test=stall`` read partition registers while idle. A drain count one short fails
+       11 of 12 runs on that assertion. Read: ``vfb_subaperture.sv``,
+       ``vfb_sequencer.sv``, the testbench's ring and stall runs (``runs/lane-review.rst``).
+   * - DR12
+     - A drain counter that never returns to zero after a pass keeps every enabled
+       partition's core gate open while armed and idle. All 12 testbench runs pass with
+       that fault, because no port shows it and the idle case never runs a pass before its
+       idle window, so the idle power ratio would not show it either.
+     - medium
+     - None in the RTL, which is correct. A partition assertion that the counter is zero
+       whenever no slot taken at the pins is still in flight (``drain_count == 0`` or
+       ``schedule_q`` not zero) catches the fault in 11 of 12 runs and passes on the
+       change as it is. The idle power run should start its window after one emission.
+     - None in the project yet. The fault and the assertion were run on copies of the RTL
+       only. Read: the partition's drain counter and its mutant survivor in the lane
+       change's mutant run (``runs/lane-review.rst``).
+   * - DR13
+     - The specification's table of quantities gives the apodization weights 0 fraction
+       bits and the lane terms 0, while the lane term ``(I*c_re - Q*c_im + 8192) >> 14``
+       with 4 fraction bits in ``c`` treats the weights as 10-fraction-bit values. The
+       gating paragraph also has a sentence that does not parse (after the last channel
+       of a slot, the gate stays open up to the edge that clears ``psum_valid``).
+     - low
+     - The formulas are exact and the model and RTL follow them, so only the text needs
+       to change: weights with 10 fraction bits and coefficients with 14, or a note that
+       the table's scaling differs from the formulas.
+     - No test is needed. The formulas are checked by the model's tests and by the
+       review's comparison of ``vfb_coefficient`` and ``vfb_term`` with them. Read: the
+       specification's Datapath and gating sections.
    * - R1
      - The beat counter stops while the capture root gate is shut, so after an idle gap of
        4m + 2 beats channel 4w + 2 is stored as channel 4w.
@@ -150,3 +208,16 @@ are runs of the top-level testbench (``test=...``) or of the reference model's t
      - The assertions wait for their reset. The testbench passes ``test_mode`` through the
        power-up reset before the first clock edge.
      - sign-off's gate-level runs from three random starts and from all ones
+
+Held under the review of the lane change, each with its run in ``runs/lane-review.rst``:
+the fixed latency is exactly 10 cycles at ``LANES = 1`` and 6 at ``LANES = 2`` (the checker
+fails at 9 and 5), and every testbench run passes at ``LANES = 2`` in a copy of the RTL.
+``vfb_coefficient`` and ``vfb_term`` give the specification's coefficients and terms bit
+for bit on every phase and on about 300,000 random and extreme vectors. Against the exact
+product a term is off by at most 2.35 in 800,000 random terms (rms 0.55, no bias), where
+the frozen definition was off by up to 4.93 (rms 1.29, mean -0.49). Terms stay within 524,144 and partial sums
+within 4,193,152, so neither wraps. The top's schedule, the read-modify-write phases, the
+result credit and the emission interval pass every testbench run at the new latency. The
+product stage's slack at the slow corner is +0.60 ns at placement with ideal clocks, well
+below the plan's estimate of 2.5 ns, and it has not been timed after the clock tree or
+routing.

@@ -525,3 +525,4 @@ Records
 - ``flat-timing.rst``: flat timing on one SPEF joined at the partition pins, with every
   boundary net whole.
 - ``lane-change.rst``: combined coefficients for the 10-cycle latency, the product stage's three forms and their sizes.
+- ``lane-review.rst``: the review of the lane change, its latency, drain counter, arithmetic and size runs.
