@@ -459,9 +459,10 @@ are gated by cells inferred at synthesis.
 
 The sequencer drops ``pixel_pass`` in the cycle after the last slot strobe of a pass, so the
 partition's pipeline keeps its clock by itself. Every issued channel holds the gate open for
-18 more edges at either lane count. After the last channel of a slot that reaches the edge
-that clears ``psum_valid`` again, one cycle after the last partial sum left. An assertion in the partition checks that the gate never closes while a slot taken at
-its pins has not yet left.
+18 more edges at either lane count, so after the last channel of a pass the gate stays
+open up to the edge that clears ``psum_valid`` again, one cycle after the last partial sum
+has left. Assertions in the partition check that the gate never closes while a slot taken
+at its pins has not yet left, and that the drain count is zero once no slot is in flight.
 
 The flow builds both levels' clock trees with ``sg13g2_buf_16`` only. Leaves hold at most
 eight registers within 60 um, clock gates and macro pins are clustered in fours within

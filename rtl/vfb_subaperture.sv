@@ -454,6 +454,7 @@ module vfb_subaperture #(
   always_ff @(posedge core_clk) begin
     assert (psum_valid == schedule_q[PARTITION_LATENCY-1]);
     assert (schedule_q == '0 || core_gate_enable);
+    assert (drain_count == '0 || schedule_q != '0);
   end
 
   // a slot never starts while the previous one is still issuing
