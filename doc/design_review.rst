@@ -126,9 +126,9 @@ DR13). The runs of that review are described in ``runs/lane-review.rst``.
        whenever no slot taken at the pins is still in flight (``drain_count == 0`` or
        ``schedule_q`` not zero) catches the fault in 11 of 12 runs and passes on the
        change as it is. The idle power run should start its window after one emission.
-     - None in the project yet. The fault and the assertion were run on copies of the RTL
-       only. Read: the partition's drain counter and its mutant survivor in the lane
-       change's mutant run (``runs/lane-review.rst``).
+     - The assertion now stands in ``vfb_subaperture`` and runs in every testbench run.
+       The fault was run against it on copies of the RTL only (``runs/lane-review.rst``).
+       The idle power run still starts its window without a pass before it.
    * - DR13
      - The specification's table of quantities gives the apodization weights 0 fraction
        bits and the lane terms 0, while the lane term ``(I*c_re - Q*c_im + 8192) >> 14``
