@@ -50,52 +50,60 @@ finish-partition: route-partition
 	cp -p $(call results,$(PARTITION))/6_final.odb $(BUILD)/$(PARTITION)/final.odb
 	cp -p $(call results,$(PARTITION))/6_final.gds $(BUILD)/$(PARTITION)/final.gds
 
-# The last hold misses of a routed level are mended by an ECO on its database, in a
-# flow variant of its own, which then gives the level's final database and views.
-eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
-define eco
-	mkdir -p $(call eco_results,$(1))
-	cp -p $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_0_base.odb
-	cp -p $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_0_base.sdc
-	cp -p $(call results,$(1))/6_final.spef $(call eco_results,$(1))/6_0_base.spef
-	rm -f $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_final.*
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(call eco_results,$(1))/6_1_fill.odb
-	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
-	cp -p $(call eco_results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
-	cp -p $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+# Parasitics of a database in a variant's results, extracted as sign-off extracts them,
+# one SPEF a corner beside it: $(1) level, $(2) variant, $(3) database.
+variant_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
+EXTRACT_CORNERS = slow typ fast
+extract = rm -f $(foreach corner,$(EXTRACT_CORNERS),$(call variant_results,$(1),$(2))/$(basename $(3))_$(corner).spef) && \
+  $(call orfs,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
+    VFB_EXTRACT_DB=$(3) RUN_LOG_NAME_STEM=$(basename $(3))_extract && \
+  $(foreach corner,$(EXTRACT_CORNERS),test -s $(call variant_results,$(1),$(2))/$(basename $(3))_$(corner).spef &&) true
+
+# No net may come out of the extraction in more than one part. Nets that do are written
+# again in another order, with the same shapes, and the database is extracted again.
+define parasitics
+	$(call extract,$(1),$(2),$(3))
+	$(PYTHON) flow/spef_parts.py --nets $(call variant_results,$(1),$(2))/$(basename $(3))_split.txt \
+	  $(call variant_results,$(1),$(2))/$(basename $(3))_typ.spef || test $$? -eq 1
+	if [ -s $(call variant_results,$(1),$(2))/$(basename $(3))_split.txt ]; then \
+	  $(call orfs,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rewire.py \
+	    VFB_REWIRE_DB=$(3) VFB_REWIRE_NETS=$(call variant_results,$(1),$(2))/$(basename $(3))_split.txt \
+	    RUN_LOG_NAME_STEM=$(basename $(3))_rewire && \
+	  $(call extract,$(1),$(2),$(3)); \
+	fi
+	$(PYTHON) flow/spef_parts.py $(call variant_results,$(1),$(2))/$(basename $(3))_typ.spef
 endef
 
-# Later rounds mend what sign-off's own extraction of the round before still shows:
-# round 2 works on round 1's database and round 3 on round 2's. The parasitics check
-# there may fail on a net, but its SPEF files are all that a round reads, so their
-# presence is tested instead.
-variant_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
-eco_spef = $(CURDIR)/$(SIGNOFF_OUT)/parasitics-$(1)-$(2)/parasitics
-define eco_signoff_round
-	-signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_OUT)/parasitics-$(1)-$(2)
-	test -f $(call eco_spef,$(1),$(2))/slow_1p08V_125C.spef
-	test -f $(call eco_spef,$(1),$(2))/fast_1p32V_m40C.spef
+# The last misses of a routed level are mended by ECO rounds on its database, each a
+# flow variant of its own that starts from the one before: $(1) level, $(2) variant read,
+# $(3) variant written. A round reads the extraction of the database it starts from.
+define eco_round
 	mkdir -p $(call variant_results,$(1),$(3))
 	cp -p $(call variant_results,$(1),$(2))/6_final.odb $(call variant_results,$(1),$(3))/6_0_base.odb
 	cp -p $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(3))/6_0_base.sdc
-	cp -p $(call variant_results,$(1),$(2))/6_final.spef $(call variant_results,$(1),$(3))/6_0_base.spef
 	rm -f $(call variant_results,$(1),$(3))/6_1_fill.odb $(call variant_results,$(1),$(3))/6_final.*
-	VFB_ECO_SPEF_SLOW=$(call eco_spef,$(1),$(2))/slow_1p08V_125C.spef \
-	VFB_ECO_SPEF_FAST=$(call eco_spef,$(1),$(2))/fast_1p32V_m40C.spef \
+	$(call parasitics,$(1),$(3),6_0_base.odb)
+	VFB_ECO_SPEF_SLOW=$(call variant_results,$(1),$(3))/6_0_base_slow.spef \
+	VFB_ECO_SPEF_FAST=$(call variant_results,$(1),$(3))/6_0_base_fast.spef \
 	  $(call orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call variant_results,$(1),$(3))/6_1_fill.odb
 	$(call orfs,$(1)) FLOW_VARIANT=$(3) do-6_report do-gds
-	cp -p $(call variant_results,$(1),$(3))/6_final.odb $(BUILD)/$(1)/final.odb
-	cp -p $(call variant_results,$(1),$(3))/6_final.gds $(BUILD)/$(1)/final.gds
 endef
 
-PARTITION_ECO = $(call eco_results,$(PARTITION))
+# The last round's database is the level's final one, and its own extraction gives the
+# hand-off parasitics.
+define eco_final
+	$(call parasitics,$(1),$(2),6_final.odb)
+	cp -p $(call variant_results,$(1),$(2))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp -p $(call variant_results,$(1),$(2))/6_final.gds $(BUILD)/$(1)/final.gds
+endef
+
+PARTITION_ECO = $(call variant_results,$(PARTITION),eco)
 .PHONY: eco-partition eco-top
 eco-partition: finish-partition
-	$(call eco,$(PARTITION))
+	$(call eco_round,$(PARTITION),base,eco)
+	$(call eco_final,$(PARTITION),eco)
 
 # Each timing view is written in a session of its own, so that no corner takes
 # another's clock-to-output times.
@@ -106,6 +114,15 @@ abstract-partition:
 	  cp -p $(PARTITION_ECO)/$(PARTITION)_$$corner.lib $(BUILD)/$(PARTITION)/ || exit 1; \
 	done
 	cp -p $(PARTITION_ECO)/$(PARTITION).lef $(BUILD)/$(PARTITION)/
+
+# a variant's final database extracted again and checked, e.g. make parasitics-top VARIANT=eco2
+VARIANT ?= eco
+.PHONY: parasitics-partition parasitics-top
+parasitics-partition:
+	$(call parasitics,$(PARTITION),$(VARIANT),6_final.odb)
+
+parasitics-top:
+	$(call parasitics,$(TOP),$(VARIANT),6_final.odb)
 
 clean-partition:
 	rm -rf $(BUILD)/$(PARTITION)/results $(BUILD)/$(PARTITION)/logs \
@@ -146,9 +163,14 @@ finish-top: route-top
 	cp -p $(call results,$(TOP))/6_final.gds $(BUILD)/$(TOP)/final.gds
 
 eco-top: finish-top
-	$(call eco,$(TOP))
-	$(call eco_signoff_round,$(TOP),eco,eco2)
-	$(call eco_signoff_round,$(TOP),eco2,eco3)
+	$(call eco_round,$(TOP),base,eco)
+	$(call eco_round,$(TOP),eco,eco2)
+	$(call eco_final,$(TOP),eco2)
+
+# one more round on a variant of the top, e.g. make eco-round-top FROM=eco2 TO=eco3
+.PHONY: eco-round-top
+eco-round-top:
+	$(call eco_round,$(TOP),$(FROM),$(TO))
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)/results $(BUILD)/$(TOP)/logs \

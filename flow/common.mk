@@ -80,6 +80,11 @@ export POST_CTS_TCL = $(VFB_SCRIPTS)/post_cts.tcl
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# extraction with sign-off's rules, cut resistances (ohm) and capacitance scales
+export VFB_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export VFB_CUT_RESISTANCE = Cont=22 Via1=20 Via2=20 Via3=20 Via4=20 TopVia1=4 TopVia2=2.2
+export VFB_EXTRACT_CORNERS = slow=1.12 typ=1 fast=0.88
+
 # ECO on the routed database
 export VFB_ECO_SETUP_MARGIN = 0.2
 export VFB_ECO_SLEW_MARGIN = 20

@@ -1,6 +1,7 @@
 # ECO on the routed database against the extracted parasitics: clock taps for late port
-# registers, setup and slew repair by resizing, then hold buffers. Only new and resized cells move, and only the nets whose
-# pins changed are routed again, so the rest of the routing stays as signed off.
+# registers, setup and slew repair by resizing, then hold buffers. Only new and resized
+# cells move, and only the nets whose pins changed are routed again, so the rest of the
+# routing stays as it was.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 
@@ -17,35 +18,30 @@ foreach clock {core_clk capture_clk} {
   }
 }
 
-# The routed design's parasitics come from the flow's extraction, or in a second round
-# from sign-off's own extraction of the same database, one file a corner. Extracting in
-# this session would drop the router's patches, and the router then stops on the wires.
-# Sign-off writes its files with '|' as the hierarchy divider, and reads the tree
-# builder's names with their escaped slashes plain. Those names are plain while its
-# files are read, and escaped again after, as the flow's netlist and SPEF keep them.
-if { [info exists ::env(VFB_ECO_SPEF_SLOW)] } {
-  set block [ord::get_db_block]
-  set renamed {}
-  foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if { [regsub -all {\\/} $name / plain] } {
-      $object rename $plain
-      lappend renamed $object $name
-    }
+# parasitics of the starting database, one file a corner
+# The flow extracts them as sign-off does, in a session of its own, since extracting here
+# would drop the router's patches and the router then stops on the wires. The files name
+# the tree builder's escaped slashes plain, with '|' as the divider, so those names are
+# plain while the files are read and escaped again after.
+set block [ord::get_db_block]
+set renamed {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if { [regsub -all {\\/} $name / plain] } {
+    $object rename $plain
+    lappend renamed $object $name
   }
-  foreach corner {slow fast} {
-    set spef $::env(VFB_ECO_SPEF_[string toupper $corner])
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-  foreach {object name} $renamed {
-    $object rename $name
-  }
-  utl::info FLW 979 "[expr { [llength $renamed] / 2 }] names with escaped slashes read plain"
-} else {
-  read_spef $::env(RESULTS_DIR)/6_0_base.spef
 }
+foreach corner {slow fast} {
+  set spef $::env(VFB_ECO_SPEF_[string toupper $corner])
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+foreach {object name} $renamed {
+  $object rename $name
+}
+utl::info FLW 979 "[expr { [llength $renamed] / 2 }] names with escaped slashes read plain"
 
 report_worst_slack -max
 report_tns -max
@@ -90,7 +86,7 @@ proc registers_behind { pin } {
   }
   return $count
 }
-if { [info exists ::env(VFB_ECO_PORT_SKEW)] } {
+if { [info exists ::env(VFB_ECO_PORT_SKEW)] && $::env(VFB_ECO_PORT_SKEW) ne "" } {
   set test_pins [get_ports $::env(VFB_ECO_TEST_PINS)]
   foreach {mode test_value margins} [list func 0 $::env(VFB_ECO_PORT_SKEW) \
                                           shift 1 $::env(VFB_ECO_SHIFT_PORT_SKEW)] {
@@ -419,22 +415,6 @@ dict for {name net} $nets {
 }
 utl::info FLW 970 "$changed cells added, resized or moved, [dict size $nets] nets on them\
   or on moved clock pins, $rerouted of which lost their wires"
-
-# nets whose routing sign-off's extraction found in parts are routed again
-if { [info exists ::env(VFB_ECO_REROUTE_NETS)] } {
-  foreach name $::env(VFB_ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      utl::warn FLW 973 "net $name, to be routed again, is not in this design"
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 974 "[llength $::env(VFB_ECO_REROUTE_NETS)] nets routed again"
-}
 
 global_route -end_incremental
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]

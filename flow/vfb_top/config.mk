@@ -48,13 +48,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
 # ECO on the routed database, with the shift-mode minimum on the asynchronous pins
 export VFB_ECO_ASYNC_INPUTS = core_rst_n=core_clk capture_rst_n=capture_clk trigger=capture_clk \
   ring_rst_n=ring_clk trst_n=tck
-# Port registers may stand 0.5 ns (core) and 0.75 ns (capture) from the clock's mean
-# arrival in the functional mode and 1.2 ns in shift, and the ECO moves those over 80%
-# of that, with a clock gate of at most 64 registers where one stands above them.
+# Late port registers get clock taps of their own until the clock tree places them
+# itself, and an empty list leaves the clock as built. Port registers may stand 0.5 ns
+# (core) and 0.75 ns (capture) from the clock's mean arrival in the functional mode, and
+# the ECO moves those over 80% of that.
 export VFB_ECO_PORT_SKEW = core_clk=0.4 capture_clk=0.6
-export VFB_ECO_SHIFT_PORT_SKEW = core_clk=0.96 capture_clk=0.96
 export VFB_ECO_TEST_PINS = test_mode scan_en
-export VFB_ECO_GATE_MOVE_MAX = 64
-# Sign-off's extraction of the second build found this net in two parts, while the
-# router's check finds it whole.
-export VFB_ECO_REROUTE_NETS = u_velocity/u_arctan2/net31358
+# The shift-mode search and the clock-gate moves stay off. In a third round they moved
+# the mean they aimed at and left hold and slew misses that the second round had not.
+export VFB_ECO_SHIFT_PORT_SKEW =
+export VFB_ECO_GATE_MOVE_MAX = 0
