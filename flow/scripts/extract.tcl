@@ -6,8 +6,8 @@ set stem [file rootname $database]
 read_db $database
 
 # Names are written as sign-off writes them, with the tree builder's escaped slashes
-# plain and '|' as the divider. Read with '/' as the divider, the same file left 1,651
-# drivers of the top without parasitics and with no warning, the clock tree's among them.
+# plain and '|' as the divider. With those names plain, a '/' divider made the timer
+# skip 1,651 drivers of the top, the clock tree's among them, with no warning.
 set block [ord::get_db_block]
 foreach object [concat [$block getInsts] [$block getNets]] {
   if { [regsub -all {\\/} [$object getName] / plain] } {
