@@ -90,8 +90,10 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
     make test                 # what CI runs: model tests, sign-off of function at both levels,
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
-    make eco-partition        # the hold ECO on the routed partition; eco-top also runs two
-                              # more rounds on sign-off's own parasitics
+    make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
+                              # eco-top runs two rounds
+    make parasitics-top VARIANT=eco2
+                              # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then signoff
     make scan-top four-state-top flat-timing activity gating-share power-report
                               # the project's own checks on the final netlists
@@ -107,9 +109,11 @@ Every miss below stands in `signoff/pending` with its figure.
   against 1.2 ns). The third ECO round (`eco3`) moves those clock gates and searches the
   shift mode; on `eco2` it left hold -0.108 ns, 4 slew pins and 0.967 ns of skew, since
   the taps move the mean they aim at (`runs/top-eco-second-round.rst`).
-- Sign-off's extraction splits one net (`u_velocity/u_arctan2/net31358`) that its
-  routing check and LVS find whole. Routing it again gave the same wiring, and ordering
-  the database's wires did not join the parts.
+- Sign-off's extraction splits one net of `eco2` (`u_velocity/u_arctan2/net31358`) that
+  its routing check and LVS find whole, because the extractor joins a net's shapes by the
+  order they are stored in. The flow now writes such nets again in another order with the
+  same shapes, which joins this one; the top has not been built again with it
+  (`runs/top-eco-extraction.rst`).
 - The top's sign-off run failed slack, electrical and drc only on pending rows under
   which nothing failed. Those rows are removed; no run has judged the top since.
 - The partition's clock insertion is 1.74 ns against 1.5 ns. Its latest registers are
