@@ -45,17 +45,21 @@ def libraries(corner, partition):
 
 def spef_file(folder, corner):
     found = sorted(Path(folder).glob(f"*{corner}*.spef"))
+    if len(found) > 1:
+        # a flow variant holds its starting database's files too
+        found = [path for path in found if path.name.startswith("6_final_")]
     if len(found) != 1:
         raise SystemExit(f"expected one {corner} SPEF in {folder}, found {len(found)}")
     return found[0]
 
 
 def session(args, side, folder, mode, corner):
+    odb = args.other_odb if side == "other" and args.other_odb else args.odb
     out = args.out / f"{side}_{mode}_{corner}.tsv"
     log = args.out / f"{side}_{mode}_{corner}.log"
     env = dict(os.environ,
                COMPARE_LIBS=" ".join(str(p) for p in libraries(corner, args.partition)),
-               COMPARE_ODB=str(args.odb),
+               COMPARE_ODB=str(odb),
                COMPARE_SPEF=str(spef_file(folder, corner)),
                COMPARE_SDC=str(ROOT / "constraints/vfb_top" / f"{mode}.sdc"),
                COMPARE_OUT=str(out),
@@ -117,6 +121,7 @@ def main():
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--own", type=Path, required=True, help="folder of the flow's SPEF files")
     parser.add_argument("--other", type=Path, required=True, help="folder of the SPEF files compared")
+    parser.add_argument("--other-odb", type=Path, help="database of the files compared, if not --odb")
     parser.add_argument("--partition", type=Path, default=ROOT / "build/flow/vfb_subaperture")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--paths", type=int, default=200)
