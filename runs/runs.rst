@@ -474,6 +474,26 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - antenna: 74 items, 14 gate shapes, ratio 274.9
      - 350 drivers partially annotated; boundary skew 0.450 ns
+   * - flow's extraction of ``eco2`` against sign-off's (``eco2ref``)
+     - ``83569eb``
+     - top
+     - extraction, timing of both SPEF sets
+     - +0.087 (func, slow), equal
+     - 0.000
+     - +0.027 (fast), equal
+     -
+     -
+     - SPEF equal but the date; 909.793 pF at typ in both; 1 split net
+   * - round without clock taps from ``eco2`` (``ecoN``)
+     - ``19e362c``
+     - top
+     - ECO, GDS, extraction
+     - +0.020 (func, slow, flow's extraction)
+     - 0.000
+     - +0.050 (fast)
+     - 0
+     - 0 router markers, 0 antenna
+     - 36 cells changed; 0 of 54,623 nets in parts
 
 Records
 -------
@@ -490,3 +510,4 @@ Records
 - ``clock-tree-rework.rst``: the causes of the late clocks at both levels and the reworked trees.
 - ``top-eco-repair.rst``: the top's setup, slew and hold ECO on the second build, and its sign-off.
 - ``top-eco-second-round.rst``: the ECO round on sign-off's own parasitics, the clock taps of late port registers, and the top's first complete sign-off run.
+- ``top-eco-extraction.rst``: the ECO rounds on the flow's own extraction, its agreement with sign-off's, and the net that the extraction splits.

@@ -193,3 +193,63 @@ Its additions, the clock-gate moves and the shift-mode search, are off in
 ``VFB_ECO_SHIFT_PORT_SKEW``). An empty ``VFB_ECO_PORT_SKEW`` leaves out the clock taps
 altogether. A round then resizes for setup, upsizes the drivers of pins near the slew
 limit, repairs hold with buffers and delay cells, and routes the changed nets again.
+
+A round without clock taps
+--------------------------
+
+One round was run from ``eco2`` with the committed flow and the taps left out, to see
+what a round does without them and to run the new stages end to end (variant ``ecoN``,
+52 minutes at three threads, about 8 GB)::
+
+   make eco-round-top FROM=eco2ref TO=ecoN VFB_ECO_PORT_SKEW= NUM_CORES=3
+   make parasitics-top VARIANT=ecoN NUM_CORES=3
+
+The round's start wrote the split net again, and its extraction then had no net in
+parts. In the round, setup resizing took 3 cells and moved the 2 endpoints under the
+0.2 ns margin from +0.087 to +0.223 ns. The slew step upsized 3 drivers and buffered 26
+loads, and the hold repair added 4 buffers for 3 endpoints (+0.027 to +0.050 ns), with
+no delay cell. 36 cells were added, resized or moved and 59 nets routed again, with 0
+router markers and the 2 antenna nets repaired. The rewritten net stayed whole through
+the round's routing (0 of 54,623 nets in parts).
+
+The result was timed against its starting database, each with its own extraction, by
+``verify/extraction_compare.py`` with ``--other-odb`` (``build/compare/ecoN-eco2``; the
+comparison fails there, as it should, since the databases differ):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``eco2``
+     - ``ecoN``
+   * - setup, slow, func and mbist
+     - +0.087 ns (``u_line_sum/pair_low[23]``)
+     - +0.020 ns (``u_velocity/u_arctan1/re_q[24]``, +0.284 ns in ``eco2``)
+   * - setup, slow, shift
+     - +0.275 ns
+     - +0.275 ns
+   * - hold, fast, every mode
+     - +0.027 ns
+     - +0.050 ns
+   * - hold, slow
+     - +0.172 ns
+     - +0.167 ns
+   * - total net capacitance, slow
+     - 1018.968 pF
+     - 1018.882 pF
+
+The round met its hold margin on the extracted result, but its setup repair did not
+hold: ``re_q[24]``, which the round had at +0.223 ns before routing, came out at +0.020
+ns once its changed nets were routed and extracted. Why was not traced.
+
+What is open
+------------
+
+- ``make eco-top`` has not run from ``base`` in one piece with these scripts. Its
+  stages ran on ``eco2`` as above, and the partition's round as below.
+- Sign-off has not judged ``ecoN`` or a database whose split net was written again; the
+  figures above come from the flow's extraction, which equals sign-off's on ``eco2``.
+- The final report's own ``6_final.spef`` (technology LEF cut resistance, nominal, ``/``
+  divider) is still written beside each variant, and ``verify/flat_timing.py`` reads it.
+- Written in reverse order, a net could meet the same ordering fault again. The check
+  would then fail the build rather than pass it.
