@@ -42,17 +42,17 @@ was built. ``make parasitics-top VARIANT=NAME`` (or ``parasitics-partition``) ru
 stage and the check below on a variant's ``6_final.odb``.
 
 The names matter. The same files with ``/`` as the divider made the timer skip 1,651
-drivers of ``eco2`` with no warning, against 298 unloaded drivers with ``|``
-(``report_parasitic_annotation``), and fast hold read -0.145 ns instead of +0.027 ns.
+drivers of ``eco2`` with no warning, against 298 with ``|`` as in sign-off's own
+reading (``report_parasitic_annotation``), and fast hold read -0.145 ns instead of +0.027 ns.
 
 Agreement with sign-off on eco2
 -------------------------------
 
-The stage was run on a copy of ``eco2``'s ``6_final.odb`` (variant ``eco2ref`` in this
-worktree's build, commit ``83569eb``). Its three files equal sign-off's
+The stage was run on a copy of ``eco2``'s ``6_final.odb`` (variant ``eco2ref`` of the build
+folder, commit ``83569eb``). Its three files equal sign-off's
 ``parasitics/*.spef`` of that database byte for byte except the ``*DATE`` line.
 ``verify/extraction_compare.py`` then timed each mode and corner twice, once with each
-set of files, with sign-off's libraries and mode SDCs, and compared the slack of the
+set of files, with the kit's libraries and the mode SDCs that sign-off reads, and compared the slack of the
 worst 30 setup and 30 hold endpoints of either side (``SIGNOFF_RUN`` is the folder of
 sign-off's run on ``eco2``)::
 
@@ -242,11 +242,25 @@ The round met its hold margin on the extracted result, but its setup repair did 
 hold: ``re_q[24]``, which the round had at +0.223 ns before routing, came out at +0.020
 ns once its changed nets were routed and extracted. Why was not traced.
 
+The partition's round
+---------------------
+
+``make -o finish-partition eco-partition NUM_CORES=3`` ran the partition's round from a
+copy of its routed ``base`` database, with the partition's flow unchanged, in 26
+minutes. Its extraction read the 398 escaped names plain, and neither the starting nor
+the final database had a net in parts (0 of 33,293 and 0 of 33,462). On these
+parasitics the hold repair found 176 endpoints (worst -0.09 ns) where the main build's round,
+on the final report's extraction and an earlier script, had found 153 (-0.08 ns), and added 7 buffers. The
+round changed 170 cells, routed 339 nets with 0 router markers and no antenna
+violation, and ended at +0.05 ns of hold in the flow's view. The final report, on its
+own extraction, reads setup +0.719 ns and hold +0.018 ns. The partition's sign-off modes
+were not timed on the new database.
+
 What is open
 ------------
 
 - ``make eco-top`` has not run from ``base`` in one piece with these scripts. Its
-  stages ran on ``eco2`` as above, and the partition's round as below.
+  stages ran on ``eco2`` as above.
 - Sign-off has not judged ``ecoN`` or a database whose split net was written again; the
   figures above come from the flow's extraction, which equals sign-off's on ``eco2``.
 - The final report's own ``6_final.spef`` (technology LEF cut resistance, nominal, ``/``
