@@ -505,6 +505,26 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      -
      - 31,996 cells; die 6276.96 x 3152.52 um at 52%
+   * - flow's extraction of ``eco2`` against sign-off's (``eco2ref``)
+     - ``83569eb``
+     - top
+     - extraction, timing of both SPEF sets
+     - +0.087 (func, slow), equal
+     - 0.000
+     - +0.027 (fast), equal
+     -
+     -
+     - SPEF equal but the date; 909.793 pF at typ in both; 1 split net
+   * - round without clock taps from ``eco2`` (``ecoN``)
+     - ``19e362c``
+     - top
+     - ECO, GDS, extraction
+     - +0.020 (func, slow, flow's extraction)
+     - 0.000
+     - +0.050 (fast)
+     - 0
+     - 0 router markers, 0 antenna
+     - 36 cells changed; 0 of 54,623 nets in parts
 
 Records
 -------
@@ -526,3 +546,4 @@ Records
   boundary net whole.
 - ``lane-change.rst``: combined coefficients for the 10-cycle latency, the product stage's three forms and their sizes.
 - ``lane-review.rst``: the review of the lane change, its latency, drain counter, arithmetic and size runs.
+- ``top-eco-extraction.rst``: the ECO rounds on the flow's own extraction, its agreement with sign-off's, and the net that the extraction splits.
