@@ -59,11 +59,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
 # ECO on the routed database, with the shift-mode minimum on the asynchronous pins
 export VFB_ECO_ASYNC_INPUTS = core_rst_n=core_clk capture_rst_n=capture_clk trigger=capture_clk \
   ring_rst_n=ring_clk trst_n=tck
-# Late port registers get clock taps of their own until the clock tree places them
-# itself, and an empty list leaves the clock as built. Port registers may stand 0.5 ns
-# (core) and 0.75 ns (capture) from the clock's mean arrival in the functional mode, and
-# the ECO moves those over 80% of that.
-export VFB_ECO_PORT_SKEW = core_clk=0.4 capture_clk=0.6
+# The port registers' branches are built with the tree, so the ECO leaves the clock as
+# built. A list such as core_clk=0.4 capture_clk=0.6 would give late port registers
+# clock taps of their own.
+export VFB_ECO_PORT_SKEW =
 export VFB_ECO_TEST_PINS = test_mode scan_en
 # The shift-mode search and the clock-gate moves stay off. In a third round they moved
 # the mean they aimed at and left hold and slew misses that the second round had not.
