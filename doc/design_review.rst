@@ -97,12 +97,12 @@ DR13). The runs of that review are described in ``runs/lane-review.rst``.
      - The changed lane is synthesized first and its figures replace the frozen ones. The
        Booth-row form shrank the partition instead: 27,794 cells (2,287 flops, 1,746
        buffers apart) against 28,920, and a die of 1431.36 x 1292.76 um against
-       1431.36 x 1304.10 um. The specification's table of the frozen RTL still holds the
-       old figures, so this fix is open until the table is refreshed.
+       1431.36 x 1304.10 um. The top gives 31,996 cells on 6276.96 x 3152.52 um. The
+       specification's RTL freeze table now holds these figures.
      - ``make synth-partition`` and ``make floorplan-partition`` of the lane change
-       (``runs/lane-change.rst``, repeated in ``runs/lane-review.rst``). Read: the
-       specification's RTL freeze section. The top's figures come from its early synthesis
-       only.
+       (``runs/lane-change.rst``, repeated in ``runs/lane-review.rst``), and the top's
+       synthesis and floorplan with the new partition's views in the top build of the
+       lane change (``runs/lane-rebuild.rst``).
    * - DR11
      - A partition core gate that opens only for an enabled pass, ``mbist_mode`` and
        ``test_mode`` hangs a ring access to a partition register while idle, stops the last

@@ -49,14 +49,14 @@ One change was made after the freeze, for the fixed-latency requirement. The fro
 took 13 cycles from a slot's first bank address to the registered partial sum, against 10,
 because no pipeline with a macro read and four multiplier stages meets 10 with eight
 addresses a slot. The combined coefficients of the datapath below replaced the rotation and
-the weighting, and the new partition latency moved the top's schedule with it. The table
-below still holds the frozen RTL's figures, and the run records give those of the changed
-lane until the table is refreshed.
+the weighting, and the new partition latency moved the top's schedule with it.
 
-The cell counts below come from the flow's synthesis of the frozen RTL, with the buffers
+The cell counts below come from the flow's synthesis of the changed RTL, with the buffers
 that synthesis leaves before placement counted apart. The outlines are those that
 ``flow/floorplan.py`` derives from that synthesis for 54% utilization in the partition and
-52% at the top.
+52% at the top. The frozen RTL gave the partition 28,920 cells (2,442 flops, 59 clock
+gates, 1,524 buffers apart) on a die of 1431.36 x 1304.10 um, and the top 31,994 cells on
+6296.64 x 3163.86 um.
 
 .. list-table::
    :header-rows: 1
@@ -70,24 +70,25 @@ that synthesis leaves before placement counted apart. The outlines are those tha
      - Die
      - Die area
    * - partition
-     - 28,920
-     - 2,442
-     - 59
-     - 1,524
-     - 1411.20 x 1281.42 um
-     - 1431.36 x 1304.10 um
-     - 1,866,637 um2
+     - 27,794
+     - 2,287
+     - 60
+     - 1,746
+     - 1411.20 x 1270.08 um
+     - 1431.36 x 1292.76 um
+     - 1,850,405 um2
    * - top
-     - 31,994
-     - 5,653
+     - 31,996
+     - 5,651
      - 118
-     - 1,941
-     - 6276.48 x 3141.18 um
-     - 6296.64 x 3163.86 um
-     - 19,921,687 um2
+     - 1,937
+     - 6256.80 x 3129.84 um
+     - 6276.96 x 3152.52 um
+     - 19,788,242 um2
 
-The block as a whole holds 147,674 cells before placement (four partitions and the top)
-and 16 SRAM macros. The top's die has an aspect ratio of 1.99.
+The block as a whole holds 143,172 cells before placement (four partitions and the top)
+and 16 SRAM macros. The top's die has an aspect ratio of 1.99. Both dies lie within the
+die-area goals of the locked limits (1,866,700 um2 and 19,921,700 um2).
 Units and formats
 -----------------
 
