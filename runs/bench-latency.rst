@@ -154,3 +154,79 @@ The three survivors are those that ``bench-mutants.rst`` explains. Coverage and 
 were not run at the partition level, and no gate-level simulation was run. The checker
 has not yet run on the lane that is being shortened to 10 cycles, whose cases are being
 regenerated.
+
+Survivors of the lane change
+----------------------------
+
+The lane change left partition mutants 1, 25 and 101 alive (``lane-change.rst``,
+Function checks). None of them changes the top's outputs under any traffic that the top
+can give a partition, so no test was added and the bench is unchanged. Each was checked
+by reasoning and by a run of a copy of the RTL in which ``u_subaperture0`` alone carries
+the change, switched on by a plusarg, with the partition's assertions and the latency
+checker taken out as the mutant runs take them out of the mutated RTL. A copy of the
+bench printed every change of the top's outputs and of partition 0's ``psum_*`` outputs.
+All twelve runs of each change passed, and every trace matched that of the unchanged RTL
+line for line. As a control, the same copy with the drain count loaded four short
+(``DRAIN_CYCLES - 4``) failed the 11 runs that make a pass. ``test=workload`` stopped at 607,964 ns on the top's ``psum_valid == take`` assertion (``vfb_top.sv:713``), and its
+traces differed from the first pass on. The copies are not committed.
+
+Mutant 1 takes ``read_valid`` out of the lane's reset. A core reset made while a slot
+issues leaves it at 1, and the first gated edge after the reset puts a term flag at step
+0 into the flag pipeline. Three edges later the partial-sum registers load the lane's
+terms as the first of a slot, with ``psum_valid`` low. Every lane register up to the term
+register is reset and the apodizer gives zero weights outside the window, so those terms
+are 0 and the sums keep their reset value. The next real slot starts its sums afresh at
+least 15 edges later, and the top reads the sums only at ``take``. ``test=reset_core``
+meets the condition (``read_valid`` is 1 when partition 0's core reset falls at
+478,397 ns), and neither trace changes. A start state of 1 gives the same zero terms at
+the first gated edge, and a mutant run starts the RTL from zeros. With its assertions
+kept, the copy fails ``test=reset_core`` at 478,889 ns on ``vfb_latency_check.sv:39``,
+which takes the stray flag for a slot's first address, but that check does not reach
+the mutant runs.
+
+Mutant 25 holds the drain count at 18 after the first slot, so the partition's core gate
+stays open whenever the top's core clock runs. The extra edges move only state that no
+valid flag carries. With no slot issuing every lane flag is low, the partial sums load
+only with a term flag, the register block loads only on an access and the BIST engine
+ignores a start while ``mbist_mode`` is low. The top's own gate still decides when the
+partition's clock runs, and a register access opens the partition's gate through
+``port_busy`` one edge before the access edge, so an open gate shortens no reply.
+``test=stall`` already times partition reads while idle after a pass, as the lane's
+author proposed, and each idle read still waits for the top's gate. In that run the copy
+gave partition 0 6,184 gated edges outside a pass, an access or the BIST, against 96
+without the change, and both traces were unchanged.
+
+Mutant 101 clears bit 0 of the node's byte count when ``ring_in_valid`` is low in the
+receive state. This is the survivor that ``bench-mutants.rst`` explains. The count is 0
+in that state except inside a frame, a partition receives every frame from the node
+before it in seven consecutive cycles, and one synchronizer resets every node. No run of
+the copy found partition 0's node in the receive state with a non-zero count and its
+input low.
+
+The sign-off runs below used this branch's bench, which the lane change's runs predate.
+Each is ``signoff run ... --only lock,design,bench,coverage,mutants -j 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lane change, all and control
+     - This bench, all and control
+     - Survivors now
+     - Folder
+   * - partition
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 1, 25, 101
+     - ``build/signoff/mut-part``
+   * - top
+     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+     - 4, 6, 19, 97
+     - ``build/signoff/mut-top``
+
+Both levels passed every item, with 12 of 12 runs in 13.1 s (partition) and 15.2 s (top)
+of simulation. Coverage was 99.73% of lines and 99.52% of branches at the partition and
+99.85% and 99.74% at the top. At the top, mutant 17 is now caught by ``test=ring``. Mutant 91 was proved equivalent this time and its twin in column 1,
+mutant 19, was left undecided and survives, so the top's control count moved by the prover
+and not by the bench. No gate-level simulation was run.
