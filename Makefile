@@ -404,7 +404,7 @@ clock-levels-partition:
 OWN_CHECKS += views pin-order
 
 views:
-	$(PYTHON) flow/views.py --jobs $(SIGNOFF_TOP_JOBS) --threads $(NUM_CORES)
+	$(PYTHON) flow/views.py --threads $(NUM_CORES)
 
 check-views:
 	$(PYTHON) flow/views.py --self-test

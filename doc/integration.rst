@@ -34,17 +34,18 @@ committed.
    * - ``LEVEL.v``, ``LEVEL_supplies.v``
      - netlists without and with supply pins, both without fill, tap and antenna cells
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - sign-off's own extraction of the final database at each corner, written with
-       ``|`` as the hierarchy divider, which the reading tool must be set to
+     - the flow's extraction of the final database at each corner, made with sign-off's
+       rules, cut resistances and corner scales and written with ``|`` as the hierarchy
+       divider, which the reading tool must be set to
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
      - constraints of each mode as resolved on the final database, port delays given
        against the register nearest the clock's mean arrival (``-reference_pin``)
    * - ``LEVEL_clock_latency_CORNER.rpt``
      - insertion delay of each clock at the level's registers in the functional mode
 
-The partition's Liberty and LEF are the files that the top was built and signed off
-with, copied unchanged. The partition's timing models were written from its flow
-extraction, while the top's use sign-off's extraction of each corner.
+The partition's Liberty and LEF are the files that the top was built with, copied
+unchanged. Every other view is written from the final database and the flow's own
+extraction of each corner.
 
 Instantiation
 -------------

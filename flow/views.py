@@ -15,7 +15,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW = ROOT / "build" / "flow"
 VIEWS = ROOT / "build" / "views"
-SIGNOFF_OUT = ROOT / "build" / "signoff"
 PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 SRAM_LIB = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
 
@@ -69,26 +68,16 @@ def liberty_files(level, corner):
     return files
 
 
-def parasitics(level, jobs, database, reuse):
-    """Sign-off's own extraction, one SPEF a corner. Its check may fail on a split net, but
-    the files are all that is taken, so their presence is tested instead."""
-    out = SIGNOFF_OUT / f"views-parasitics-{level}"
-    found = {corner: out / "parasitics" / f"{rc}.spef" for corner, (_cells, _macro, rc) in CORNERS.items()}
-    if reuse and all(path.is_file() and path.stat().st_mtime > database.stat().st_mtime
-                     for path in found.values()):
-        print(f"{level}: sign-off's SPEF files in {relative(out)} are newer than the database, reused")
-        return found, "reused"
-    command = ["signoff", "run", f"signoff/{level}.toml", "--only", "parasitics", "-j", str(jobs),
-               "--out", relative(out)]
-    with open(VIEWS / "logs" / f"{level}_parasitics.log", "w") as log:
-        code = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
+def parasitics(variant):
+    """The flow's own extraction of the final database, one SPEF a corner, written by the
+    last ECO stage with sign-off's rules, cut resistances and corner scales."""
     files = {}
-    for corner, (_cells, _macro, rc) in CORNERS.items():
-        path = out / "parasitics" / f"{rc}.spef"
+    for corner in CORNERS:
+        path = variant / f"6_final_{corner}.spef"
         if not path.is_file() or path.stat().st_size == 0:
-            raise ViewError(f"sign-off's parasitics run (exit {code}) left no {path}")
+            raise ViewError(f"no extraction {relative(path)}; make eco-partition or eco-top writes it")
         files[corner] = path
-    return files, code
+    return files
 
 
 def session(level, database, corner, mode, spef, write, out, threads, timeout):
@@ -202,11 +191,10 @@ def build(level, args):
     commit = checkout()
     sources = {}
 
-    spefs, code = parasitics(level, args.jobs, database, args.reuse_parasitics)
+    spefs = parasitics(variant)
     for corner, path in spefs.items():
         shutil.copyfile(path, folder / f"{level}_{corner}.spef")
-        sources[f"{level}_{corner}.spef"] = (f"sign-off's extraction of {stage}/6_final.odb at {corner} "
-                                             f"({relative(path)}, check exit {code})")
+        sources[f"{level}_{corner}.spef"] = f"the flow's extraction of {stage}/6_final.odb at {corner} ({relative(path)})"
 
     shutil.copyfile(variant / "6_final.gds", folder / f"{level}.gds")
     sources[f"{level}.gds"] = f"{stage}/6_final.gds"
@@ -256,7 +244,7 @@ def self_test(level):
     folder = VIEWS / level
     caught = True
     log = VIEWS / "logs" / f"{level}_slow_func.log"
-    spef = SIGNOFF_OUT / f"views-parasitics-{level}" / "parasitics" / f"{CORNERS['slow'][2]}.spef"
+    spef = final_variant(level) / "6_final_slow.spef"
     text = log.read_text(errors="replace") + (
         f"[WARNING STA-1650] {spef} line 1, net clknet_0_core_clk not found.\n")
     found = spef_warnings(text, spef)
@@ -283,13 +271,9 @@ def self_test(level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="*", help="vfb_top, vfb_subaperture or both (default)")
-    parser.add_argument("--jobs", type=int, default=2, help="sign-off jobs of the parasitics run")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     parser.add_argument("--self-test", action="store_true", help="feed the checks bad copies of written views")
-    parser.add_argument("--reuse-parasitics", action="store_true",
-                        help="take sign-off's SPEF files of an earlier views run where they are newer "
-                             "than the database")
     args = parser.parse_args()
     unknown = set(args.levels) - set(LEVELS)
     if unknown:
