@@ -151,9 +151,9 @@ Sign-off runs
      - 5, 91, 97
 
 The three survivors are those that ``bench-mutants.rst`` explains. Coverage and mutants
-were not run at the partition level, and no gate-level simulation was run. The checker
-has not yet run on the lane that is being shortened to 10 cycles, whose cases are being
-regenerated.
+were not run at the partition level here, and no gate-level simulation was run. On the
+changed lane, with ``LIMIT`` at 10, all twelve runs pass at both levels
+(``signoff run --only lock,design,bench``, integration branch at ``d8b5e9f``).
 
 Survivors of the lane change
 ----------------------------
