@@ -1,11 +1,14 @@
 # clock drivers over the kit's fanout limit
 # With repeaters 300 um apart, a short H-tree keeps no buffer at its branch points, and
 # its root drove 16 leaf buffers. Such a driver hands its loads, in groups of at most 8
-# taken by position, to new buffers beside it, so every sink below it gains one stage.
+# taken by position, to new buffers of its own size beside it, so every sink below it
+# gains one stage. Every buffer size is looked at, since a partition's tree roots are
+# sg13g2_buf_8.
 set block [ord::get_db_block]
 set split_drivers 0
 foreach driver [$block getInsts] {
-  if { [[$driver getMaster] getName] ne "sg13g2_buf_16" } {
+  set master [[$driver getMaster] getName]
+  if { ![string match sg13g2_buf_* $master] } {
     continue
   }
   set net [[$driver findITerm X] getNet]
@@ -32,7 +35,7 @@ foreach driver [$block getInsts] {
     foreach member $members {
       lappend pins [get_pins [lindex $member 2]]
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
       -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
       -buffer_name clksplit_${split_drivers}_$group
   }
@@ -94,7 +97,7 @@ foreach net [expr { [info exists ::env(VFB_CLOCK_FAR_LOADS)] ? [$block getNets] 
       lappend pins [get_pins [lindex $member 2]]
     }
     set count [llength $members]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
+    insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
       -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
         [ord::dbu_to_microns [expr { $sum_y / $count }]]] \
       -buffer_name clkfar_$far_groups
