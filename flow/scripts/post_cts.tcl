@@ -274,7 +274,10 @@ foreach clock [expr { $gate_buffers > 0 ? [all_clocks] : {} }] {
     }
     set input [get_property [get_pins [[lindex [clock_loads_of $candidate] 0] getName]] arrival_max_rise]
     set output [get_property [get_pins [[$candidate getFirstOutput] getName]] arrival_max_rise]
-    if { [llength $others] == 0
+    set parent [[lindex [clock_loads_of $candidate] 0] getNet]
+    set merged [expr { [llength [clock_loads $parent]] - 1
+                       + [llength [clock_loads [[$candidate getFirstOutput] getNet]]] }]
+    if { [llength $others] == 0 || $merged > 8
          || $high - max([latest $others], $high - ($output - $input)) < 0.01 } {
       break
     }
