@@ -234,8 +234,13 @@ if { [info exists ::env(VFB_ECO_PORT_SKEW)] && $::env(VFB_ECO_PORT_SKEW) ne "" }
 utl::info FLW 976 "$clock_taps late port register groups given clock taps of their own"
 
 # setup, by resizing only, so that no new wire is guessed ahead of its route
-repair_timing -setup -setup_margin $::env(VFB_ECO_SETUP_MARGIN) -skip_pin_swap \
-  -skip_buffering -skip_gate_cloning -verbose
+# On the lane change's top the resizer stopped on RSZ-0074 (a net whose stored guides
+# it could not follow). The resizes made up to then stand, the round goes on with the
+# other repairs, and the warning says that setup repair ended early.
+if { [catch { repair_timing -setup -setup_margin $::env(VFB_ECO_SETUP_MARGIN) -skip_pin_swap \
+                -skip_buffering -skip_gate_cloning -verbose } message] } {
+  utl::warn FLW 980 "setup repair ended early: $message"
+}
 report_worst_slack -max
 
 # The drivers of pins near the slew limit go up one size a round. Sign-off's extraction
