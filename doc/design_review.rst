@@ -141,7 +141,18 @@ DR13). The runs of that review are described in ``runs/lane-review.rst``.
        the table's scaling differs from the formulas.
      - No test is needed. The formulas are checked by the model's tests and by the
        review's comparison of ``vfb_coefficient`` and ``vfb_term`` with them. Read: the
-       specification's Datapath and gating sections.
+       specification's Datapath and gating sections. The gating sentence has been
+       reworded; the table's fraction bits still read as before.
+   * - DR14
+     - Found by reasoning while the lane change's mutant survivors were examined, not by a
+       run. A BIST start sent while ``mbist_mode`` is low is outside the specification,
+       but a partition that samples that pulse on the last edge before its core gate
+       closes keeps it, and would run March C- unasked the next time ``mbist_mode`` is
+       set.
+     - low
+     - None yet. The start could be qualified with ``mbist_mode`` in the partition, or
+       the interface could say that the start is ignored only while the mode is set.
+     - No test. No run has shown the case.
    * - R1
      - The beat counter stops while the capture root gate is shut, so after an idle gap of
        4m + 2 beats channel 4w + 2 is stored as channel 4w.

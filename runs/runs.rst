@@ -526,6 +526,27 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - 0 router markers, 0 antenna
      - 36 cells changed; 0 of 54,623 nets in parts
 
+   * - partition rebuilt on the changed lane, sign-off
+     - ``bf3e860``
+     - partition
+     - ``signoff run --record``
+     - +0.550 (every mode and corner)
+     - 0.00
+     - +0.034
+     - none
+     - 0 (sign-off drc)
+     - SIGNOFF PASS; 1,850,405 um2 die, 13.07 mW
+   * - top on the changed lane, flow before ECO
+     - ``1f558c3`` and later
+     - top
+     - detailed route and finish
+     - -0.29
+     - -7.87
+     - +0.06 after the tree
+     - 0 at global route
+     - 0 router markers
+     - 53%, die 6276.96 x 3152.52 um; partition's first views
+
 Records
 -------
 
@@ -547,3 +568,4 @@ Records
 - ``lane-change.rst``: combined coefficients for the 10-cycle latency, the product stage's three forms and their sizes.
 - ``lane-review.rst``: the review of the lane change, its latency, drain counter, arithmetic and size runs.
 - ``top-eco-extraction.rst``: the ECO rounds on the flow's own extraction, its agreement with sign-off's, and the net that the extraction splits.
+- ``lane-rebuild.rst``: both levels built on the changed lane, the partition's fanout fix and sign-off, the top's build.

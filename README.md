@@ -8,19 +8,20 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
-recorded in `runs/signoff.csv`) with the reworked clock tree of `runs/clock-tree-rework.rst`.
-The top's database is the second build with the reworked tree, mended by two ECO rounds,
-the second on sign-off's own parasitics (`eco2`, commit `07b54c4`,
-`runs/top-eco-second-round.rst`). Its first complete sign-off run, recorded, meets
-setup, hold, slew, DRC and LVS. It misses the port-register skew of the register
-ports behind their clock gates and of the scan paths in shift mode, and one net that
-the extraction splits, while three checks failed only on pending rows that are now
-removed. A third ECO round for the skew ran, but sign-off's timing checks found it
-worse (hold -0.108 ns, 4 slew pins, skew 0.967 ns), so `eco2` stays the best database. Every miss that is known stands in `signoff/pending` and in the table below.
+The design is **not signed off**. The partition, rebuilt on the lane that meets the
+fixed latency of 10 cycles, passes `signoff run` (SIGNOFF PASS, commit `bf3e860`,
+recorded in `runs/signoff.csv`, `runs/lane-rebuild.rst`). The top was built once on the
+changed lane, with the state-macro gap and the port registers' own clock branches, but on
+the partition's first build, before a fanout fix in the partition's tree, so it has no
+sign-off run; it must be built again on the final partition. The top's figures of
+sign-off below are those of the frozen lane's `eco2` database (commit `07b54c4`), marked
+as such. Every miss that is known stands in `signoff/pending` and in the table below.
 
-The RTL is frozen at `LANES = 1` (specification, RTL freeze). From then on an RTL change
-needs a reason from a report, a review finding or a failing test, and CI runs coverage.
+The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
+for the fixed latency: the lane now multiplies the read sample by two combined
+coefficients formed ahead of the address (`runs/lane-change.rst`), reviewed against the
+requirements and the specification before it landed (design review DR10 to DR13,
+`runs/lane-review.rst`).
 
 ![Placed top level](runs/placed-top.png)
 
@@ -30,33 +31,34 @@ result registers along the south edge.
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on
+Figures name their run; the records are in `runs/`. Rows that name `eco2` come from the
+frozen lane's top and its partition, built before the lane change. Sign-off runs are `signoff run` on
 the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | partition sign-off run, commit `f45d927` (`bench_pixel_cycles`) |
-| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 28,920 cells and 1,524 buffers at `LANES = 1`; 54,761 cells at 2 | `runs/synth-lanes.rst`; the flow's synthesis of the frozen RTL (specification, RTL freeze) |
-| Top size (plan 16,000 cells) | | 31,994 cells (5,653 flops, 118 clock gates) and 1,941 buffers | top synthesis of the frozen RTL, `runs/top-signoff.rst` |
+| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 27,794 cells and 1,746 buffers at `LANES = 1` (28,920 on the frozen lane); 54,761 cells at 2 on the frozen lane | the flow's synthesis of the changed lane (specification, RTL freeze), `runs/lane-change.rst`; `runs/synth-lanes.rst` |
+| Top size (plan 16,000 cells) | | 31,996 cells (5,651 flops, 118 clock gates) and 1,937 buffers | top synthesis of the changed lane, `runs/lane-rebuild.rst` |
 | Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 | `runs/first-placement.rst`; `runs/top-signoff.rst` |
-| Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1304.10 um (55% routed); top 6296.64 x 3163.86 um, 1.99:1 (53% routed) | `runs/partition-route.rst`, `runs/top-signoff.rst` |
-| Die area | | top 19,921,687 um2; partition 1,866,637 um2 | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded (14.74 mW) | `signoff run --record`, commit `03de958`, `runs/clock-tree-rework.rst` |
-| Setup and hold, every mode and corner, partition | closed | setup +0.699 ns, hold +0.049 ns | same |
-| Top clock latency, slow corner, reworked tree | no target; drives the port and boundary figures | core registers 5.14 to 6.30 ns (mean 5.64, 7.8 ns at most before), partition core pins 3.67 to 3.89 ns, capture registers 5.38 to 6.88 ns | top clock tree stage, commit `03de958`, `runs/clock-tree-rework.rst` |
-| Setup and hold, top | closed | every item met: setup +0.087 ns (func and BIST, slow), hold +0.027 ns (fast), removal +0.095 ns (fast), shift recovery at `tdo` +0.275 ns | top sign-off of `eco2`, commit `07b54c4`, `runs/top-eco-second-round.rst` |
-| Top slew and clocks | within limits | slew, capacitance and fanout met in every mode and corner; port-register skew 1.353 ns on `capture_clk` (0.75 ns) and 0.643 ns on `core_clk` (0.5 ns) behind the register ports' clock gates, 1.796 ns on `capture_clk` in shift (1.2 ns) (miss); clock slew within 150 ps | same |
-| Top routing, antenna, grid, IR, power | clean, within 1.1% | routing (no open or short), antenna, placement, grid, macros, corners, levels, goals and the constraint checks pass; IR 0.378% VDD, 0.346% VSS; 78.78 mW with the partitions; parasitics fails on one net that the extraction splits (miss) | same |
-| Top DRC and LVS | clean | the kit's decks find no violation that sign-off counts; LVS 11 of 11 items pass. The decks mark 1,606 M1.b and 8 NW.b1 where state macros abut, between two black boxes, which sign-off does not count (listed as a miss) | same |
+| Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um (55% routed); top 6276.96 x 3152.52 um, 1.99:1 (53% routed) | `runs/lane-rebuild.rst` |
+| Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2 (sign-off `goals` passes); top 19,788,242 um2 | same |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded (13.07 mW) | `signoff run --record` on the changed lane, commit `bf3e860`, `runs/lane-rebuild.rst` |
+| Setup and hold, every mode and corner, partition | closed | setup +0.550 ns, hold +0.034 ns | same |
+| Top port-register spread at the tree stage, changed lane | within the clocks limits (0.5 ns core, 0.75 ns capture, 1.2 ns ring, tck and shift) | capture +0.299 ns, core -0.176 ns, ring +0.429 ns, tck +0.233 ns at slow in func; at most 0.521 ns in shift (the project's own check; sign-off has not run on this top) | top tree stage, `runs/lane-rebuild.rst`, `runs/top-clock-design.rst` |
+| Setup and hold, top | closed | frozen lane `eco2`: every item met, setup +0.087 ns (func and BIST, slow), hold +0.027 ns (fast), removal +0.095 ns (fast). Changed lane: the flow's final report before ECO gives setup -0.29 ns, not judged by sign-off | top sign-off of `eco2`, commit `07b54c4`, `runs/top-eco-second-round.rst`; `runs/lane-rebuild.rst` |
+| Top slew and clocks | within limits | frozen lane `eco2`: slew, capacitance and fanout met; port-register skew 1.353 ns on `capture_clk` (0.75 ns), 0.643 ns on `core_clk` (0.5 ns), 1.796 ns in shift (1.2 ns) (miss) | top sign-off of `eco2`, commit `07b54c4` |
+| Top routing, antenna, grid, IR, power | clean, within 1.1% | frozen lane `eco2`: routing, antenna, placement, grid, macros, corners, levels, goals and the constraint checks pass; IR 0.378% VDD, 0.346% VSS; 78.78 mW with the partitions; parasitics fails on one net that the extraction splits (miss, `tool:`). Changed lane: routed with 0 markers and no global-route overflow, 2 nets over the router's own antenna limit | top sign-off of `eco2`, commit `07b54c4`; `runs/lane-rebuild.rst` |
+| Top DRC and LVS | clean | frozen lane `eco2`: no violation that sign-off counts; LVS 11 of 11. The decks marked 1,606 M1.b and 8 NW.b1 where state macros abutted; the macros now stand 20 um apart, not yet checked by the decks on a routed top (miss) | top sign-off of `eco2`, commit `07b54c4` |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | both levels' parasitics joined at the partition pins; setup and hold met in every mode (func setup +0.374 ns, hold +0.176 ns at slow and +0.050 ns at fast); one top driver partially annotated, on the net that the top's extraction splits (miss); core clock boundary skew 0.450 ns within 0.6 ns | `verify/flat_timing.py` on `eco2`, commit `9331ee5`, `runs/flat-timing.rst` |
-| Partition clock insertion | at most 1.5 ns | 1.74 ns rising and 1.90 ns falling at slow, 0.79 and 0.85 ns at fast (miss; 2.42 ns before the rework) | partition views of the ECO database, commit `03de958`, `runs/clock-tree-rework.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off run, commit `03de958`; top sign-off of `eco2`, commit `07b54c4` |
-| Coverage | 90% of lines and branches | partition 99.71% and 99.52%; top 3 of 3 items pass | partition sign-off run, commit `03de958`; top sign-off of `ecoT` |
-| Mutants | 85% of all, 70% of control | partition 30 of 30, 19 of 20; top 29 of 30, 18 of 20 (28 and 17 before the bench of `fdd0003`) | partition sign-off run, commit `03de958`; top sign-off of `ecoT` |
-| Scan shift through every chain | pass | partition 16 chains, 2,430 flops; top 80 chains, 15,324 flops, all pass | `make scan-partition` on `03de958`; `make scan-top` on `eco2` |
-| No control output unknown after reset | pass | partition 4 outputs, top 19 outputs, all known | `make four-state-partition`; `make four-state-top` on `eco2` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 54 items on 10 gate shapes, worst ratio 257 against 200; top 74 items on 14 gate shapes, worst 274.9 (miss) | `make antenna-partition` on `03de958`; `make antenna-top` on `eco2`, `runs/top-eco-second-round.rst` |
-| Fixed latency, bank address to partial sum | at most 10 cycles | 10 cycles at `LANES = 1` in the RTL, asserted in every bench run; the routed databases above still hold the earlier 13-cycle lane | `runs/lane-change.rst` |
+| Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst`, `runs/lane-rebuild.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition (changed lane) 24 of 24; top (frozen lane `eco2`) 24 of 24, `test=mbist` included | partition sign-off on `bf3e860`; top sign-off of `eco2`, commit `07b54c4` |
+| Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | `signoff run --only coverage,mutants` on the changed lane, `runs/bench-latency.rst` |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
+| Scan shift through every chain | pass | partition (changed lane) and top (frozen lane `eco2`, 80 chains, 15,324 flops) pass | `make scan-partition` on `bf3e860`; `make scan-top` on `eco2` |
+| No control output unknown after reset | pass | partition (changed lane) 4 outputs; top (frozen lane `eco2`) 19 outputs, all known | `make four-state-partition` on `bf3e860`; `make four-state-top` on `eco2` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (PASS, 827 diodes); top (frozen lane `eco2`) 74 items on 14 gate shapes, worst 274.9 (miss) | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco2` |
+| Fixed latency, bank address to partial sum | at most 10 cycles | 10 cycles at `LANES = 1` (6 at `LANES = 2`), asserted in every slot of every bench run at every partition | `vfb_latency_check` in every run of `signoff run --only bench` on the changed lane, `runs/bench-latency.rst`, `runs/lane-review.rst` |
 | Idle power / full load, standard cells | at most 15% | 10.6% (12.04 of 120.67 mW in all) | `verify/power_report.py all` on both levels' final netlists, top `eco2`, `runs/top-eco-second-round.rst` |
 | Half aperture / full load | at most 70% | 35.9% | same |
 | Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share` on both levels' final netlists, top `eco2` |
@@ -72,9 +74,9 @@ the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corn
 | `model/` | bit-exact reference model and echo generator |
 | `tests/` | model tests; `tests/cases/` holds generated cases and their generator |
 | `constraints/` | SDC for each level and mode, and the flow's SDC |
-| `flow/` | ORFS configuration, Tcl hooks, floorplan generator, floorplan and scan check |
+| `flow/` | ORFS configuration, Tcl hooks, floorplan generator, floorplan and scan check, extraction and split-net check, views and pin order |
 | `signoff/` | sign-off configuration of each level, locked limits and the pending list |
-| `doc/` | specification, interface manual, design review |
+| `doc/` | specification, interface manual with the ring register map, design review, integration notes, power and drop, pin order as built (generated) |
 | `runs/` | table of runs and records of the runs that decided something |
 | `verify/` | the project's own gate-level checks: scan shift, four-state after reset, activity with SRAM enables and gated flops, flat timing, power and static drop |
 
@@ -97,6 +99,7 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
     make signoff              # every level from a clean checkout to GDS, ECOs included, then signoff
     make scan-top four-state-top flat-timing activity gating-share power-report
                               # the project's own checks on the final netlists
+    make views pin-order      # hand-off views into build/views, doc/pin_order.rst
 
 `build/` holds every generated file and is never committed.
 
@@ -104,42 +107,29 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top's port-register skew misses behind the register ports' clock gates (1.35 ns
-  on `capture_clk`, 0.64 ns on `core_clk`) and on the scan paths in shift mode (1.80 ns
-  against 1.2 ns). The third ECO round (`eco3`) moves those clock gates and searches the
-  shift mode; on `eco2` it left hold -0.108 ns, 4 slew pins and 0.967 ns of skew, since
-  the taps move the mean they aim at (`runs/top-eco-second-round.rst`).
-- Sign-off's extraction splits one net of `eco2` (`u_velocity/u_arctan2/net31358`) that
-  its routing check and LVS find whole, because the extractor joins a net's shapes by the
-  order they are stored in. The flow now writes such nets again in another order with the
-  same shapes, which joins this one; the top has not been built again with it
-  (`runs/top-eco-extraction.rst`).
-- The top's sign-off run failed slack, electrical and drc only on pending rows under
-  which nothing failed. Those rows are removed; no run has judged the top since.
-- The partition's clock insertion is 1.74 ns against 1.5 ns. Its latest registers are
-  free-running ones behind 15 balancing buffers, and moving its root gates to the mean
-  of their loads changed nothing at the tree stage. The H-tree still reaches the top's
-  partition pins late (3.7 to 3.9 ns), and a trunk of the project's own was not tried.
-  The top's core root gate sits beside the tree's root buffer, 600 um south of the die
-  centre that the plan names for it.
-- Flat timing meets setup and hold, but 350 drivers whose nets cross a partition edge
-  or reach a port are only partly annotated, over its limit of 50.
-- The top's state macros abut in pairs, and the kit's decks mark 1,606 Metal1 and 8
-  N-well spacing errors along the two shared edges, which sign-off does not count since
-  both shapes lie in black-box macros. The floorplan needs a gap between them, which
-  means building the top again.
-- The strict antenna check finds gates over the ratio of 200 at both levels (worst 257
-  in the partition, 274.9 in the top's GDS).
-- The lane change that meets the fixed latency (10 cycles, `runs/lane-change.rst`) came
-  after the routed databases, so both levels must be built again from it.
-- Four mutants survive the sharper bench of `fdd0003` (partition 1, top 3). No port
-  shows any of them in legal use, and `runs/bench-mutants.rst` gives the reason for each.
-- The locked planned sizes (36,000 cells for the partition and 32,000 for the top) are
-  twice the requirement's estimates of 18,000 and 16,000. Measured sizes exceed the
-  estimates at either lane count, and the lock is used as it stands.
-- `make signoff` has not been run from a clean checkout in one piece. Each of its steps
-  has been run separately, the top's flow and ECO rounds by the same flow calls outside
-  make, as the records say. It runs the top's sign-off at three jobs, since one run
-  holds up to about 41 GB.
-- CI took 16 minutes (941 s) in a rehearsal of `.ci/run` with an empty home on a fresh
-  clone of `32001a5`, with mutants and coverage.
+- The top must be built again on the final partition, then its ECO rounds, the own
+  checks and a complete `signoff run --record`. The build of the changed lane used the
+  partition's first views, whose tree root drove 16 clock loads, and its first ECO round
+  stopped on RSZ-0074 in setup repair, which now warns and goes on
+  (`runs/lane-rebuild.rst`).
+- Sign-off has not judged the port registers' own branches. The project's check passes
+  at the tree stage; `eco2` missed (1.353 ns on `capture_clk`).
+- Sign-off's extractor joins a net's shapes by the order they are stored in and split one
+  net of `eco2` (`tool:` row). The flow's own extraction, made with sign-off's rules, now
+  finds such nets and writes them again in reverse order (`runs/top-eco-extraction.rst`).
+- The top's strict antenna count was 274.9 on `eco2`. The partition passes now, but a
+  stand-in for the top's wiring leaves three partition inputs whose diodes the router
+  reaches only through Metal4 (`runs/antenna-strict.rst`).
+- The state macros stand 20 um apart, but no routed top with the gap has been through
+  the kit's decks.
+- The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
+- Flat timing on joined parasitics has run only on `eco2`, where it fails on the split
+  net's driver.
+- Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
+  can stay latched in a partition. No run has shown it, and no fix is in.
+- Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
+  them under traffic the top can give (`runs/bench-mutants.rst`, `runs/bench-latency.rst`).
+- The hand-off documents (`doc/integration.rst`, `doc/power.rst`, `doc/pin_order.rst`)
+  give the figures of `eco2` and must be written again from the final databases.
+  `make views` now takes the flow's own extraction.
+- `make signoff` has not been run from a clean checkout in one piece.
