@@ -8,7 +8,12 @@ SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 # The partition's views for the top come from this stage of its run.
 PARTITION_ABSTRACT_SOURCE ?= 6_final
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+# Each level's flow runs at a pinned thread count, since a run repeats exactly only at the
+# same count: the databases in the records were made at these.
+PARTITION_THREADS ?= 5
+TOP_THREADS ?= 10
+threads = $(if $(filter $(TOP),$(1)),$(TOP_THREADS),$(PARTITION_THREADS))
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(call threads,$(1)) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) $(ORFS_ARGS)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
@@ -263,21 +268,40 @@ test-early: test-flow synth-top-early
 	  --out $(SIGNOFF_OUT)/early-$(TOP)
 
 # sign-off of every level from a clean checkout, then the project's own checks; every
-# step runs, and the target fails if any of them failed
+# step runs, and the target fails if any of them failed. The partition's sign-off run and
+# own checks go on while the top is built, their output in $(SIGNOFF_OUT)/partition.log;
+# the top's own checks follow its sign-off run, three at a time.
 .PHONY: signoff
-OWN_CHECKS = scan-partition four-state-partition scan-top four-state-top flat-timing \
-  activity gating-share power-report antenna-partition antenna-top
+PARTITION_OWN_CHECKS = scan-partition four-state-partition antenna-partition
+TOP_OWN_CHECKS = scan-top four-state-top flat-timing gating-share activity-power \
+  antenna-top views pin-order
+OWN_CHECKS = $(PARTITION_OWN_CHECKS) $(TOP_OWN_CHECKS)
 # The top's run holds about 18 GB in its main process while its DRC and LVS jobs take
 # up to 25 GB more, so it runs at three jobs on a machine of 47 GB.
 SIGNOFF_TOP_JOBS ?= 3
-signoff: eco-partition abstract-partition eco-top
+SIGNOFF_PARTITION_JOBS ?= 4
+signoff: eco-partition abstract-partition
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(PARTITION) || status=1; \
+	{ pstatus=0; \
+	  signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_PARTITION_JOBS) \
+	    --out $(SIGNOFF_OUT)/$(PARTITION) || pstatus=1; \
+	  for check in $(PARTITION_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || pstatus=1; \
+	  done; \
+	  exit $$pstatus; } > $(SIGNOFF_OUT)/partition.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	wait $$partition || status=1; \
+	cat $(SIGNOFF_OUT)/partition.log; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 3 $(TOP_OWN_CHECKS) || status=1; \
 	exit $$status
+
+# the power report reads the activity runs
+.PHONY: activity-power
+activity-power:
+	$(MAKE) --no-print-directory activity
+	$(MAKE) --no-print-directory power-report
 
 # the project's own gate-level checks
 .PHONY: scan-partition scan-top four-state-partition four-state-top verify-self-test
@@ -401,7 +425,6 @@ clock-levels-partition:
 # Views of both levels from their final databases into build/views, and the pin order as
 # built into doc/pin_order.rst. Both follow the sign-off runs in make signoff.
 .PHONY: views check-views pin-order check-pin-order
-OWN_CHECKS += views pin-order
 
 views:
 	$(PYTHON) flow/views.py --threads $(NUM_CORES)

@@ -122,6 +122,8 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--top")
     parser.add_argument("--out")
+    parser.add_argument("--threads", type=int,
+                        help="the deck's threads (default: every processor, as the deck has it)")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -143,6 +145,8 @@ def main():
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}",
                "-rd", f"topcell={args.top}", "-rd", f"report={report}"]
+    if args.threads:
+        command += ["-rd", f"threads={args.threads}"]
     with open(os.path.join(args.out, "klayout.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     if status:
