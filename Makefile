@@ -85,7 +85,8 @@ endef
 
 # The last misses of a routed level are mended by ECO rounds on its database, each a
 # flow variant of its own that starts from the one before: $(1) level, $(2) variant read,
-# $(3) variant written. A round reads the extraction of the database it starts from.
+# $(3) variant written, $(4) settings of the round. A round reads the extraction of the
+# database it starts from.
 define eco_round
 	mkdir -p $(call variant_results,$(1),$(3))
 	cp -p $(call variant_results,$(1),$(2))/6_final.odb $(call variant_results,$(1),$(3))/6_0_base.odb
@@ -93,7 +94,7 @@ define eco_round
 	rm -f $(call variant_results,$(1),$(3))/6_1_fill.odb $(call variant_results,$(1),$(3))/6_final.*
 	$(call parasitics,$(1),$(3),6_0_base.odb)
 	VFB_ECO_SPEF_SLOW=$(call variant_results,$(1),$(3))/6_0_base_slow.spef \
-	VFB_ECO_SPEF_FAST=$(call variant_results,$(1),$(3))/6_0_base_fast.spef \
+	VFB_ECO_SPEF_FAST=$(call variant_results,$(1),$(3))/6_0_base_fast.spef $(4) \
 	  $(call orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call variant_results,$(1),$(3))/6_1_fill.odb
@@ -175,9 +176,16 @@ finish-top: route-top
 eco-top: finish-top
 	$(call eco_round,$(TOP),base,eco)
 	$(call eco_round,$(TOP),eco,eco2)
-	$(call eco_final,$(TOP),eco2)
+	$(MAKE) --no-print-directory eco-slew-top
 
-# one more round on a variant of the top, e.g. make eco-round-top FROM=eco2 TO=eco3
+# The third round hands the nets of delay cells near the slew limit to a buffer beside
+# each: after two rounds, sign-off read 1.108 ns on such a net of eco2 (limit 1 ns).
+.PHONY: eco-slew-top
+eco-slew-top:
+	$(call eco_round,$(TOP),eco2,eco3,VFB_ECO_SLEW_AT_DRIVER=1)
+	$(call eco_final,$(TOP),eco3)
+
+# one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco4
 .PHONY: eco-round-top
 eco-round-top:
 	$(call eco_round,$(TOP),$(FROM),$(TO))

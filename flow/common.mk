@@ -95,3 +95,6 @@ export VFB_EXTRACT_CORNERS = slow=1.12 typ=1 fast=0.88
 export VFB_ECO_SETUP_MARGIN = 0.2
 export VFB_ECO_SLEW_MARGIN = 20
 export VFB_ECO_HOLD_MARGIN = 0.05
+# set by the top's third round only: a weak driver near the slew limit hands its net to a
+# buffer beside it (flow/scripts/eco_repair.tcl)
+export VFB_ECO_SLEW_AT_DRIVER ?= 0

@@ -34,7 +34,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 def results(level):
     """The level's final results: those of its last ECO round where it has one."""
     base = FLOW / level / "results" / "ihp-sg13g2" / level
-    return next((base / name for name in ("eco2", "eco") if (base / name / "6_final.v").exists()),
+    return next((base / name for name in ("eco3", "eco2", "eco") if (base / name / "6_final.v").exists()),
                 base / "base")
 
 

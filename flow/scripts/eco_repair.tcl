@@ -246,10 +246,15 @@ report_worst_slack -max
 # The drivers of pins near the slew limit go up one size a round. Sign-off's extraction
 # reads slews up to 15% above the flow's, hence the margin. Buffers that repair_design
 # adds here are placed for wires that the reroute doesn't follow.
+# A delay cell or a cell at its largest size can't go up a size. Its far loads get a
+# buffer beside each, or, with VFB_ECO_SLEW_AT_DRIVER set, its whole net goes to one buffer
+# beside it: a buffer beside the load leaves the long wire on the weak driver.
 set slew_share [expr {1.0 - $::env(VFB_ECO_SLEW_MARGIN) / 100.0}]
+set slew_at_driver [expr { [info exists ::env(VFB_ECO_SLEW_AT_DRIVER)] && $::env(VFB_ECO_SLEW_AT_DRIVER) }]
 set upsized 0
 set slew_buffers 0
 set kept [dict create]
+set driver_pins [dict create]
 for { set round 0 } { $round < 3 } { incr round } {
   sta::redirect_string_begin
   report_check_types -max_slew -max_count 2000 -no_line_splits
@@ -275,6 +280,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
       dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+      dict set driver_pins [get_full_name $inst] $driver
       if { [get_property $pin direction] eq "input" } {
         dict lappend loads [get_full_name $inst] $pin
       }
@@ -295,6 +301,24 @@ for { set round 0 } { $round < 3 } { incr round } {
           set bigger_drive $drive
         }
       }
+    }
+    if { $bigger eq "" && $slew_at_driver } {
+      set driver [dict get $driver_pins $name]
+      set net [get_nets -of_objects $driver]
+      set net_loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if { [llength $net_loads] == 0 } {
+        dict set kept $name $master
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $net_loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_slew_$slew_buffers
+      utl::info FLW 966 "$name ($master) drives [llength $net_loads] loads through\
+        eco_slew_$slew_buffers beside it"
+      incr slew_buffers
+      incr changed_round
+      continue
     }
     if { $bigger eq "" } {
       # a delay cell or a largest cell drives its far loads through a buffer beside each
