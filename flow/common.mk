@@ -85,6 +85,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(VFB_SCRIPTS)/antenna_margin.tcl
 export VFB_ANTENNA_MARGIN = 10
 export VFB_ANTENNA_ROUNDS = 3
+# masters whose outputs' gates get a diode each after routing (set by the top), and how
+# near an existing diode on the net counts as beside the gate (um)
+export VFB_ANTENNA_BLOCKS ?=
+export VFB_ANTENNA_BLOCK_REACH = 20
 
 # extraction with sign-off's rules, cut resistances (ohm) and capacitance scales
 export VFB_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -26,6 +26,60 @@ proc antenna_margin_gates { margin report } {
   return $gates
 }
 
+# A hardened block's abstract carries no antenna areas, so the router can't judge a gate
+# that a block output drives. partition_antennas.tcl puts a diode beside each such gate
+# before global routing, but cells that repair adds later (hold delay cells) have none:
+# each input driven by an output of one of these masters, with no diode on its net
+# within VFB_ANTENNA_BLOCK_REACH um, gets one.
+proc antenna_block_gates { masters } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(VFB_ANTENNA_BLOCK_REACH)]
+  set gates [dict create]
+  if { [llength $masters] == 0 } {
+    return $gates
+  }
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driven 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if { [$iterm isOutputSignal] && [lsearch -exact $masters $name] >= 0 } {
+        set driven 1
+      }
+      if { $name eq "sg13g2_antennanp" } {
+        lappend diodes [[$iterm getInst] getLocation]
+      }
+    }
+    if { !$driven } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$iterm isInputSignal] || [$master isBlock]
+           || [$master getName] eq "sg13g2_antennanp" } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set near 0
+      foreach location $diodes {
+        lassign $location diode_x diode_y
+        if { abs($diode_x - $x) + abs($diode_y - $y) <= $reach } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        dict set gates [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  return $gates
+}
+
 proc antenna_margin_diodes { gates } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -80,6 +134,13 @@ while { $antenna_rounds < $::env(VFB_ANTENNA_ROUNDS) } {
   set gates [antenna_margin_gates $::env(VFB_ANTENNA_MARGIN) $antenna_report]
   utl::info FLW 993 "[dict size $gates] gates within $::env(VFB_ANTENNA_MARGIN)% of an\
     antenna limit"
+  if { $antenna_rounds == 0 } {
+    set blocks [expr { [info exists ::env(VFB_ANTENNA_BLOCKS)] ? $::env(VFB_ANTENNA_BLOCKS) : {} }]
+    set block_gates [antenna_block_gates $blocks]
+    utl::info FLW 967 "[dict size $block_gates] gates driven by [join $blocks {, }]\
+      without a diode beside them: [dict keys $block_gates]"
+    set gates [dict merge $gates $block_gates]
+  }
   if { [dict size $gates] == 0 } {
     break
   }

@@ -55,6 +55,9 @@ export VFB_PORT_TEST_PINS = test_mode scan_en
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VFB_SCRIPTS)/partition_antennas.tcl
+# gates that repair puts behind partition outputs after that get theirs after routing
+# and after each ECO round (antenna_margin.tcl)
+export VFB_ANTENNA_BLOCKS = vfb_subaperture
 
 # ECO on the routed database, with the shift-mode minimum on the asynchronous pins
 export VFB_ECO_ASYNC_INPUTS = core_rst_n=core_clk capture_rst_n=capture_clk trigger=capture_clk \
