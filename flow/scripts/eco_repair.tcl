@@ -183,7 +183,9 @@ if { [info exists ::env(VFB_ECO_PORT_SKEW)] && $::env(VFB_ECO_PORT_SKEW) ne "" }
         set buffer_cell [get_cells -of_objects \
           [get_pins -of_objects $output_net -filter "direction==output&&is_hierarchical==0"]]
         set input [get_pins -of_objects $buffer_cell -filter "direction==input"]
-        dict set tapped_nets $old_net_name 1
+        # kept as database objects: a name from the timer escapes brackets differently
+        set old_db_net [sta::sta_to_db_net [get_nets $old_net_name]]
+        dict set tapped_nets $old_db_net $old_db_net
 
         # one stage up the chain at a time, only through buffers
         set stage 0
@@ -217,8 +219,9 @@ if { [info exists ::env(VFB_ECO_PORT_SKEW)] && $::env(VFB_ECO_PORT_SKEW) ne "" }
             [get_pins -of_objects $old_net -filter "direction==output&&is_hierarchical==0"]]
           set old_input_net [get_nets -of_objects \
             [get_pins -of_objects $old_driver -filter "direction==input"]]
-          dict set tapped_nets [get_full_name $old_input_net] 1
-          dict unset tapped_nets $old_net_name
+          set old_input_db_net [sta::sta_to_db_net $old_input_net]
+          dict set tapped_nets $old_input_db_net $old_input_db_net
+          dict unset tapped_nets $old_db_net
           odb::dbInst_destroy [sta::sta_to_db_inst $old_driver]
           odb::dbNet_destroy [sta::sta_to_db_net $old_net]
         }
@@ -427,9 +430,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [dict keys $tapped_nets] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
+dict for {key net} $tapped_nets {
+  set name [$net getName]
+  if { [$block findNet $name] ne $net } {
     utl::error FLW 980 "net $name, whose clock pins moved, is not in the database"
   }
   dict set nets $name $net
