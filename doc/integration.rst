@@ -1,7 +1,7 @@
 Vercelli-VFB integration notes
 ==============================
 
-``vfb_top`` is delivered as one hard block of 6296.64 x 3163.86 um for the chip to place
+``vfb_top`` is delivered as one hard block of 6276.96 x 3152.52 um for the chip to place
 once. It contains four placed copies of the ``vfb_subaperture`` partition
 (``u_subaperture0`` to ``u_subaperture3``, R0, in a row along its north edge) and eight
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` state macros. Every signal pin is on the south or
@@ -79,35 +79,36 @@ The chip supplies each clock at its pin with no skew requirement between clocks.
    * - ``core_clk``
      - 9.71 ns
      - south, centre
-     - 5.120 (3.144 to 6.447)
-     - 3.301 (1.959 to 4.157)
-     - 2.294 (1.382 to 2.944)
+     - 5.062 (2.742 to 6.496)
+     - 3.261 (1.799 to 4.245)
+     - 2.262 (1.251 to 2.965)
    * - ``capture_clk``
      - 25 ns
      - south, centre
-     - 5.065 (2.505 to 7.203)
-     - 3.302 (1.681 to 4.642)
-     - 2.306 (1.191 to 3.279)
+     - 4.339 (3.748 to 6.206)
+     - 2.842 (2.466 to 4.005)
+     - 1.987 (1.715 to 2.815)
    * - ``ring_clk``
      - 40 ns
      - west
-     - 3.171 (2.164 to 4.109)
-     - 2.069 (1.856 to 2.673)
-     - 1.453 (1.305 to 1.887)
+     - 3.062 (2.736 to 3.910)
+     - 1.999 (1.796 to 2.516)
+     - 1.400 (1.262 to 1.758)
    * - ``tck``
      - 40 ns
      - west
-     - 2.809 (2.383 to 3.890)
-     - 1.828 (1.547 to 2.573)
-     - 1.277 (1.074 to 1.837)
+     - 2.821 (2.364 to 3.915)
+     - 1.823 (1.530 to 2.541)
+     - 1.262 (1.058 to 1.789)
 
 The mean leaves out the partitions' and macros' clock pins and is the arrival that the
 port budgets count from. The range is that of the rising edge at every sink with the
-mode's derates. The earliest sinks of ``core_clk`` and ``capture_clk`` at every corner,
-and of ``ring_clk`` at the slow corner, are the partitions' clock pins, which the top's
-tree reaches early by about the partition's own insertion, given below from its clock
-pins. The figures come
-from ``LEVEL_clock_latency_CORNER.rpt`` of the views run named under Runs.
+mode's derates. The earliest sink of ``core_clk`` at every corner is a partition's
+clock pin, which the top's tree reaches early by about the partition's own insertion,
+given below from its clock pins; the latest are the state macros' read registers, which
+sit late on purpose to match the macros' read timing. The earliest sink of
+``capture_clk`` is a capture data register on the south edge, its latest the capture
+owner's held read data. The figures come from ``LEVEL_clock_latency_CORNER.rpt`` of the views run named under Runs.
 
 .. list-table:: Insertion from the partition's clock pins in ns, mean (earliest and latest register)
    :header-rows: 1
@@ -117,17 +118,17 @@ from ``LEVEL_clock_latency_CORNER.rpt`` of the views run named under Runs.
      - Typical
      - Fast
    * - ``core_clk``
-     - 1.756 (1.529 to 2.015)
-     - 1.124 (0.975 to 1.281)
-     - 0.759 (0.656 to 0.889)
+     - 1.615 (1.340 to 1.843)
+     - 1.023 (0.847 to 1.153)
+     - 0.686 (0.567 to 0.788)
    * - ``capture_clk``
-     - 1.711 (1.582 to 2.468)
-     - 1.077 (0.982 to 1.559)
-     - 0.713 (0.637 to 1.075)
+     - 1.359 (1.204 to 1.615)
+     - 0.850 (0.752 to 1.001)
+     - 0.569 (0.504 to 0.676)
    * - ``ring_clk``
-     - 0.845 (0.783 to 0.909)
-     - 0.539 (0.500 to 0.581)
-     - 0.360 (0.333 to 0.390)
+     - 0.736 (0.656 to 0.825)
+     - 0.461 (0.409 to 0.517)
+     - 0.308 (0.277 to 0.344)
 
 Resets
 ------
@@ -170,7 +171,7 @@ Port budgets
 
 Every input and output delay is measured from the clock edge at the mean arrival of the
 top's own registers, which follows the edge at the clock pin by the mean insertion in
-the clocks table (5.120 ns for ``core_clk`` and 5.065 ns for ``capture_clk`` at the slow
+the clocks table (5.062 ns for ``core_clk`` and 4.339 ns for ``capture_clk`` at the slow
 corner). The delivered SDC expresses this with ``-reference_pin``. The full table, with
 the partition's own budgets, is in the interface manual (Port timing). Minimum input
 delays are 0 ns at every pin.
@@ -248,37 +249,37 @@ Supply
 Each rail is fed at six TopMetal2 taps of 10 um, two on the north edge at a third and
 two thirds of the width, and two on each of the west and east edges at a third and two
 thirds of the height. The taps are the block's only supply pins. The north taps lie on
-the northernmost TopMetal2 strap, 18.7 um (VDD) and 48.9 um (VSS) inside the die edge.
+the northernmost TopMetal2 strap, 7.3 um (VDD) and 37.6 um (VSS) inside the die edge.
 The chip grid must reach all twelve.
 
-.. list-table:: Tap currents at full load, 120.665 mW (mA)
+.. list-table:: Tap currents at full load, 110.267 mW (mA)
    :header-rows: 1
 
    * - Tap
      - VDD
      - VSS
-   * - north, x 2098.88 um
-     - 34.39
-     - 30.13
-   * - north, x 4197.76 um
-     - 33.23
-     - 29.88
+   * - north, x 2092.32 um
+     - 31.88
+     - 28.07
+   * - north, x 4184.64 um
+     - 30.85
+     - 28.74
    * - west, lower
-     - 8.76
-     - 9.74
-   * - west, upper
-     - 7.94
-     - 10.76
-   * - east, lower
-     - 8.34
+     - 7.60
      - 9.32
-   * - east, upper
+   * - west, upper
+     - 6.64
+     - 9.51
+   * - east, lower
+     - 7.72
      - 7.91
-     - 10.72
+   * - east, upper
+     - 7.19
+     - 8.34
 
 Every current scales with the load, by 1.25 at the static drop limit's load. Inside the
-block the drop at full load is 0.540% on VDD and 0.628% on VSS for the top and a further
-0.068% and 0.080% inside a partition, against the shares of 1.1% and 0.5%. The power and
+block the drop at full load is 0.416% on VDD and 0.413% on VSS for the top and a further
+0.071% and 0.145% inside a partition, against the shares of 1.1% and 0.5%. The power and
 drop figures, the loads behind them and the drop maps are in the power manual.
 
 Test access
@@ -293,7 +294,7 @@ Scan
 ``test_mode`` may change while every reset pin is low or before the first clock edge
 after power-up.
 
-.. list-table:: Scan chains (80 chains, 15,324 flops)
+.. list-table:: Scan chains (80 chains, 14,702 flops)
    :header-rows: 1
 
    * - Chains
@@ -307,7 +308,7 @@ after power-up.
    * - 2 to 13
      - top
      - ``core_clk``
-     - 386 (chain 2), 387
+     - 386 (chains 2, 6 and 10), 387
    * - 14
      - top
      - ``ring_clk``
@@ -323,7 +324,7 @@ after power-up.
    * - 17 + 16 s to 30 + 16 s
      - ``u_subaperture<s>``
      - ``core_clk``
-     - 160 or 161
+     - 149 or 150
    * - 31 + 16 s
      - ``u_subaperture<s>``
      - ``ring_clk``
@@ -388,8 +389,8 @@ Memory BIST runs March C- on every macro at core speed, with ``core_clk`` at 9.7
 
 The signatures are computed by the reference model (``tests/cases/mbist.hex``, written
 by ``tests/cases/generate.py``). Gate-level simulation of both final netlists with the
-testbench's ``mbist`` test reads exactly these values (sign-off of ``eco2``, commit
-``07b54c4``).
+testbench's ``mbist`` test reads exactly these values (sign-off's ``gatesim`` on the
+top's ``eco3``, commit ``ad36291``, and on the partition, commit ``bf3e860``).
 
 Runs
 ----
@@ -400,21 +401,20 @@ Runs
    * - Figures
      - Run
    * - views, insertion delays
-     - ``make views`` with the scripts of commit ``de3d5b2``, on the top's ``eco2`` database
-       (commit ``07b54c4``) and the partition's ``eco`` database (commit ``03de958``)
+     - ``make views`` at commit ``ad36291``, on the top's ``eco3`` database and the
+       partition's ``eco`` database of the same build (``runs/top-final.rst``)
    * - scan chains
-     - ``make scan-top`` at commit ``2769af2`` on the same netlists, every chain passes
+     - ``make scan-top`` on the same netlists, every chain passes
    * - tap currents and drop
-     - ``make power-report`` at commit ``2769af2``, see the power manual
+     - ``make power-report`` on the same netlists, see the power manual
    * - pin order
      - ``make pin-order`` at the commit named in ``doc/pin_order.rst``
 
 Known limits and open items
 ---------------------------
 
-These are the misses that stand in ``signoff/pending``. The figures elsewhere on this
-page come from the frozen lane's databases (top ``eco2``); the partition has since been
-built again on the changed lane and signed off, and the top must be built again on it.
+These are the misses that stand in ``signoff/pending``. The top's sign-off run on
+``eco3`` ends SIGNOFF OPEN: every check passes but ``clocks``.
 
 .. list-table::
    :header-rows: 1
@@ -423,26 +423,19 @@ built again on the changed lane and signed off, and the top must be built again 
      - State
      - What it means for integration
    * - port-register skew of the top
-     - ``eco2`` missed (``capture_clk`` 1.353 ns against 0.75 ns); the changed lane's top
-       builds branches of their own for the port registers, within the limits at the tree
-       stage in the project's own check, not yet judged by sign-off
-     - the port budgets hold at the registers named in the SDC; a few port registers of
-       ``eco2`` see their clock later
+     - at slow, ``capture_clk`` 0.976 ns against 0.75 ns (``u_capture/beat[0]`` and
+       ``beat[1]``) and ``core_clk`` 0.612 ns against 0.5 ns (four state-macro read
+       registers); all six are scan-chain ends, judged as port registers through
+       ``scan_out`` in the functional mode
+     - the functional ports' budgets hold; the ``scan_out`` pins of these chains switch
+       up to about 1 ns later in the functional and BIST modes than the SDC's reference
+       assumes, which does not matter while ``scan_en`` is 0
    * - partition clock insertion
-     - 1.722 ns rising and 1.860 ns falling at the slow corner against 1.5 ns
+     - 1.722 ns rising and 1.860 ns falling at the slow corner at the tree stage, against
+       1.5 ns; the final database's mean is 1.615 ns, its latest register 1.843 ns
      - none at chip level, since the top's tree allows for it
-   * - split net
-     - sign-off's extractor split one net of ``eco2`` that routing and LVS find whole; the
-       flow now finds and rewrites such nets
-     - the ``eco2`` SPEF carries that net in two parts
    * - antenna ratios
-     - the partition passes the strict count; the top's last count (``eco2``) was 274.9
-       against 200
+     - the partition passes the strict count; the top's ``eco3`` reads 244.6 against 200
+       at two hold delay cells behind partition outputs, whose diodes the router joined
+       through Metal3
      - sign-off's own antenna check passes, and the stricter count is the project's own
-   * - state macro spacing
-     - the macros stand 20 um apart in the changed lane's floorplan, not yet checked by the
-       kit's decks on a routed top
-     - the ``eco2`` GDS breaks Metal1 and N-well spacing between abutting macros
-   * - flat timing
-     - run on ``eco2`` only, where one driver on the split net is partly annotated
-     - none beyond the split net

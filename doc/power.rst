@@ -12,11 +12,10 @@ three testbench runs on the same netlists. The static drop is solved by PDNSim o
 level's grid with those instance powers. ``verify/power_report.py`` (``make
 power-report``) does both.
 
-The figures on this page come from one run of ``make power-report`` with
-``verify/power_report.py`` at commit ``2769af2``, on the top's ``eco2`` database (commit
-``07b54c4``) and the partition's ``eco`` database (commit ``03de958``). The activity
-files come from ``make activity`` on the same two netlists (commit ``07b54c4``). This
-run is called the power run below.
+The figures on this page come from one run of ``make activity-power`` (``make activity``
+then ``make power-report``) at commit ``ad36291``, on the top's ``eco3`` database and the
+partition's ``eco`` database of the build recorded in ``runs/top-final.rst``. This run is
+called the power run below.
 
 Loads
 -----
@@ -59,78 +58,78 @@ includes the macros' own leakage.
      - Leakage
    * - workload
      - top, own cells
-     - 27.195
-     - 26.109
-     - 16.024
-     - 1.086
-     - 0.0219
+     - 25.146
+     - 24.060
+     - 14.148
+     - 1.085
+     - 0.0209
    * - workload
      - each partition
-     - 22.98 to 23.71
-     - 21.42 to 22.14
-     - 6.911
+     - 20.446 to 22.053
+     - 18.883 to 20.491
+     - 5.545
      - 1.562 to 1.564
-     - 0.0077
+     - 0.0074
    * - workload
      - block
-     - 120.665
-     - 113.327
-     - 43.669
-     - 7.339
-     - 0.0529
+     - 110.267
+     - 102.929
+     - 36.328
+     - 7.338
+     - 0.0505
    * - idle
      - top, own cells
-     - 10.921
-     - 10.915
-     - 6.988
+     - 9.766
+     - 9.760
+     - 6.137
      - 0.006
-     - 0.0219
+     - 0.0209
    * - idle
      - each partition
-     - 0.280
-     - 0.279
-     - 0.247
+     - 0.134
+     - 0.132
+     - 0.101
      - 0.001
-     - 0.0077
+     - 0.0074
    * - idle
      - block
-     - 12.042
-     - 12.031
-     - 7.977
+     - 10.301
+     - 10.289
+     - 6.539
      - 0.011
-     - 0.0527
+     - 0.0504
    * - half
      - top, own cells
-     - 16.008
-     - 15.919
-     - 10.315
-     - 0.088
-     - 0.0219
+     - 14.357
+     - 14.273
+     - 8.952
+     - 0.084
+     - 0.0209
    * - half
      - ``u_subaperture0``, ``u_subaperture2``
-     - 8.142, 8.087
-     - 6.921, 6.871
-     - 2.340
-     - 1.221, 1.216
-     - 0.0077
+     - 6.625, 6.692
+     - 5.403, 5.472
+     - 1.789
+     - 1.222, 1.220
+     - 0.0074
    * - half
      - ``u_subaperture1``, ``u_subaperture3``
-     - 5.535, 5.506
-     - 4.328, 4.297
-     - 1.554
-     - 1.207, 1.209
-     - 0.0077
+     - 4.600, 4.512
+     - 3.391, 3.303
+     - 1.136
+     - 1.208, 1.209
+     - 0.0074
    * - half
      - block
-     - 43.277
-     - 38.336
-     - 18.104
-     - 4.941
-     - 0.0529
+     - 36.784
+     - 31.841
+     - 14.801
+     - 4.943
+     - 0.0505
 
 The SRAM figures come from the kit's typical Liberty models of the macros and are
-estimates. Sign-off's own power check on ``eco2``, with its own activity, gives 78.78 mW
-for the block and 14.74 mW for each partition.
+estimates. Sign-off's own power check on ``eco3``, with its own activity, gives 70.59 mW
+for the block and 13.07 mW for each partition.
 
 Limits
 ------
@@ -143,23 +142,23 @@ Limits
      - Measured
    * - idle standard-cell power over full load
      - at most 15%
-     - 10.6% (12.031 of 113.327 mW)
+     - 10.0% (10.289 of 102.929 mW)
    * - half-aperture total power over full load
      - at most 70%
-     - 35.9% (43.277 of 120.665 mW)
+     - 33.4% (36.784 of 110.267 mW)
    * - flops behind clock gates
      - at least 90%
-     - 98.92% of 15,324 (top 97.98% of 5,604, partition 99.05% of 2,430)
+     - 98.88% of 14,702 (top 97.98% of 5,602, partition 98.99% of 2,275)
    * - SRAM enabled only in a cycle that reads or writes
      - every cycle
      - no enable without an access in any of the 16 macros over the three runs
 
-The gated-flop share is from ``make gating-share`` at commit ``2769af2`` on the same
-netlists. A flop counts as gated when a clock gate lies on its clock path, and each
-partition counts four times. The SRAM check is from ``make activity`` at commit
-``07b54c4``, whose monitors compare every macro enable with the access that the
-wrapper makes in that cycle. The macro ports were enabled in 360,448 cycles of the
-workload run, 77,107 of the half run and none of the idle run, each time for an access.
+The gated-flop share is from ``make gating-share`` on the same netlists. A flop counts as
+gated when a clock gate lies on its clock path, and each partition counts four times.
+The SRAM check is from the power run's ``make activity``, whose monitors compare every
+macro enable with the access that the wrapper makes in that cycle. The macro ports were
+enabled in 360,448 cycles of the workload run, 78,114 of the half run and none of the
+idle run, each time for an access.
 
 Static drop
 -----------
@@ -168,7 +167,8 @@ The limit of 2% per rail at 1.25 times full load is 1.6% at full load, shared as
 for the top (taps to the partitions' pins and the top's own cells) and 0.5% inside a
 partition (specification, Power grid and drop). The top's grid carries every partition
 as one load at its own power. The partition's grid is solved with the instance powers
-of the partition that draws most in that run (``u_subaperture1`` at full load).
+of the partition that draws most in that run (``u_subaperture1`` at full load and
+idle, ``u_subaperture2`` in the half run).
 
 .. list-table:: Worst static drop (power run)
    :header-rows: 1
@@ -181,44 +181,44 @@ of the partition that draws most in that run (``u_subaperture1`` at full load).
      - Limit
    * - full
      - top
-     - 120.665
-     - 6.48 mV (0.540%)
-     - 7.54 mV (0.628%)
+     - 110.267
+     - 4.99 mV (0.416%)
+     - 4.96 mV (0.413%)
      - 1.1%
    * - full
      - partition
-     - 23.706
-     - 0.817 mV (0.068%)
-     - 0.964 mV (0.080%)
+     - 22.053
+     - 0.851 mV (0.071%)
+     - 1.740 mV (0.145%)
      - 0.5%
    * - idle
      - top
-     - 12.042
-     - 3.91 mV (0.326%)
-     - 3.67 mV (0.306%)
+     - 10.301
+     - 2.85 mV (0.238%)
+     - 2.12 mV (0.177%)
      -
    * - half
      - top
-     - 43.277
-     - 4.66 mV (0.388%)
-     - 4.46 mV (0.372%)
+     - 36.784
+     - 3.44 mV (0.287%)
+     - 2.81 mV (0.234%)
      -
    * - 1.25 x full
      - top
-     - 150.832
-     - 8.10 mV (0.675%)
-     - 9.42 mV (0.785%)
+     - 137.834
+     - 6.24 mV (0.520%)
+     - 6.20 mV (0.517%)
      -
    * - 1.25 x full
      - partition
-     - 29.633
-     - 1.02 mV (0.085%)
-     - 1.20 mV (0.100%)
+     - 27.566
+     - 1.06 mV (0.088%)
+     - 2.17 mV (0.181%)
      -
 
-Across both levels at 1.25 times full load the drop is 0.760% on VDD and 0.885% on VSS,
-against the limit of 2%. Sign-off's own IR check on ``eco2`` (commit ``07b54c4``) gives
-0.378% on VDD and 0.346% on VSS at its own load.
+Across both levels at 1.25 times full load the drop is 0.608% on VDD and 0.698% on VSS,
+against the limit of 2%. Sign-off's own IR check on ``eco3`` (commit ``ad36291``) gives
+0.354% at its own load.
 
 Supply taps
 -----------
@@ -238,56 +238,56 @@ four fifths of the power, lie along the north edge.
      - Current (mA)
    * - VDD
      - north
-     - x 2098.88
-     - 34.39
+     - x 2092.32
+     - 31.88
    * - VDD
      - north
-     - x 4197.76
-     - 33.23
+     - x 4184.64
+     - 30.85
    * - VDD
      - west
-     - y 1084.86
-     - 8.76
+     - y 1024.38
+     - 7.60
    * - VDD
      - west
      - y 2113.02
-     - 7.94
+     - 6.64
    * - VDD
      - east
-     - y 1084.86
-     - 8.34
+     - y 1024.38
+     - 7.72
    * - VDD
      - east
      - y 2113.02
-     - 7.91
+     - 7.19
    * - VSS
      - north
-     - x 2098.88
-     - 30.13
+     - x 2092.32
+     - 28.07
    * - VSS
      - north
-     - x 4197.76
-     - 29.88
+     - x 4184.64
+     - 28.74
    * - VSS
      - west
-     - y 1054.62
-     - 9.74
-   * - VSS
-     - west
-     - y 2082.78
-     - 10.76
-   * - VSS
-     - east
      - y 1054.62
      - 9.32
    * - VSS
+     - west
+     - y 2082.78
+     - 9.51
+   * - VSS
+     - east
+     - y 1054.62
+     - 7.91
+   * - VSS
      - east
      - y 2082.78
-     - 10.72
+     - 8.34
 
-Each rail carries 100.55 mA at full load (120.665 mW at 1.2 V), and the taps sum to
-100.563 mA on VDD and 100.553 mA on VSS. The drop is linear in the load, so at 1.25
-times full load every current scales by 1.25 (125.69 mA a rail). Positions are measured
+Each rail carries 91.89 mA at full load (110.267 mW at 1.2 V), and the taps sum to
+91.887 mA on VDD and 91.896 mA on VSS. The drop is linear in the load, so at 1.25
+times full load every current scales by 1.25 (114.86 mA a rail). Positions are measured
 from the die's west end along the north edge and from its south end along the west and
 east edges. The same taps are listed in ``doc/pin_order.rst``.
 
@@ -301,13 +301,13 @@ instance terminal in its area, on one scale from 0 (blue) to the worst of both r
 
 .. figure:: drop_map_top.png
 
-   Top at full load, 0 to 7.54 mV. The partitions (north row) and the state macros are
+   Top at full load, 0 to 4.99 mV. The partitions (north row) and the state macros are
    grey, with one point for each of their loads. The taps on the west and east edges
    show as the lowest drop.
 
 .. figure:: drop_map_partition.png
 
-   Partition (``u_subaperture1``) at full load, 0 to 0.964 mV. The banks fill the grey
+   Partition (``u_subaperture1``) at full load, 0 to 1.738 mV. The banks fill the grey
    band along the north edge.
 
 What was not run

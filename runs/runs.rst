@@ -547,6 +547,58 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - 0 router markers
      - 53%, die 6276.96 x 3152.52 um; partition's first views
 
+   * - top on the final partition, ECO rounds 1 and 2 (``eco2``)
+     - ``2e491da``
+     - top
+     - two ECO rounds
+     - +0.27 (flow)
+     - 0
+     - +0.01 at round 2's start
+     - 0 at global route
+     - 0 router markers
+     - 53.3%, die 6276.96 x 3152.52 um
+   * - sign-off of ``eco2`` (``runs/top-final.rst``)
+     - ``2e491da``
+     - top
+     - sign-off, FAIL on ``electrical`` (slew 1.108 ns), ``clocks`` open
+     - +0.206
+     - 0
+     - +0.013
+     -
+     - 0 deck markers
+     - cell area 915,421 um2
+   * - third ECO round (``eco3``) and its sign-off, ``--record``
+     - ``ad36291``
+     - top
+     - SIGNOFF OPEN, 29 passed, ``clocks`` open
+     - +0.206
+     - 0
+     - +0.013
+     -
+     - 0 deck markers
+     - cell area 916,199 um2
+   * - fourth ECO round trial, clock taps (``eco4``), stopped
+     - ``ad36291``
+     - top
+     - ECO repair, before reroute
+     - -0.230
+     -
+     - +0.05 after repair
+     -
+     -
+     - not adopted
+   * - ``make signoff`` from a clean checkout, stopped during the top's ECO
+     - ``21de3b4``
+     - both
+     - partition SIGNOFF PASS (30 checks) and own checks pass; top's base build as
+       in the records
+     - +0.27 (top, flow, round 1)
+     -
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -569,3 +621,4 @@ Records
 - ``lane-review.rst``: the review of the lane change, its latency, drain counter, arithmetic and size runs.
 - ``top-eco-extraction.rst``: the ECO rounds on the flow's own extraction, its agreement with sign-off's, and the net that the extraction splits.
 - ``lane-rebuild.rst``: both levels built on the changed lane, the partition's fanout fix and sign-off, the top's build.
+- ``top-final.rst``: the top on the final partition, its sign-off runs, the third ECO round for slew, the diodes behind partition outputs, the clock-tap trial and the interrupted ``make signoff``.

@@ -8,14 +8,13 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-The design is **not signed off**. The partition, rebuilt on the lane that meets the
-fixed latency of 10 cycles, passes `signoff run` (SIGNOFF PASS, commit `bf3e860`,
-recorded in `runs/signoff.csv`, `runs/lane-rebuild.rst`). The top was built once on the
-changed lane, with the state-macro gap and the port registers' own clock branches, but on
-the partition's first build, before a fanout fix in the partition's tree, so it has no
-sign-off run; it must be built again on the final partition. The top's figures of
-sign-off below are those of the frozen lane's `eco2` database (commit `07b54c4`), marked
-as such. Every miss that is known stands in `signoff/pending` and in the table below.
+The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
+commit `bf3e860`, recorded; `runs/lane-rebuild.rst`), and passed again in a `make signoff`
+from a clean checkout of `21de3b4`. The top, rebuilt on that partition and mended by a
+third ECO round, gets SIGNOFF OPEN (commit `ad36291`, recorded in `runs/signoff.csv`,
+`runs/top-final.rst`): 29 checks pass and only `clocks` stays open, on the pending list,
+with six scan-chain-end registers outside the port-register spread at the slow corner.
+Every miss that is known stands in `signoff/pending` and in the table below.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -23,47 +22,51 @@ coefficients formed ahead of the address (`runs/lane-change.rst`), reviewed agai
 requirements and the specification before it landed (design review DR10 to DR13,
 `runs/lane-review.rst`).
 
-![Placed top level](runs/placed-top.png)
+![Routed top level](runs/routed-top.png)
 
-The placed top level (`place-top`, commit `5fc2da5`): four partitions in the north row, the eight state macros around
-the cross-shaped channel at the centre, the datapath in the channel and the capture and
-result registers along the south edge.
+The routed top level, `eco3` (`make picture-top PICTURE=final`, commit `ad36291`): four
+partitions in the north row, the eight state macros in two pairs of rows around the
+channel at the centre, the datapath in the channel and the capture and result registers
+along the south edge; filler cells fill the rest of the core.
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Rows that name `eco2` come from the
-frozen lane's top and its partition, built before the lane change. Sign-off runs are `signoff run` on
-the named level, every check, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on
+the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corners. The top's figures come from its final database, `eco3`, built from synthesis on
+`2e491da` together with its partition, whose own sign-off run in that build passed
+(SIGNOFF PASS), and mended by the third ECO round of `5c4b3f3`; the project's own checks
+ran on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | partition sign-off run, commit `f45d927` (`bench_pixel_cycles`) |
-| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 27,794 cells and 1,746 buffers at `LANES = 1` (28,920 on the frozen lane); 54,761 cells at 2 on the frozen lane | the flow's synthesis of the changed lane (specification, RTL freeze), `runs/lane-change.rst`; `runs/synth-lanes.rst` |
-| Top size (plan 16,000 cells) | | 31,996 cells (5,651 flops, 118 clock gates) and 1,937 buffers | top synthesis of the changed lane, `runs/lane-rebuild.rst` |
-| Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 | `runs/first-placement.rst`; `runs/top-signoff.rst` |
-| Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um (55% routed); top 6276.96 x 3152.52 um, 1.99:1 (53% routed) | `runs/lane-rebuild.rst` |
-| Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2 (sign-off `goals` passes); top 19,788,242 um2 | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded (13.07 mW) | `signoff run --record` on the changed lane, commit `bf3e860`, `runs/lane-rebuild.rst` |
-| Setup and hold, every mode and corner, partition | closed | setup +0.550 ns, hold +0.034 ns | same |
-| Top port-register spread at the tree stage, changed lane | within the clocks limits (0.5 ns core, 0.75 ns capture, 1.2 ns ring, tck and shift) | capture +0.299 ns, core -0.176 ns, ring +0.429 ns, tck +0.233 ns at slow in func; at most 0.521 ns in shift (the project's own check; sign-off has not run on this top) | top tree stage, `runs/lane-rebuild.rst`, `runs/top-clock-design.rst` |
-| Setup and hold, top | closed | frozen lane `eco2`: every item met, setup +0.087 ns (func and BIST, slow), hold +0.027 ns (fast), removal +0.095 ns (fast). Changed lane: the flow's final report before ECO gives setup -0.29 ns, not judged by sign-off | top sign-off of `eco2`, commit `07b54c4`, `runs/top-eco-second-round.rst`; `runs/lane-rebuild.rst` |
-| Top slew and clocks | within limits | frozen lane `eco2`: slew, capacitance and fanout met; port-register skew 1.353 ns on `capture_clk` (0.75 ns), 0.643 ns on `core_clk` (0.5 ns), 1.796 ns in shift (1.2 ns) (miss) | top sign-off of `eco2`, commit `07b54c4` |
-| Top routing, antenna, grid, IR, power | clean, within 1.1% | frozen lane `eco2`: routing, antenna, placement, grid, macros, corners, levels, goals and the constraint checks pass; IR 0.378% VDD, 0.346% VSS; 78.78 mW with the partitions; parasitics fails on one net that the extraction splits (miss, `tool:`). Changed lane: routed with 0 markers and no global-route overflow, 2 nets over the router's own antenna limit | top sign-off of `eco2`, commit `07b54c4`; `runs/lane-rebuild.rst` |
-| Top DRC and LVS | clean | frozen lane `eco2`: no violation that sign-off counts; LVS 11 of 11. The decks marked 1,606 M1.b and 8 NW.b1 where state macros abutted; the macros now stand 20 um apart, not yet checked by the decks on a routed top (miss) | top sign-off of `eco2`, commit `07b54c4` |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | both levels' parasitics joined at the partition pins; setup and hold met in every mode (func setup +0.374 ns, hold +0.176 ns at slow and +0.050 ns at fast); one top driver partially annotated, on the net that the top's extraction splits (miss); core clock boundary skew 0.450 ns within 0.6 ns | `verify/flat_timing.py` on `eco2`, commit `9331ee5`, `runs/flat-timing.rst` |
-| Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst`, `runs/lane-rebuild.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition (changed lane) 24 of 24; top (frozen lane `eco2`) 24 of 24, `test=mbist` included | partition sign-off on `bf3e860`; top sign-off of `eco2`, commit `07b54c4` |
-| Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | `signoff run --only coverage,mutants` on the changed lane, `runs/bench-latency.rst` |
+| Throughput, core cycles per pixel times lanes | at most 8.16 | 8.0 (8 cycles, `LANES = 1`) | both sign-off runs below (`bench_pixel_cycles`) |
+| Fixed latency, bank address to partial sum | at most 10 cycles | 10 cycles at `LANES = 1` (6 at `LANES = 2`), asserted in every slot of every bench run at every partition | `vfb_latency_check` in every `bench` run of sign-off, `runs/bench-latency.rst`, `runs/lane-review.rst` |
+| Partition size (plan 18,000 cells) | nearest of `LANES` 1 and 2 | 27,794 cells and 1,746 buffers at `LANES = 1`; 54,761 cells at 2 on the frozen lane | synthesis of the changed lane, `runs/lane-change.rst`; `runs/synth-lanes.rst` |
+| Top size (plan 16,000 cells) | | 31,996 cells (5,651 flops, 118 clock gates) and 1,937 buffers; 143,033 cells over both levels (sign-off's count) | top synthesis, `runs/lane-rebuild.rst`; top sign-off `levels`, `ad36291` |
+| Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 (both on the frozen lane; the rebuilt levels were not measured at placement) | `runs/first-placement.rst`; `runs/top-signoff.rst` |
+| Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
+| Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (13.07 mW); again SIGNOFF PASS (30 checks) in `make signoff` from a clean checkout of `21de3b4` | `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `runs/top-final.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `clocks` open (pending), nothing failed | `signoff run --record` on `eco3`, commit `ad36291`, `runs/top-final.rst` |
+| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.206 ns (`func` and `mbist`, slow), hold +0.013 ns (fast) | partition sign-off `bf3e860`; top sign-off `ad36291` |
+| Top slew, capacitance, fanout | within limits | met (`electrical` 28 of 28); `eco2` had 8 pins up to 1.108 ns, mended by the third ECO round | top sign-off `ad36291`, `runs/top-final.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | capture_clk 0.976 ns (2 of 260 over), core_clk 0.612 ns (4 of 73 over), both at slow in `func` and `mbist`; ring 0.662 ns, tck 0.652 ns; shift at most 0.996 ns; typical corner within every limit (miss, pending, three attempts) | top sign-off `ad36291`, `runs/top-final.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker at all with the 20 um state-macro gap; LVS 11 of 11; no net split by the extraction | top sign-off `ad36291` |
+| Power and static drop in sign-off | IR within 1.1% at the top | 70.59 mW with the partitions; 0.354% | top sign-off `ad36291` |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.206 ns, hold +0.021 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` on `eco3`, `runs/top-final.rst` |
+| Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `ad36291` |
+| Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
-| Scan shift through every chain | pass | partition (changed lane) and top (frozen lane `eco2`, 80 chains, 15,324 flops) pass | `make scan-partition` on `bf3e860`; `make scan-top` on `eco2` |
-| No control output unknown after reset | pass | partition (changed lane) 4 outputs; top (frozen lane `eco2`) 19 outputs, all known | `make four-state-partition` on `bf3e860`; `make four-state-top` on `eco2` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (PASS, 827 diodes); top (frozen lane `eco2`) 74 items on 14 gate shapes, worst 274.9 (miss) | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco2` |
-| Fixed latency, bank address to partial sum | at most 10 cycles | 10 cycles at `LANES = 1` (6 at `LANES = 2`), asserted in every slot of every bench run at every partition | `vfb_latency_check` in every run of `signoff run --only bench` on the changed lane, `runs/bench-latency.rst`, `runs/lane-review.rst` |
-| Idle power / full load, standard cells | at most 15% | 10.6% (12.04 of 120.67 mW in all) | `verify/power_report.py all` on both levels' final netlists, top `eco2`, `runs/top-eco-second-round.rst` |
-| Half aperture / full load | at most 70% | 35.9% | same |
-| Flops behind clock gates | at least 90% | 98.92% of 15,324, every level over 90% | `make gating-share` on both levels' final netlists, top `eco2` |
-| SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | `make activity`, same netlists |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.540% VDD, 0.628% VSS; partition 0.068%, 0.080%. At 1.25 x: 0.760% VDD, 0.885% VSS across both levels | `verify/power_report.py all` on `eco2`, `runs/top-eco-second-round.rst` |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels | `make scan-partition` on `bf3e860`; `make scan-top` on `eco3` |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco3` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top 22 items on 4 gate shapes, worst cumulative ratio 244.6 (miss): two hold delay cells behind partition outputs, whose new diodes the router joined through a Metal3 jumper | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco3` |
+| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco3` |
+| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 102.93 mW) | `make activity-power` on `eco3` and the partition, `doc/power.rst` |
+| Half aperture / full load | at most 70% | 33.4% (36.78 of 110.27 mW) | same |
+| SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.416% VDD, 0.413% VSS; partition 0.071%, 0.145%. At 1.25 x: 0.608% VDD, 0.698% VSS across both levels | same |
 
 ## Layout of the repository
 
@@ -93,13 +96,19 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
     make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
-                              # eco-top runs two rounds
-    make parasitics-top VARIANT=eco2
+                              # eco-top runs three rounds, the third for slew at weak drivers
+    make parasitics-top VARIANT=eco3
                               # a variant's extraction, as sign-off extracts, and the split-net check
-    make signoff              # every level from a clean checkout to GDS, ECOs included, then signoff
-    make scan-top four-state-top flat-timing activity gating-share power-report
+    make signoff              # every level from a clean checkout to GDS, ECOs included, then
+                              # signoff and the own checks; the partition's sign-off runs while the
+                              # top is built, its log in build/signoff/partition.log
+    make scan-top four-state-top flat-timing activity-power gating-share antenna-top
                               # the project's own checks on the final netlists
     make views pin-order      # hand-off views into build/views, doc/pin_order.rst
+
+Each level's flow runs at a pinned thread count (partition 5, top 10; `PARTITION_THREADS`,
+`TOP_THREADS`), since a run repeats exactly only at the same count. The top's sign-off run
+holds up to about 41 GB.
 
 `build/` holds every generated file and is never committed.
 
@@ -107,29 +116,35 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- The top must be built again on the final partition, then its ECO rounds, the own
-  checks and a complete `signoff run --record`. The build of the changed lane used the
-  partition's first views, whose tree root drove 16 clock loads, and its first ECO round
-  stopped on RSZ-0074 in setup repair, which now warns and goes on
-  (`runs/lane-rebuild.rst`).
-- Sign-off has not judged the port registers' own branches. The project's check passes
-  at the tree stage; `eco2` missed (1.353 ns on `capture_clk`).
-- Sign-off's extractor joins a net's shapes by the order they are stored in and split one
-  net of `eco2` (`tool:` row). The flow's own extraction, made with sign-off's rules, now
-  finds such nets and writes them again in reverse order (`runs/top-eco-extraction.rst`).
-- The top's strict antenna count was 274.9 on `eco2`. The partition passes now, but a
-  stand-in for the top's wiring leaves three partition inputs whose diodes the router
-  reaches only through Metal4 (`runs/antenna-strict.rst`).
-- The state macros stand 20 um apart, but no routed top with the gap has been through
-  the kit's decks.
+- Top `clocks`: six port registers lie outside the spread limit at the slow corner, all
+  ends of scan chains whose `Q` drives `scan_out`, which is timed as a port in `func`:
+  `u_capture/beat[0]` and `beat[1]` (capture_clk 0.976 ns against 0.75 ns) and four
+  state-macro read registers on the late branch that matches the macros' read timing
+  (core_clk 0.612 ns against 0.5 ns). ECO clock taps met the capture registers but made a
+  read register miss setup by 0.230 ns, so that round was not adopted. The fix is to end
+  no chain on a state-macro read register, which needs the top placed and its tree built
+  again (`runs/top-final.rst`).
+- Top strict antenna count: 22 items on 4 gate shapes, worst 244.6 against 200, at the
+  inputs of two hold delay cells that partition outputs drive (`u_line_sum/hold40354`
+  and `hold39311`). Each now has a diode beside it, but the router joined the diode to
+  the gate's Metal2 only through a Metal3 jumper, which the strict count credits from
+  Metal3 alone. Three attempts stand (diodes at partition pins, beside partition-driven
+  gates before routing, and after each ECO round: 274.9, 254.6, 244.6); sign-off's own
+  antenna check passes.
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- Flat timing on joined parasitics has run only on `eco2`, where it fails on the split
-  net's driver.
+- `make signoff` has not run in one piece. The run from a clean checkout of `21de3b4`
+  passed the partition's sign-off and own checks and rebuilt the top as the records'
+  build did (the same final report before ECO), then was stopped during the top's ECO
+  rounds so that the final top's sign-off run had the machine's memory; the top's
+  third round and the antenna step that followed were committed after it started. No
+  release is declared.
 - Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
   can stay latched in a partition. No run has shown it, and no fix is in.
 - Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
   them under traffic the top can give (`runs/bench-mutants.rst`, `runs/bench-latency.rst`).
-- The hand-off documents (`doc/integration.rst`, `doc/power.rst`, `doc/pin_order.rst`)
-  give the figures of `eco2` and must be written again from the final databases.
-  `make views` now takes the flow's own extraction.
-- `make signoff` has not been run from a clean checkout in one piece.
+
+## Release
+
+Release 1.0 is **not declared**: `make signoff` has not completed from a clean checkout
+in one piece, and the top is not signed off (SIGNOFF OPEN on `clocks`). Views for
+hand-off are made with `make views` (below) and are not committed.
