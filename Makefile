@@ -185,7 +185,21 @@ eco-slew-top:
 	$(call eco_round,$(TOP),eco2,eco3,VFB_ECO_SLEW_AT_DRIVER=1)
 	$(call eco_final,$(TOP),eco3)
 
-# one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco4
+# A fourth round moves the ends of scan chains that begin or end on a register far from its
+# clock's mean arrival (flow/scripts/chain_ends.tcl), against the functional mode's port
+# register limits of the specification's clock plan: capture_clk 0.75 ns, core_clk 0.5 ns.
+# Sign-off counts every chain's ends among the port registers, and on eco3 a chain end on a
+# late branch set each of the two clocks' spread. It starts from the chain table that the
+# stitcher wrote at placement.
+TOP_CHAIN_ENDS = capture_clk=0.75 core_clk=0.5
+TOP_CHAIN_REACH = 500
+.PHONY: eco-chain-top
+eco-chain-top:
+	$(call eco_round,$(TOP),eco3,eco4,VFB_ECO_CHAIN_ENDS="$(TOP_CHAIN_ENDS)" VFB_ECO_CHAIN_REACH=$(TOP_CHAIN_REACH) \
+	  VFB_ECO_CHAIN_REPORT=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base/scan_chains.txt)
+	$(call eco_final,$(TOP),eco4)
+
+# one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top
 eco-round-top:
 	$(call eco_round,$(TOP),$(FROM),$(TO))

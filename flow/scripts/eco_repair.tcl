@@ -236,6 +236,11 @@ if { [info exists ::env(VFB_ECO_PORT_SKEW)] && $::env(VFB_ECO_PORT_SKEW) ne "" }
 }
 utl::info FLW 976 "$clock_taps late port register groups given clock taps of their own"
 
+# scan chains that begin or end far from their clock's mean, where the round names the clocks
+if { [info exists ::env(VFB_ECO_CHAIN_ENDS)] && $::env(VFB_ECO_CHAIN_ENDS) ne "" } {
+  source $::env(VFB_SCRIPTS)/chain_ends.tcl
+}
+
 # setup, by resizing only, so that no new wire is guessed ahead of its route
 # On the lane change's top the resizer stopped on RSZ-0074 (a net whose stored guides
 # it could not follow). The resizes made up to then stand, the round goes on with the
