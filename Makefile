@@ -185,18 +185,19 @@ eco-slew-top:
 	$(call eco_round,$(TOP),eco2,eco3,VFB_ECO_SLEW_AT_DRIVER=1)
 	$(call eco_final,$(TOP),eco3)
 
-# A fourth round moves the ends of scan chains that begin or end on a register far from its
-# clock's mean arrival (flow/scripts/chain_ends.tcl), against the functional mode's port
-# register limits of the specification's clock plan: capture_clk 0.75 ns, core_clk 0.5 ns.
-# Sign-off counts every chain's ends among the port registers, and on eco3 a chain end on a
-# late branch set each of the two clocks' spread. It starts from the chain table that the
-# stitcher wrote at placement.
-TOP_CHAIN_ENDS = capture_clk=0.75 core_clk=0.5
-TOP_CHAIN_REACH = 500
-.PHONY: eco-chain-top
-eco-chain-top:
-	$(call eco_round,$(TOP),eco3,eco4,VFB_ECO_CHAIN_ENDS="$(TOP_CHAIN_ENDS)" VFB_ECO_CHAIN_REACH=$(TOP_CHAIN_REACH) \
-	  VFB_ECO_CHAIN_REPORT=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base/scan_chains.txt)
+# A fourth round for the port-register spread: scan chain ends more than 80% of their
+# clock's limit from its mean arrival trade places with the nearest register of the chain
+# within half the limit (flow/scripts/chain_ends.tcl, at most 500 um away), and late
+# capture_clk port registers get clock taps of their own. The limits are the clock plan's
+# for the functional mode, capture_clk 0.75 ns and core_clk 0.5 ns. The core clock gets
+# no taps, since its late port registers are state-macro read registers clocked late on
+# purpose, and a tap there broke the macro's read path on the eco3 trial.
+TOP_PORT_ROUND = VFB_ECO_CHAIN_ENDS="capture_clk=0.75 core_clk=0.5" VFB_ECO_CHAIN_REACH=500 \
+  VFB_ECO_CHAIN_REPORT=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base/scan_chains.txt \
+  VFB_ECO_PORT_SKEW="capture_clk=0.6" VFB_ECO_GATE_MOVE_MAX=1
+.PHONY: eco-port-top
+eco-port-top:
+	$(call eco_round,$(TOP),eco3,eco4,$(TOP_PORT_ROUND))
 	$(call eco_final,$(TOP),eco4)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5

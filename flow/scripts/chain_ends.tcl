@@ -292,6 +292,9 @@ foreach row $chain_rows {
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 chain_table $::env(REPORTS_DIR)/scan_chains.txt $written
+# The rewired nets keep their extracted parasitics until the reroute, so the hold repair
+# sees no wire to their new pins. est::estimate_parasitic_net crashed on them in a trial
+# session (computeAverageCutResistance), and sign-off judges the rerouted nets.
 dict for {key net} $chain_reroute {
   dict set tapped_nets $net $net
 }

@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set tapped_nets [dict create]
+
+# scan chain ends first, since the clock taps below judge the port registers they leave
+if { [info exists ::env(VFB_ECO_CHAIN_ENDS)] && $::env(VFB_ECO_CHAIN_ENDS) ne "" } {
+  source $::env(VFB_SCRIPTS)/chain_ends.tcl
+}
 
 # port registers late on their clock
 # The free-running branches end on buffers at far registers, fed over long wires, and
@@ -64,7 +70,6 @@ global_route -start_incremental
 # within the margin. Behind a clock gate the gate moves instead, with every register
 # behind it, if there are few. Sign-off judges the functional and shift modes apart,
 # each with its own port registers and limits, so both are searched.
-set tapped_nets [dict create]
 set clock_taps 0
 proc clock_arrival_at { pin clock corner } {
   dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner
@@ -235,11 +240,6 @@ if { [info exists ::env(VFB_ECO_PORT_SKEW)] && $::env(VFB_ECO_PORT_SKEW) ne "" }
   unset_case_analysis $test_pins
 }
 utl::info FLW 976 "$clock_taps late port register groups given clock taps of their own"
-
-# scan chains that begin or end far from their clock's mean, where the round names the clocks
-if { [info exists ::env(VFB_ECO_CHAIN_ENDS)] && $::env(VFB_ECO_CHAIN_ENDS) ne "" } {
-  source $::env(VFB_SCRIPTS)/chain_ends.tcl
-}
 
 # setup, by resizing only, so that no new wire is guessed ahead of its route
 # On the lane change's top the resizer stopped on RSZ-0074 (a net whose stored guides

@@ -62,12 +62,12 @@ export VFB_ANTENNA_BLOCKS = vfb_subaperture
 # ECO on the routed database, with the shift-mode minimum on the asynchronous pins
 export VFB_ECO_ASYNC_INPUTS = core_rst_n=core_clk capture_rst_n=capture_clk trigger=capture_clk \
   ring_rst_n=ring_clk trst_n=tck
-# The port registers' branches are built with the tree, so the ECO leaves the clock as
-# built. A list such as core_clk=0.4 capture_clk=0.6 would give late port registers
-# clock taps of their own.
-export VFB_ECO_PORT_SKEW =
+# The port registers' branches are built with the tree, so the first three rounds leave
+# the clock as built. A list such as capture_clk=0.6 gives late port registers clock taps
+# of their own (the fourth round, TOP_PORT_ROUND in the Makefile).
+export VFB_ECO_PORT_SKEW ?=
 export VFB_ECO_TEST_PINS = test_mode scan_en
 # The shift-mode search and the clock-gate moves stay off. In a third round they moved
 # the mean they aimed at and left hold and slew misses that the second round had not.
 export VFB_ECO_SHIFT_PORT_SKEW =
-export VFB_ECO_GATE_MOVE_MAX = 0
+export VFB_ECO_GATE_MOVE_MAX ?= 0
