@@ -176,7 +176,8 @@ finish-top: route-top
 eco-top: finish-top
 	$(call eco_round,$(TOP),base,eco)
 	$(call eco_round,$(TOP),eco,eco2)
-	$(MAKE) --no-print-directory eco-slew-top
+	$(call eco_round,$(TOP),eco2,eco3,VFB_ECO_SLEW_AT_DRIVER=1)
+	$(MAKE) --no-print-directory eco-port-top
 
 # The third round hands the nets of delay cells near the slew limit to a buffer beside
 # each: after two rounds, sign-off read 1.108 ns on such a net of eco2 (limit 1 ns).
@@ -195,10 +196,14 @@ eco-slew-top:
 TOP_PORT_ROUND = VFB_ECO_CHAIN_ENDS="capture_clk=0.75 core_clk=0.5" VFB_ECO_CHAIN_REACH=500 \
   VFB_ECO_CHAIN_REPORT=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base/scan_chains.txt \
   VFB_ECO_PORT_SKEW="capture_clk=0.6" VFB_ECO_GATE_MOVE_MAX=1
+# The moved chain ends' nets keep their old extraction during that round, so a fifth
+# round, for slew as the third, reads them routed: on eco4, sign-off read 1.009 ns at the
+# scan_out buffer of a chain end moved 468 um.
 .PHONY: eco-port-top
 eco-port-top:
 	$(call eco_round,$(TOP),eco3,eco4,$(TOP_PORT_ROUND))
-	$(call eco_final,$(TOP),eco4)
+	$(call eco_round,$(TOP),eco4,eco5,VFB_ECO_SLEW_AT_DRIVER=1)
+	$(call eco_final,$(TOP),eco5)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top
