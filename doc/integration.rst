@@ -79,21 +79,21 @@ The chip supplies each clock at its pin with no skew requirement between clocks.
    * - ``core_clk``
      - 9.71 ns
      - south, centre
-     - 5.062 (2.742 to 6.496)
-     - 3.261 (1.799 to 4.245)
-     - 2.262 (1.251 to 2.965)
+     - 5.062 (2.742 to 6.500)
+     - 3.261 (1.799 to 4.247)
+     - 2.262 (1.251 to 2.967)
    * - ``capture_clk``
      - 25 ns
      - south, centre
-     - 4.339 (3.748 to 6.206)
-     - 2.842 (2.466 to 4.005)
-     - 1.987 (1.715 to 2.815)
+     - 4.333 (3.747 to 6.206)
+     - 2.837 (2.465 to 4.005)
+     - 1.982 (1.715 to 2.815)
    * - ``ring_clk``
      - 40 ns
      - west
-     - 3.062 (2.736 to 3.910)
-     - 1.999 (1.796 to 2.516)
-     - 1.400 (1.262 to 1.758)
+     - 3.061 (2.735 to 3.910)
+     - 1.998 (1.796 to 2.516)
+     - 1.400 (1.261 to 1.758)
    * - ``tck``
      - 40 ns
      - west
@@ -171,7 +171,7 @@ Port budgets
 
 Every input and output delay is measured from the clock edge at the mean arrival of the
 top's own registers, which follows the edge at the clock pin by the mean insertion in
-the clocks table (5.062 ns for ``core_clk`` and 4.339 ns for ``capture_clk`` at the slow
+the clocks table (5.062 ns for ``core_clk`` and 4.333 ns for ``capture_clk`` at the slow
 corner). The delivered SDC expresses this with ``-reference_pin``. The full table, with
 the partition's own budgets, is in the interface manual (Port timing). Minimum input
 delays are 0 ns at every pin.
@@ -390,7 +390,7 @@ Memory BIST runs March C- on every macro at core speed, with ``core_clk`` at 9.7
 The signatures are computed by the reference model (``tests/cases/mbist.hex``, written
 by ``tests/cases/generate.py``). Gate-level simulation of both final netlists with the
 testbench's ``mbist`` test reads exactly these values (sign-off's ``gatesim`` on the
-top's ``eco3``, commit ``ad36291``, and on the partition, commit ``bf3e860``).
+top's ``eco4``, commit ``228c6c4``, and on the partition, commit ``bf3e860``).
 
 Runs
 ----
@@ -401,20 +401,23 @@ Runs
    * - Figures
      - Run
    * - views, insertion delays
-     - ``make views`` at commit ``ad36291``, on the top's ``eco3`` database and the
-       partition's ``eco`` database of the same build (``runs/top-final.rst``)
+     - ``make views`` at commit ``ef918c9``, on the top's ``eco5`` database and the
+       partition's ``eco`` database of the same build (``runs/top-port-round.rst``)
    * - scan chains
      - ``make scan-top`` on the same netlists, every chain passes
    * - tap currents and drop
-     - ``make power-report`` on the same netlists, see the power manual
+     - ``make power-report`` on the top's ``eco3`` and ``eco4``, which give the same
+       figures, see the power manual
    * - pin order
      - ``make pin-order`` at the commit named in ``doc/pin_order.rst``
 
 Known limits and open items
 ---------------------------
 
-These are the misses that stand in ``signoff/pending``. The top's sign-off run on
-``eco3`` ends SIGNOFF OPEN: every check passes but ``clocks``.
+These are the misses that stand in ``signoff/pending``, and the top's sign-off state.
+The top's sign-off run on ``eco4`` passed every check but ``electrical`` (4 pins at
+1.009 ns against the 1 ns slew limit, mended in ``eco5``) and ``clocks``, which failed only
+on its pending row, since removed. ``eco5`` has no sign-off run yet.
 
 .. list-table::
    :header-rows: 1
@@ -422,14 +425,10 @@ These are the misses that stand in ``signoff/pending``. The top's sign-off run o
    * - Item
      - State
      - What it means for integration
-   * - port-register skew of the top
-     - at slow, ``capture_clk`` 0.976 ns against 0.75 ns (``u_capture/beat[0]`` and
-       ``beat[1]``) and ``core_clk`` 0.612 ns against 0.5 ns (four state-macro read
-       registers); all six are scan-chain ends, judged as port registers through
-       ``scan_out`` in the functional mode
-     - the functional ports' budgets hold; the ``scan_out`` pins of these chains switch
-       up to about 1 ns later in the functional and BIST modes than the SDC's reference
-       assumes, which does not matter while ``scan_en`` is 0
+   * - top sign-off of ``eco5``
+     - not run; the flow's own extraction reads no slew over the limit, where it read the
+       same 4 pins as sign-off on ``eco4``
+     - the hand-off database is not signed off
    * - partition clock insertion
      - 1.722 ns rising and 1.860 ns falling at the slow corner at the tree stage, against
        1.5 ns; the final database's mean is 1.615 ns, its latest register 1.843 ns
@@ -437,5 +436,5 @@ These are the misses that stand in ``signoff/pending``. The top's sign-off run o
    * - antenna ratios
      - the partition passes the strict count; the top's ``eco3`` reads 244.6 against 200
        at two hold delay cells behind partition outputs, whose diodes the router joined
-       through Metal3
+       through Metal3; the count has not run on ``eco4`` or ``eco5``
      - sign-off's own antenna check passes, and the stricter count is the project's own

@@ -15,7 +15,9 @@ power-report``) does both.
 The figures on this page come from one run of ``make activity-power`` (``make activity``
 then ``make power-report``) at commit ``ad36291``, on the top's ``eco3`` database and the
 partition's ``eco`` database of the build recorded in ``runs/top-final.rst``. This run is
-called the power run below.
+called the power run below. The same run on the top's ``eco4`` (commit ``228c6c4``) and
+``eco5`` (commit ``ef918c9``, the final database) gives the same ratios and drops to the
+precision shown here, and full-load power within 0.01 mW.
 
 Loads
 -----

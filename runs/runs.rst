@@ -598,6 +598,37 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      -
      -
+   * - fourth ECO round, chain ends and a capture clock tap (``eco4``), sign-off
+     - ``228c6c4``
+     - top
+     - SIGNOFF FAIL, 28 checks pass; ``clocks`` failed only on its stale pending row,
+       ``electrical`` on 4 slew pins at 1.009 ns
+     - +0.204
+     - 0.00
+     - +0.011
+     - 0
+     - 0 markers, LVS 11 of 11
+     - 917,081 um2 of cells
+   * - fifth ECO round, slew at weak drivers (``eco5``), the flow's own extraction
+     - ``ef918c9``
+     - top
+     - routed, 0 router markers; no slew over at slow; sign-off not run
+     - +0.20
+     -
+     - +0.16 (slow)
+     -
+     - 0 router markers
+     -
+   * - ``make signoff`` from a clean checkout
+     - ``148baf1``
+     - both
+     - see ``make-signoff.rst``
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -622,3 +653,5 @@ Records
 - ``top-eco-extraction.rst``: the ECO rounds on the flow's own extraction, its agreement with sign-off's, and the net that the extraction splits.
 - ``lane-rebuild.rst``: both levels built on the changed lane, the partition's fanout fix and sign-off, the top's build.
 - ``top-final.rst``: the top on the final partition, its sign-off runs, the third ECO round for slew, the diodes behind partition outputs, the clock-tap trial and the interrupted ``make signoff``.
+- ``top-port-round.rst``: the port registers over the spread limit on ``eco3``, the fourth ECO round that moves scan chain ends and taps the capture clock, its sign-off run, and the fifth round for slew.
+- ``make-signoff.rst``: ``make signoff`` from a clean checkout of ``148baf1``.

@@ -9,12 +9,14 @@ SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
 The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
-commit `bf3e860`, recorded; `runs/lane-rebuild.rst`), and passed again in a `make signoff`
-from a clean checkout of `21de3b4`. The top, rebuilt on that partition and mended by a
-third ECO round, gets SIGNOFF OPEN (commit `ad36291`, recorded in `runs/signoff.csv`,
-`runs/top-final.rst`): 29 checks pass and only `clocks` stays open, on the pending list,
-with six scan-chain-end registers outside the port-register spread at the slow corner.
-Every miss that is known stands in `signoff/pending` and in the table below.
+commit `bf3e860`, recorded; `runs/lane-rebuild.rst`), and passed again in `make signoff`
+from clean checkouts of `21de3b4` and `148baf1`. The top's last recorded sign-off run, on
+its fourth ECO round `eco4` (commit `228c6c4`, `runs/top-port-round.rst`), ends SIGNOFF
+FAIL: every item of `clocks` passes for the first time, but the check failed on its
+pending row, which no longer had a miss under it and is now removed, and `electrical`
+read 4 pins at 1.009 ns against the 1 ns slew limit. A fifth round (`eco5`) mends that
+slew on the flow's own extraction; its sign-off run has not been made. Every miss that is
+known stands in `signoff/pending` and in the table below.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -24,7 +26,8 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco3` (`make picture-top PICTURE=final`, commit `ad36291`): four
+The routed top level, `eco3` (`make picture-top PICTURE=final`, commit `ad36291`; the
+fourth and fifth rounds changed 16 cells and 53 nets, which the picture does not show): four
 partitions in the north row, the eight state macros in two pairs of rows around the
 channel at the centre, the datapath in the channel and the capture and result registers
 along the south edge; filler cells fill the rest of the core.
@@ -33,10 +36,10 @@ along the south edge; filler cells fill the rest of the core.
 
 Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on
 the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners. The top's figures come from its final database, `eco3`, built from synthesis on
-`2e491da` together with its partition, whose own sign-off run in that build passed
-(SIGNOFF PASS), and mended by the third ECO round of `5c4b3f3`; the project's own checks
-ran on the same build.
+corners. The top's figures come from one build folder: synthesis on `2e491da` together
+with its partition, whose own sign-off run in that build passed (SIGNOFF PASS), the third
+ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`) and the fifth of
+`ef918c9` (`eco5`, the final database). The project's own checks ran on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,22 +51,22 @@ ran on the same build.
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (13.07 mW); again SIGNOFF PASS (30 checks) in `make signoff` from a clean checkout of `21de3b4` | `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `runs/top-final.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `clocks` open (pending), nothing failed | `signoff run --record` on `eco3`, commit `ad36291`, `runs/top-final.rst` |
-| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.206 ns (`func` and `mbist`, slow), hold +0.013 ns (fast) | partition sign-off `bf3e860`; top sign-off `ad36291` |
-| Top slew, capacitance, fanout | within limits | met (`electrical` 28 of 28); `eco2` had 8 pins up to 1.108 ns, mended by the third ECO round | top sign-off `ad36291`, `runs/top-final.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | capture_clk 0.976 ns (2 of 260 over), core_clk 0.612 ns (4 of 73 over), both at slow in `func` and `mbist`; ring 0.662 ns, tck 0.652 ns; shift at most 0.996 ns; typical corner within every limit (miss, pending, three attempts) | top sign-off `ad36291`, `runs/top-final.rst` |
-| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker at all with the 20 um state-macro gap; LVS 11 of 11; no net split by the extraction | top sign-off `ad36291` |
-| Power and static drop in sign-off | IR within 1.1% at the top | 70.59 mW with the partitions; 0.354% | top sign-off `ad36291` |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.206 ns, hold +0.021 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` on `eco3`, `runs/top-final.rst` |
+| Top sign-off | SIGNOFF PASS | `eco4`: SIGNOFF FAIL, 28 checks pass; `clocks` failed only on its stale pending row (every item passes) and `electrical` on 4 slew pins at 1.009 ns. `eco5` (slew mended on the flow's extraction) has no sign-off run yet. `eco3` before: SIGNOFF OPEN, `clocks` open | `signoff run --record` on `eco4`, commit `228c6c4`, `runs/top-port-round.rst`; `eco3`: `ad36291`, `runs/top-final.rst` |
+| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.204 ns (`func` and `mbist`, slow), hold +0.011 ns (fast) | partition sign-off `bf3e860`; top sign-off `228c6c4` |
+| Top slew, capacitance, fanout | within limits | `eco4`: 4 pins up to 1.009 ns at slow, on the net of a moved chain end (miss); `eco5`: no pin over at slow on the flow's own extraction, which read the same 4 pins at 1.01 ns on `eco4` (sign-off not run) | top sign-off `228c6c4`; `runs/top-port-round.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.462 ns, core_clk 0.488 ns, ring 0.662 ns, tck 0.652 ns; shift at most 0.907 ns (`eco3` before: capture 0.976 ns, core 0.612 ns) | top sign-off `228c6c4`, `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11, 2,405,724 instances compared; no net split by the extraction | top sign-off `228c6c4` |
+| Power and static drop in sign-off | IR within 1.1% at the top | 70.58 mW with the partitions; 0.354% | top sign-off `228c6c4` |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.204 ns, hold +0.029 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` on `eco5`, `runs/top-port-round.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `ad36291` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `228c6c4` |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels | `make scan-partition` on `bf3e860`; `make scan-top` on `eco3` |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco3` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top 22 items on 4 gate shapes, worst cumulative ratio 244.6 (miss): two hold delay cells behind partition outputs, whose new diodes the router joined through a Metal3 jumper | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco3` |
-| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco3` |
-| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 102.93 mW) | `make activity-power` on `eco3` and the partition, `doc/power.rst` |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels, with the chain ends that the fourth round moved | `make scan-partition` on `bf3e860`; `make scan-top` on `eco5` |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco5` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top 22 items on 4 gate shapes, worst cumulative ratio 244.6 (miss): two hold delay cells behind partition outputs, whose new diodes the router joined through a Metal3 jumper; not run on `eco4` or `eco5` | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco3` |
+| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco5` |
+| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 102.93 mW) | `make activity-power` on `eco3` and the partition, `doc/power.rst`; the same figures on `eco4` and `eco5` |
 | Half aperture / full load | at most 70% | 33.4% (36.78 of 110.27 mW) | same |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
 | Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.416% VDD, 0.413% VSS; partition 0.071%, 0.145%. At 1.25 x: 0.608% VDD, 0.698% VSS across both levels | same |
@@ -96,8 +99,10 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
     make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
-                              # eco-top runs three rounds, the third for slew at weak drivers
-    make parasitics-top VARIANT=eco3
+                              # eco-top runs five rounds: the third and fifth for slew at weak
+                              # drivers, the fourth (eco-port-top) for scan chain ends and
+                              # capture clock taps
+    make parasitics-top VARIANT=eco5
                               # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
@@ -116,28 +121,25 @@ holds up to about 41 GB.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Top `clocks`: six port registers lie outside the spread limit at the slow corner, all
-  ends of scan chains whose `Q` drives `scan_out`, which is timed as a port in `func`:
-  `u_capture/beat[0]` and `beat[1]` (capture_clk 0.976 ns against 0.75 ns) and four
-  state-macro read registers on the late branch that matches the macros' read timing
-  (core_clk 0.612 ns against 0.5 ns). ECO clock taps met the capture registers but made a
-  read register miss setup by 0.230 ns, so that round was not adopted. The fix is to end
-  no chain on a state-macro read register, which needs the top placed and its tree built
-  again (`runs/top-final.rst`).
+- Top sign-off of the final database, `eco5`, has not run. Its slew was mended on the
+  flow's own extraction, which agreed with sign-off on `eco4`'s four pins; DRC, LVS and
+  every other check are judged only on `eco4`.
 - Top strict antenna count: 22 items on 4 gate shapes, worst 244.6 against 200, at the
   inputs of two hold delay cells that partition outputs drive (`u_line_sum/hold40354`
-  and `hold39311`). Each now has a diode beside it, but the router joined the diode to
-  the gate's Metal2 only through a Metal3 jumper, which the strict count credits from
-  Metal3 alone. Three attempts stand (diodes at partition pins, beside partition-driven
-  gates before routing, and after each ECO round: 274.9, 254.6, 244.6); sign-off's own
-  antenna check passes.
+  and `hold39311`), on `eco3`. Each has a diode beside it, but the router joined the
+  diode to the gate's Metal2 only through a Metal3 jumper, which the strict count
+  credits from Metal3 alone. Three attempts stand (diodes at partition pins, beside
+  partition-driven gates before routing, and after each ECO round: 274.9, 254.6, 244.6);
+  sign-off's own antenna check passes. The count has not run on `eco4` or `eco5`.
+- Each top ECO round adds a diode again beside the same 118 to 122 gates behind partition
+  outputs, since legalisation puts the earlier ones 20 to 40 um away in the crowded rows
+  of `u_line_sum` (1,602 diodes on `eco3`, 1,840 on `eco5`; `runs/top-port-round.rst`).
+  Such a diode protects its net only from the layer that joins it. The step is not
+  changed yet.
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- `make signoff` has not run in one piece. The run from a clean checkout of `21de3b4`
-  passed the partition's sign-off and own checks and rebuilt the top as the records'
-  build did (the same final report before ECO), then was stopped during the top's ECO
-  rounds so that the final top's sign-off run had the machine's memory; the top's
-  third round and the antenna step that followed were committed after it started. No
-  release is declared.
+- `make signoff` from a clean checkout of `148baf1` started at 04:52 UTC on 25 December;
+  its partition passed sign-off and its own checks, and the rest is recorded in
+  `runs/top-port-round.rst`. That checkout holds three ECO rounds, not five.
 - Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
   can stay latched in a partition. No run has shown it, and no fix is in.
 - Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
@@ -145,6 +147,6 @@ Every miss below stands in `signoff/pending` with its figure.
 
 ## Release
 
-Release 1.0 is **not declared**: `make signoff` has not completed from a clean checkout
-in one piece, and the top is not signed off (SIGNOFF OPEN on `clocks`). Views for
-hand-off are made with `make views` (below) and are not committed.
+Release 1.0 is **not declared**. `make signoff` has not yet completed from a clean
+checkout in one piece, and the top is not signed off. Views for hand-off are made with
+`make views` and are not committed.
