@@ -436,5 +436,5 @@ on its pending row, since removed. ``eco5`` has no sign-off run yet.
    * - antenna ratios
      - the partition passes the strict count; the top's ``eco3`` reads 244.6 against 200
        at two hold delay cells behind partition outputs, whose diodes the router joined
-       through Metal3; the count has not run on ``eco4`` or ``eco5``
+       through Metal3; ``eco5`` reads 296.9 at three such cells
      - sign-off's own antenna check passes, and the stricter count is the project's own

@@ -28,6 +28,21 @@ fourth and fifth rounds of ``runs/top-port-round.rst`` came after it.
    * - top ECO rounds 1 to 3 (``eco``, ``eco2``, ``eco3``) and the final database
      - 08:27
      - setup +0.27 ns, TNS 0 after each round
+   * - top ``signoff run`` (3 jobs)
+     - 10:25
+     - SIGNOFF OPEN, 30 checks passed, ``clocks`` open on its pending row:
+       ``capture_clk`` 0.971 ns against 0.75 ns (``u_capture/beat[1]``, 2 of 260 over),
+       ``core_clk`` 0.612 ns against 0.5 ns (4 of 73 over), at slow in ``func`` and
+       ``mbist``; setup +0.206 ns, hold +0.012 ns, slew at most 0.958 ns, 70.58 mW, IR
+       0.354%, DRC and LVS clean, gatesim 24 of 24, coverage 99.85% and 99.74%, mutants
+       27 of 30 and 19 of 20
+   * - top own checks, three at a time
+     - 11:35
+     - ``scan-top`` (80 chains), ``four-state-top`` (19 outputs), ``gating-share``
+       (98.88%), ``flat-timing`` (setup +0.206 ns, hold +0.020 ns at fast, boundary skew
+       -0.588 ns), ``activity-power`` (idle 10.0%, half 33.4%, drop 0.608% and 0.698% at
+       1.25 times full load), ``views`` and ``pin-order`` passed; ``antenna-top`` failed, 46 items on 8 gate
+       shapes, worst cumulative ratio 244.6 (231.0 on Metal2)
 
 The top differs from the records' build from its routing stage on. The records' ``base``,
 ``eco`` and ``eco2`` were made before the diodes beside partition-driven gates joined the
@@ -38,3 +53,11 @@ The recipe's shell was held from 06:50 to 08:25 so that the top's sign-off run c
 start beside the sign-off run of ``eco4``, since each holds up to about 41 GB of the
 machine's 47. The ECO rounds ran on meanwhile and ended at 08:27, so the hold delayed
 nothing.
+
+The run took 6 h 43 min of wall clock and ended with make's status 2, from
+``antenna-top`` alone. Every other step passed or, for the top's sign-off, ended OPEN
+with only its pending row open. It is the first ``make signoff`` to run in one piece, and
+commit ``148baf1`` is release 1.0 (README). The partition's and the top's verdicts match
+the README of that commit. Its top is not the database of the records' build, so its
+figures differ from those of ``eco3`` in the last decimals, and its strict antenna count
+found 8 gate shapes where the records' ``eco3`` had 4.

@@ -622,7 +622,8 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
    * - ``make signoff`` from a clean checkout
      - ``148baf1``
      - both
-     - see ``make-signoff.rst``
+     - partition SIGNOFF PASS; top SIGNOFF OPEN (``clocks``); own checks pass but
+       ``antenna-top``; 6 h 43 min, ``make-signoff.rst``
      -
      -
      -

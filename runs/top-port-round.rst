@@ -155,5 +155,12 @@ probe of ``eco5`` lists, for ``u_line_sum/hold39225`` on ``psum_left_i[12]``, th
 of earlier rounds 29 to 38 um from the gate. The step places a diode beside its gate, and
 legalisation with every other cell locked then moves it to the nearest free site, which in
 the crowded rows of ``u_line_sum`` lies beyond the 20 um reach. Such a diode protects the
-net only from the layer that joins it, and the next round adds another. The step is not
-changed yet; the strict count on ``eco3`` (244.6) is the last one made.
+net only from the layer that joins it, and the next round adds another and routes the net
+again. The step is not changed yet.
+
+``make antenna-top`` on ``eco5`` (the strict deck, 4 threads): 30 items on 6 gate shapes,
+worst cumulative ratio 296.9, against 22 items on 4 shapes and 244.6 on ``eco3``. The
+shapes are the inputs of three hold delay cells behind partition outputs:
+``u_line_sum/hold40354`` (``psum_left_q[10]``) and ``hold39311`` (``psum_right_q[12]``)
+as on ``eco3``, and ``hold39605`` (``psum_right_i[4]``). Each round routes these nets again
+for the diodes it adds, and the later routes came out worse.

@@ -15,8 +15,9 @@ its fourth ECO round `eco4` (commit `228c6c4`, `runs/top-port-round.rst`), ends 
 FAIL: every item of `clocks` passes for the first time, but the check failed on its
 pending row, which no longer had a miss under it and is now removed, and `electrical`
 read 4 pins at 1.009 ns against the 1 ns slew limit. A fifth round (`eco5`) mends that
-slew on the flow's own extraction; its sign-off run has not been made. Every miss that is
-known stands in `signoff/pending` and in the table below.
+slew on the flow's own extraction; its sign-off run has not been made. Release 1.0 is
+commit `148baf1`, whose `make signoff` ran in one piece (Release, below). Every miss that
+is known stands in `signoff/pending` and in the table below.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -64,7 +65,7 @@ ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`) and the fifth 
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
 | Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels, with the chain ends that the fourth round moved | `make scan-partition` on `bf3e860`; `make scan-top` on `eco5` |
 | No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco5` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top 22 items on 4 gate shapes, worst cumulative ratio 244.6 (miss): two hold delay cells behind partition outputs, whose new diodes the router joined through a Metal3 jumper; not run on `eco4` or `eco5` | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco3` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top 22 items on 4 gate shapes, worst cumulative ratio 244.6 (miss): two hold delay cells behind partition outputs, whose new diodes the router joined through a Metal3 jumper; `eco5`: 30 items on 6 gate shapes, worst 296.9, three hold delay cells behind partition outputs (miss) | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco3` and `eco5` |
 | Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco5` |
 | Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 102.93 mW) | `make activity-power` on `eco3` and the partition, `doc/power.rst`; the same figures on `eco4` and `eco5` |
 | Half aperture / full load | at most 70% | 33.4% (36.78 of 110.27 mW) | same |
@@ -130,16 +131,16 @@ Every miss below stands in `signoff/pending` with its figure.
   diode to the gate's Metal2 only through a Metal3 jumper, which the strict count
   credits from Metal3 alone. Three attempts stand (diodes at partition pins, beside
   partition-driven gates before routing, and after each ECO round: 274.9, 254.6, 244.6);
-  sign-off's own antenna check passes. The count has not run on `eco4` or `eco5`.
+  sign-off's own antenna check passes. On `eco5` it reads 30 items on 6 gate shapes,
+  worst 296.9, a third hold delay cell (`hold39605`) among them, since each ECO round
+  routes these nets again for the diodes it adds (below).
 - Each top ECO round adds a diode again beside the same 118 to 122 gates behind partition
   outputs, since legalisation puts the earlier ones 20 to 40 um away in the crowded rows
   of `u_line_sum` (1,602 diodes on `eco3`, 1,840 on `eco5`; `runs/top-port-round.rst`).
   Such a diode protects its net only from the layer that joins it. The step is not
   changed yet.
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- `make signoff` from a clean checkout of `148baf1` started at 04:52 UTC on 25 December;
-  its partition passed sign-off and its own checks, and the rest is recorded in
-  `runs/top-port-round.rst`. That checkout holds three ECO rounds, not five.
+- `make signoff` has not run on main's five-round top (Release, below).
 - Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
   can stay latched in a partition. No run has shown it, and no fix is in.
 - Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
@@ -147,6 +148,18 @@ Every miss below stands in `signoff/pending` with its figure.
 
 ## Release
 
-Release 1.0 is **not declared**. `make signoff` has not yet completed from a clean
-checkout in one piece, and the top is not signed off. Views for hand-off are made with
-`make views` and are not committed.
+Release 1.0 is commit `148baf1`. Its `make signoff` ran from a clean checkout in one piece
+on 25 December, from 04:52 to 11:35 UTC (6 h 43 min) (`runs/make-signoff.rst`). The design is
+**not signed off** at this release.
+
+| Level | `signoff run` | Own checks | Open items at the release |
+|---|---|---|---|
+| `vfb_subaperture` | SIGNOFF PASS, 30 checks | scan, four-state and strict antenna pass | clock insertion 1.722 ns against the plan's 1.5 ns |
+| `vfb_top` | SIGNOFF OPEN, 30 checks pass, `clocks` open: capture_clk 0.971 ns against 0.75 ns, core_clk 0.612 ns against 0.5 ns | scan, four-state, gating, flat timing, activity and power, views and pin order pass; strict antenna fails (46 items on 8 gate shapes, worst 244.6) | port-register spread; strict antenna |
+
+`signoff run --release` was not run, since neither verdict allows it with the top open.
+Design review DR14 and the mutant survivors above stand at the release too. Since the
+release, main has added the top's fourth and fifth ECO rounds (`make eco-port-top`),
+which met `clocks` on `eco4`'s sign-off run but have not yet run in `make signoff`; the
+table of targets gives main's figures. Views for hand-off are made with `make views` and
+are not committed.
