@@ -414,10 +414,9 @@ Runs
 Known limits and open items
 ---------------------------
 
-These are the misses that stand in ``signoff/pending``, and the top's sign-off state.
-The top's sign-off run on ``eco4`` passed every check but ``electrical`` (4 pins at
-1.009 ns against the 1 ns slew limit, mended in ``eco5``) and ``clocks``, which failed only
-on its pending row, since removed. ``eco5`` has no sign-off run yet.
+These are the misses that stand in ``signoff/pending``. The top's sign-off run on
+``eco5`` (commit ``37af567``) gives SIGNOFF PASS with every check, and the partition's on
+``bf3e860`` does too, each in its own run.
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +424,6 @@ on its pending row, since removed. ``eco5`` has no sign-off run yet.
    * - Item
      - State
      - What it means for integration
-   * - top sign-off of ``eco5``
-     - not run; the flow's own extraction reads no slew over the limit, where it read the
-       same 4 pins as sign-off on ``eco4``
-     - the hand-off database is not signed off
    * - partition clock insertion
      - 1.722 ns rising and 1.860 ns falling at the slow corner at the tree stage, against
        1.5 ns; the final database's mean is 1.615 ns, its latest register 1.843 ns

@@ -619,6 +619,16 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - 0 router markers
      -
+   * - fifth ECO round (``eco5``), sign-off
+     - ``37af567``
+     - top
+     - SIGNOFF PASS, 30 checks, the top's first
+     - +0.204
+     - 0.00
+     - +0.011
+     - 0
+     - 0 markers, LVS 11 of 11
+     - 917,747 um2 of cells
    * - ``make signoff`` from a clean checkout
      - ``148baf1``
      - both
@@ -654,5 +664,5 @@ Records
 - ``top-eco-extraction.rst``: the ECO rounds on the flow's own extraction, its agreement with sign-off's, and the net that the extraction splits.
 - ``lane-rebuild.rst``: both levels built on the changed lane, the partition's fanout fix and sign-off, the top's build.
 - ``top-final.rst``: the top on the final partition, its sign-off runs, the third ECO round for slew, the diodes behind partition outputs, the clock-tap trial and the interrupted ``make signoff``.
-- ``top-port-round.rst``: the port registers over the spread limit on ``eco3``, the fourth ECO round that moves scan chain ends and taps the capture clock, its sign-off run, and the fifth round for slew.
+- ``top-port-round.rst``: the port registers over the spread limit on ``eco3``, the fourth ECO round that moves scan chain ends and taps the capture clock, its sign-off run, the fifth round for slew and its sign-off run, the top's first SIGNOFF PASS.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout of ``148baf1``.

@@ -143,7 +143,56 @@ the flow's slow extraction of ``eco5`` in ``func`` finds no pin over the slew li
 (``wire36968/A`` 0.52 ns, against 1.01 ns on ``eco4``), setup +0.20 ns and hold +0.16 ns at
 slow. ``scan-top``, ``four-state-top``, ``gating-share`` and ``pin-order`` passed on
 ``eco5``, and ``flat-timing`` passed in every mode (setup +0.204 ns, hold +0.029 ns at
-fast). Sign-off has not run on ``eco5``.
+fast).
+
+Sign-off of ``eco5``
+--------------------
+
+``signoff run --record`` on ``eco5`` (commit ``37af567``, whose flow scripts are those of
+``ef918c9``; 2 jobs, 7,423 s, in the same build folder) ends SIGNOFF PASS, with 30 checks
+passed and ``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable. It is the
+top's first SIGNOFF PASS. The pending list then held two rows, partition clock insertion
+and the strict antenna count, both the project's own keys.
+
+::
+
+    PASS  electrical   28 of 28 items passed, 6578 s
+    PASS  slack        63 of 63 items passed, 6585 s
+    PASS  clocks       42 of 42 items passed, 7274 s
+    SIGNOFF PASS vfb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, slow corner
+     - ``eco4``
+     - ``eco5``
+   * - slew, worst pin (limit 1 ns)
+     - 1.009 ns, 4 pins over
+     - 0.959 ns (``portbuf_56/A``), none over
+   * - port registers, ``func``, capture_clk (0.75 ns)
+     - 0.462 ns
+     - 0.462 ns
+   * - port registers, ``func``, core_clk (0.5 ns)
+     - 0.488 ns
+     - 0.488 ns (``u_result_fifo/result_valid``)
+   * - port registers, ``shift``, worst (1.2 ns)
+     - 0.907 ns
+     - 0.907 ns (tck, ``u_tap_reset/u_sync/q``)
+   * - setup
+     - +0.204 ns
+     - +0.204 ns (``u_autocorr`` to ``u_velocity/u_arctan2``)
+   * - hold
+     - +0.011 ns
+     - +0.011 ns (fast)
+   * - static drop, VDD and VSS
+     - 0.354%
+     - 0.354% and 0.350%
+
+DRC and LVS are clean (0 markers, LVS 11 of 11), gate-level simulation passes 24 of 24,
+power is 70.58 mW, and the cell area is 917,747 um2. The core clock's spread has 12 ps to
+spare and the worst slew 41 ps, so later rounds are judged against both. The own checks
+that ran on ``eco5`` are listed above and below; ``antenna-top`` fails on it.
 
 Diodes behind partition outputs
 -------------------------------

@@ -8,16 +8,16 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-The design is **not signed off**. The partition passes `signoff run` (SIGNOFF PASS,
-commit `bf3e860`, recorded; `runs/lane-rebuild.rst`), and passed again in `make signoff`
-from clean checkouts of `21de3b4` and `148baf1`. The top's last recorded sign-off run, on
-its fourth ECO round `eco4` (commit `228c6c4`, `runs/top-port-round.rst`), ends SIGNOFF
-FAIL: every item of `clocks` passes for the first time, but the check failed on its
-pending row, which no longer had a miss under it and is now removed, and `electrical`
-read 4 pins at 1.009 ns against the 1 ns slew limit. A fifth round (`eco5`) mends that
-slew on the flow's own extraction; its sign-off run has not been made. Release 1.0 is
-commit `148baf1`, whose `make signoff` ran in one piece (Release, below). Every miss that
-is known stands in `signoff/pending` and in the table below.
+The design is **not signed off**, since no single `make signoff` has yet given SIGNOFF
+PASS at both levels with the project's own checks passing. Each level has passed
+`signoff run` on its own: the partition (SIGNOFF PASS, commit `bf3e860`, recorded;
+`runs/lane-rebuild.rst`, and again in `make signoff` from clean checkouts of `21de3b4`
+and `148baf1`), and the top on its fifth ECO round `eco5` (SIGNOFF PASS, 30 checks,
+commit `37af567`, recorded; `runs/top-port-round.rst`). The top's strict antenna count,
+one of the project's own checks, still fails on `eco5`, and the partition's clock
+insertion misses the plan. Release 1.0 is commit `148baf1`, whose `make signoff` ran in
+one piece (Release, below). Every miss that is known stands in `signoff/pending` and in
+the table below.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -52,15 +52,15 @@ ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`) and the fifth 
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (13.07 mW); again SIGNOFF PASS (30 checks) in `make signoff` from a clean checkout of `21de3b4` | `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `runs/top-final.rst` |
-| Top sign-off | SIGNOFF PASS | `eco4`: SIGNOFF FAIL, 28 checks pass; `clocks` failed only on its stale pending row (every item passes) and `electrical` on 4 slew pins at 1.009 ns. `eco5` (slew mended on the flow's extraction) has no sign-off run yet. `eco3` before: SIGNOFF OPEN, `clocks` open | `signoff run --record` on `eco4`, commit `228c6c4`, `runs/top-port-round.rst`; `eco3`: `ad36291`, `runs/top-final.rst` |
-| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.204 ns (`func` and `mbist`, slow), hold +0.011 ns (fast) | partition sign-off `bf3e860`; top sign-off `228c6c4` |
-| Top slew, capacitance, fanout | within limits | `eco4`: 4 pins up to 1.009 ns at slow, on the net of a moved chain end (miss); `eco5`: no pin over at slow on the flow's own extraction, which read the same 4 pins at 1.01 ns on `eco4` (sign-off not run) | top sign-off `228c6c4`; `runs/top-port-round.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.462 ns, core_clk 0.488 ns, ring 0.662 ns, tck 0.652 ns; shift at most 0.907 ns (`eco3` before: capture 0.976 ns, core 0.612 ns) | top sign-off `228c6c4`, `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11, 2,405,724 instances compared; no net split by the extraction | top sign-off `228c6c4` |
-| Power and static drop in sign-off | IR within 1.1% at the top | 70.58 mW with the partitions; 0.354% | top sign-off `228c6c4` |
+| Top sign-off | SIGNOFF PASS | `eco5`: SIGNOFF PASS, 30 checks, recorded. Before: `eco4` SIGNOFF FAIL (`clocks` on its stale pending row, `electrical` on 4 slew pins at 1.009 ns); `eco3` SIGNOFF OPEN, `clocks` open | `signoff run --record` on `eco5`, commit `37af567`, `runs/top-port-round.rst`; `eco4`: `228c6c4`; `eco3`: `ad36291`, `runs/top-final.rst` |
+| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.204 ns (`func` and `mbist`, slow), hold +0.011 ns (fast) | partition sign-off `bf3e860`; top sign-off `37af567` (`eco5`) |
+| Top slew, capacitance, fanout | within limits | `eco5`: no pin over; worst slew 0.959 ns at slow (limit 1 ns), capacitance 60.7 fF (64), fanout 8 (8). `eco4` before: 4 pins up to 1.009 ns | top sign-off `37af567` (`eco5`); `228c6c4`; `runs/top-port-round.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.462 ns, core_clk 0.488 ns, ring 0.662 ns, tck 0.652 ns; shift at most 0.907 ns (`eco3` before: capture 0.976 ns, core 0.612 ns) | top sign-off `37af567` (`eco5`) and `228c6c4` (`eco4`), `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11; no net split by the extraction | top sign-off `37af567` (`eco5`) |
+| Power and static drop in sign-off | IR within 1.1% at the top | 70.58 mW with the partitions; 0.354% VDD, 0.350% VSS | top sign-off `37af567` (`eco5`) |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.204 ns, hold +0.029 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` on `eco5`, `runs/top-port-round.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `228c6c4` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `37af567` (`eco5`) |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
 | Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels, with the chain ends that the fourth round moved | `make scan-partition` on `bf3e860`; `make scan-top` on `eco5` |
@@ -122,9 +122,6 @@ holds up to about 41 GB.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Top sign-off of the final database, `eco5`, has not run. Its slew was mended on the
-  flow's own extraction, which agreed with sign-off on `eco4`'s four pins; DRC, LVS and
-  every other check are judged only on `eco4`.
 - Top strict antenna count: 22 items on 4 gate shapes, worst 244.6 against 200, at the
   inputs of two hold delay cells that partition outputs drive (`u_line_sum/hold40354`
   and `hold39311`), on `eco3`. Each has a diode beside it, but the router joined the
@@ -160,6 +157,6 @@ on 25 December, from 04:52 to 11:35 UTC (6 h 43 min) (`runs/make-signoff.rst`). 
 `signoff run --release` was not run, since neither verdict allows it with the top open.
 Design review DR14 and the mutant survivors above stand at the release too. Since the
 release, main has added the top's fourth and fifth ECO rounds (`make eco-port-top`),
-which met `clocks` on `eco4`'s sign-off run but have not yet run in `make signoff`; the
-table of targets gives main's figures. Views for hand-off are made with `make views` and
+whose database `eco5` passes the top's sign-off run (SIGNOFF PASS) but has not yet been
+built by `make signoff`; the table of targets gives main's figures. Views for hand-off are made with `make views` and
 are not committed.
