@@ -203,7 +203,18 @@ TOP_PORT_ROUND = VFB_ECO_CHAIN_ENDS="capture_clk=0.75 core_clk=0.5" VFB_ECO_CHAI
 eco-port-top:
 	$(call eco_round,$(TOP),eco3,eco4,$(TOP_PORT_ROUND))
 	$(call eco_round,$(TOP),eco4,eco5,VFB_ECO_SLEW_AT_DRIVER=1)
-	$(call eco_final,$(TOP),eco5)
+	$(MAKE) --no-print-directory eco-pin-top
+
+# A sixth round for the strict antenna count: every partition output with a load more
+# than 20 um from its pin drives its loads through a buffer near the pin
+# (flow/scripts/pin_buffers.tcl). The gates over the limit on eco3 and eco5 were hold
+# delay cells about 44 um from their partition pin, and on eco3 the Metal2 wire alone gave
+# one of them a ratio of 223. The round also repairs slew at drivers, as the third and
+# fifth.
+.PHONY: eco-pin-top
+eco-pin-top:
+	$(call eco_round,$(TOP),eco5,eco6,VFB_ECO_PIN_BUFFER_REACH=20 VFB_ECO_SLEW_AT_DRIVER=1)
+	$(call eco_final,$(TOP),eco6)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top

@@ -30,7 +30,9 @@ proc antenna_margin_gates { margin report } {
 # that a block output drives. partition_antennas.tcl puts a diode beside each such gate
 # before global routing, but cells that repair adds later (hold delay cells) have none:
 # each input driven by an output of one of these masters, with no diode on its net
-# within VFB_ANTENNA_BLOCK_REACH um, gets one.
+# within VFB_ANTENNA_BLOCK_REACH um, gets one. A gate gets its own diode once only, since
+# legalisation in crowded rows can place it beyond the reach, and a second one placed in
+# a later round went the same way and only routed the net again.
 proc antenna_block_gates { masters } {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $::env(VFB_ANTENNA_BLOCK_REACH)]
@@ -44,6 +46,7 @@ proc antenna_block_gates { masters } {
     }
     set driven 0
     set diodes {}
+    set served {}
     foreach iterm [$net getITerms] {
       set name [[[$iterm getInst] getMaster] getName]
       if { [$iterm isOutputSignal] && [lsearch -exact $masters $name] >= 0 } {
@@ -51,6 +54,10 @@ proc antenna_block_gates { masters } {
       }
       if { $name eq "sg13g2_antennanp" } {
         lappend diodes [[$iterm getInst] getLocation]
+        set property [odb::dbStringProperty_find [$iterm getInst] vfb_gate]
+        if { $property ne "NULL" } {
+          lappend served [$property getValue]
+        }
       }
     }
     if { !$driven } {
@@ -72,9 +79,15 @@ proc antenna_block_gates { masters } {
           break
         }
       }
-      if { !$near } {
-        dict set gates [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      if { $near } {
+        continue
       }
+      if { [lsearch -exact $served $pin] >= 0 } {
+        incr ::antenna_far_diodes
+        continue
+      }
+      dict set gates $pin [$net getName]
     }
   }
   return $gates
@@ -108,6 +121,7 @@ proc antenna_margin_diodes { gates } {
     $diode setLocation [expr { $x - [$master getWidth] }] $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    odb::dbStringProperty_create $diode vfb_gate $pin
     dict set nets $net_name $net
   }
   global_connect
@@ -136,9 +150,12 @@ while { $antenna_rounds < $::env(VFB_ANTENNA_ROUNDS) } {
     antenna limit"
   if { $antenna_rounds == 0 } {
     set blocks [expr { [info exists ::env(VFB_ANTENNA_BLOCKS)] ? $::env(VFB_ANTENNA_BLOCKS) : {} }]
+    set ::antenna_far_diodes 0
     set block_gates [antenna_block_gates $blocks]
     utl::info FLW 967 "[dict size $block_gates] gates driven by [join $blocks {, }]\
       without a diode beside them: [dict keys $block_gates]"
+    utl::info FLW 968 "$::antenna_far_diodes gates driven by [join $blocks {, }] keep\
+      their own diode placed beyond the reach in an earlier round"
     set gates [dict merge $gates $block_gates]
   }
   if { [dict size $gates] == 0 } {

@@ -62,6 +62,11 @@ if { [info exists ::env(VFB_ECO_CHAIN_ENDS)] && $::env(VFB_ECO_CHAIN_ENDS) ne ""
   source $::env(VFB_SCRIPTS)/chain_ends.tcl
 }
 
+# buffers beside block outputs with far loads
+if { [info exists ::env(VFB_ECO_PIN_BUFFER_REACH)] && $::env(VFB_ECO_PIN_BUFFER_REACH) ne "" } {
+  source $::env(VFB_SCRIPTS)/pin_buffers.tcl
+}
+
 # port registers late on their clock
 # The free-running branches end on buffers at far registers, fed over long wires, and
 # some port registers there saw their clock 0.9 to 1.7 ns after the clock's mean
