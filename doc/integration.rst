@@ -401,8 +401,9 @@ Runs
    * - Figures
      - Run
    * - views, insertion delays
-     - ``make views`` at commit ``ef918c9``, on the top's ``eco5`` database and the
-       partition's ``eco`` database of the same build (``runs/top-port-round.rst``)
+     - ``make views`` at commit ``c7ca4c8``, on the top's ``eco6`` database and the
+       partition's ``eco`` database of the same build (``runs/top-pin-buffers.rst``); the
+       same run on ``eco5`` gave the same insertion delays
    * - scan chains
      - ``make scan-top`` on the same netlists, every chain passes
    * - tap currents and drop
@@ -414,9 +415,11 @@ Runs
 Known limits and open items
 ---------------------------
 
-These are the misses that stand in ``signoff/pending``. The top's sign-off run on
-``eco5`` (commit ``37af567``) gives SIGNOFF PASS with every check, and the partition's on
-``bf3e860`` does too, each in its own run.
+These are the misses that stand in ``signoff/pending``, and what else the top's build
+means for integration. The top's sign-off run on
+``eco6`` (commit ``c7ca4c8``, the hand-off database) gives SIGNOFF PASS with every check,
+as did ``eco5`` before it, and the partition's on ``bf3e860`` does too, each in its own
+run.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +431,9 @@ These are the misses that stand in ``signoff/pending``. The top's sign-off run o
      - 1.722 ns rising and 1.860 ns falling at the slow corner at the tree stage, against
        1.5 ns; the final database's mean is 1.615 ns, its latest register 1.843 ns
      - none at chip level, since the top's tree allows for it
-   * - antenna ratios
-     - the partition passes the strict count; the top's ``eco3`` reads 244.6 against 200
-       at two hold delay cells behind partition outputs, whose diodes the router joined
-       through Metal3; ``eco5`` reads 296.9 at three such cells
-     - sign-off's own antenna check passes, and the stricter count is the project's own
+   * - partition outputs
+     - each output with a load more than 20 um from its pin drives one ``sg13g2_buf_4``
+       near the pin, 20 to 133 um away beyond the partition's halo, so that no small gate
+       sits on a partition's net (the strict antenna count, ``runs/top-pin-buffers.rst``)
+     - a partition placed at another level needs the same buffers, since its abstract
+       carries no antenna areas

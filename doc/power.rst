@@ -16,8 +16,34 @@ The figures on this page come from one run of ``make activity-power`` (``make ac
 then ``make power-report``) at commit ``ad36291``, on the top's ``eco3`` database and the
 partition's ``eco`` database of the build recorded in ``runs/top-final.rst``. This run is
 called the power run below. The same run on the top's ``eco4`` (commit ``228c6c4``) and
-``eco5`` (commit ``ef918c9``, the final database) gives the same ratios and drops to the
-precision shown here, and full-load power within 0.01 mW.
+``eco5`` (commit ``ef918c9``) gives the same ratios and drops to the precision shown here,
+and full-load power within 0.01 mW.
+
+The final database, ``eco6`` (commit ``c7ca4c8``), adds a buffer near the pin of 620
+partition outputs (``runs/top-pin-buffers.rst``). The same run on it gives these
+figures, which the tables below do not repeat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Power run (``eco3``)
+     - ``eco6``
+   * - full load, total
+     - 110.267 mW
+     - 110.533 mW
+   * - idle / full load, standard cells
+     - 10.0% (10.289 of 102.929 mW)
+     - 10.0% (10.286 of 103.196 mW)
+   * - half aperture / full load, total
+     - 33.4% (36.784 of 110.267 mW)
+     - 33.3% (36.814 of 110.533 mW)
+   * - top drop at full load, VDD and VSS
+     - 0.416% and 0.413%
+     - 0.417% and 0.415%
+   * - both levels at 1.25 x full load, VDD and VSS
+     - 0.608% and 0.698%
+     - 0.610% and 0.700%
 
 Loads
 -----

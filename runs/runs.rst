@@ -629,6 +629,47 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - 0
      - 0 markers, LVS 11 of 11
      - 917,747 um2 of cells
+   * - sixth ECO round trials, every macro output, then partition outputs beyond 200 um
+     - ``37af567`` and the step before its commit
+     - top
+     - stopped: the first buffered state-macro read data, the second none of the failing
+       nets
+     -
+     -
+     -
+     -
+     -
+     - not adopted
+   * - sixth ECO round, buffers at 620 partition outputs (``eco6``)
+     - ``c7ca4c8``
+     - top
+     - routed, 0 router markers; strict antenna count 0 items; own checks pass
+     - +0.13 (flow's extraction)
+     - 0.00
+     - +0.17 (slow)
+     -
+     - 0 router markers
+     -
+   * - sixth ECO round (``eco6``), sign-off
+     - ``c7ca4c8``
+     - top
+     - SIGNOFF PASS, 30 checks
+     - +0.132
+     - 0.00
+     - +0.007
+     - 0
+     - 0 markers, LVS 11 of 11
+     - 930,143 um2 of cells
+   * - merged fifth and sixth round trial (``eco5m``, from ``eco4``)
+     - ``c7ca4c8``
+     - top
+     - routed, 0 router markers; sign-off not run
+     - +0.14 (flow's extraction)
+     -
+     - +0.17 (slow)
+     -
+     -
+     -
    * - ``make signoff`` from a clean checkout
      - ``148baf1``
      - both
@@ -666,3 +707,4 @@ Records
 - ``top-final.rst``: the top on the final partition, its sign-off runs, the third ECO round for slew, the diodes behind partition outputs, the clock-tap trial and the interrupted ``make signoff``.
 - ``top-port-round.rst``: the port registers over the spread limit on ``eco3``, the fourth ECO round that moves scan chain ends and taps the capture clock, its sign-off run, the fifth round for slew and its sign-off run, the top's first SIGNOFF PASS.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout of ``148baf1``.
+- ``top-pin-buffers.rst``: the strict antenna count behind partition outputs, the sixth ECO round that buffers them, its own checks and sign-off run, and the merged round.

@@ -12,12 +12,12 @@ The design is **not signed off**, since no single `make signoff` has yet given S
 PASS at both levels with the project's own checks passing. Each level has passed
 `signoff run` on its own: the partition (SIGNOFF PASS, commit `bf3e860`, recorded;
 `runs/lane-rebuild.rst`, and again in `make signoff` from clean checkouts of `21de3b4`
-and `148baf1`), and the top on its fifth ECO round `eco5` (SIGNOFF PASS, 30 checks,
-commit `37af567`, recorded; `runs/top-port-round.rst`). The top's strict antenna count,
-one of the project's own checks, still fails on `eco5`, and the partition's clock
-insertion misses the plan. Release 1.0 is commit `148baf1`, whose `make signoff` ran in
-one piece (Release, below). Every miss that is known stands in `signoff/pending` and in
-the table below.
+and `148baf1`), and the top on its sixth ECO round `eco6` (SIGNOFF PASS, 30 checks,
+commit `c7ca4c8`, recorded; `runs/top-pin-buffers.rst`), the final database. Every own
+check of the project passes on `eco6` and on the partition. The partition's clock
+insertion still misses the plan after three attempts. Release 1.0 is commit `148baf1`,
+whose `make signoff` ran in one piece (Release, below). Every miss that is known stands in
+`signoff/pending` and in the table below.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -27,8 +27,7 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco3` (`make picture-top PICTURE=final`, commit `ad36291`; the
-fourth and fifth rounds changed 16 cells and 53 nets, which the picture does not show): four
+The routed top level, `eco6` (`make picture-top PICTURE=final`, commit `c7ca4c8`): four
 partitions in the north row, the eight state macros in two pairs of rows around the
 channel at the centre, the datapath in the channel and the capture and result registers
 along the south edge; filler cells fill the rest of the core.
@@ -39,8 +38,9 @@ Figures name their run; the records are in `runs/`. Sign-off runs are `signoff r
 the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. The top's figures come from one build folder: synthesis on `2e491da` together
 with its partition, whose own sign-off run in that build passed (SIGNOFF PASS), the third
-ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`) and the fifth of
-`ef918c9` (`eco5`, the final database). The project's own checks ran on the same build.
+ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`), the fifth of `ef918c9`
+(`eco5`) and the sixth of `c7ca4c8` (`eco6`, the final database). The project's own
+checks ran on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,25 +52,25 @@ ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`) and the fifth 
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (13.07 mW); again SIGNOFF PASS (30 checks) in `make signoff` from a clean checkout of `21de3b4` | `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `runs/top-final.rst` |
-| Top sign-off | SIGNOFF PASS | `eco5`: SIGNOFF PASS, 30 checks, recorded. Before: `eco4` SIGNOFF FAIL (`clocks` on its stale pending row, `electrical` on 4 slew pins at 1.009 ns); `eco3` SIGNOFF OPEN, `clocks` open | `signoff run --record` on `eco5`, commit `37af567`, `runs/top-port-round.rst`; `eco4`: `228c6c4`; `eco3`: `ad36291`, `runs/top-final.rst` |
-| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.204 ns (`func` and `mbist`, slow), hold +0.011 ns (fast) | partition sign-off `bf3e860`; top sign-off `37af567` (`eco5`) |
-| Top slew, capacitance, fanout | within limits | `eco5`: no pin over; worst slew 0.959 ns at slow (limit 1 ns), capacitance 60.7 fF (64), fanout 8 (8). `eco4` before: 4 pins up to 1.009 ns | top sign-off `37af567` (`eco5`); `228c6c4`; `runs/top-port-round.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.462 ns, core_clk 0.488 ns, ring 0.662 ns, tck 0.652 ns; shift at most 0.907 ns (`eco3` before: capture 0.976 ns, core 0.612 ns) | top sign-off `37af567` (`eco5`) and `228c6c4` (`eco4`), `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11; no net split by the extraction | top sign-off `37af567` (`eco5`) |
-| Power and static drop in sign-off | IR within 1.1% at the top | 70.58 mW with the partitions; 0.354% VDD, 0.350% VSS | top sign-off `37af567` (`eco5`) |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.204 ns, hold +0.029 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` on `eco5`, `runs/top-port-round.rst` |
+| Top sign-off | SIGNOFF PASS | `eco6`: SIGNOFF PASS, 30 checks, recorded; `eco5` before it too. Before: `eco4` SIGNOFF FAIL (`clocks` on its stale pending row, `electrical` on 4 slew pins at 1.009 ns); `eco3` SIGNOFF OPEN, `clocks` open | `signoff run --record` on `eco6`, commit `c7ca4c8`, `runs/top-pin-buffers.rst`; `eco5`: `37af567`, `runs/top-port-round.rst`; `eco3`: `ad36291`, `runs/top-final.rst` |
+| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.132 ns (`func` and `mbist`, slow), hold +0.007 ns (fast); `eco5` before: +0.204 ns and +0.011 ns | partition sign-off `bf3e860`; top sign-off `c7ca4c8` (`eco6`) |
+| Top slew, capacitance, fanout | within limits | `eco6`: no pin over; worst slew 0.962 ns at slow (limit 1 ns), capacitance 60.7 fF (64), fanout 8 (8). `eco4` before: 4 pins up to 1.009 ns | top sign-off `c7ca4c8` (`eco6`); `228c6c4`; `runs/top-port-round.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.461 ns, core_clk 0.488 ns, ring 0.663 ns, tck 0.650 ns; shift at most 0.905 ns (`eco3` before: capture 0.976 ns, core 0.612 ns) | top sign-off `c7ca4c8` (`eco6`), `runs/top-pin-buffers.rst`; `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11; no net split by the extraction | top sign-off `c7ca4c8` (`eco6`) |
+| Power and static drop in sign-off | IR within 1.1% at the top | 70.73 mW with the partitions; 0.355% VDD, 0.351% VSS | top sign-off `c7ca4c8` (`eco6`) |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.132 ns, hold +0.013 ns (fast), every driver and load annotated, core-clock boundary skew -0.590 ns within 0.6 ns | `make flat-timing` on `eco6`, `runs/top-pin-buffers.rst` |
 | Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `37af567` (`eco5`) |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `c7ca4c8` (`eco6`) |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels, with the chain ends that the fourth round moved | `make scan-partition` on `bf3e860`; `make scan-top` on `eco5` |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco5` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top 22 items on 4 gate shapes, worst cumulative ratio 244.6 (miss): two hold delay cells behind partition outputs, whose new diodes the router joined through a Metal3 jumper; `eco5`: 30 items on 6 gate shapes, worst 296.9, three hold delay cells behind partition outputs (miss) | `make antenna-partition` on `bf3e860`; `make antenna-top` on `eco3` and `eco5` |
-| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco5` |
-| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 102.93 mW) | `make activity-power` on `eco3` and the partition, `doc/power.rst`; the same figures on `eco4` and `eco5` |
-| Half aperture / full load | at most 70% | 33.4% (36.78 of 110.27 mW) | same |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels, with the chain ends that the fourth round moved | `make scan-partition` on `bf3e860`; `make scan-top` on `eco6` (`c7ca4c8`) |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco6` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top `eco6` 0 items, with a buffer near the pin of each partition output. Before: `eco5` 30 items on 6 gate shapes, worst 296.9, at hold delay cells behind partition outputs | `make antenna-partition` on `bf3e860`; the strict check on `eco6`'s GDS, `runs/top-pin-buffers.rst`; `eco5`: `runs/top-port-round.rst` |
+| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco6` |
+| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 103.20 mW) | `make activity-power` on `eco6` and the partition, commit `c7ca4c8`, `doc/power.rst` (whose tables give the `eco3` run: 10.0%) |
+| Half aperture / full load | at most 70% | 33.3% (36.81 of 110.53 mW) | same (`eco3`: 33.4%) |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.416% VDD, 0.413% VSS; partition 0.071%, 0.145%. At 1.25 x: 0.608% VDD, 0.698% VSS across both levels | same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.417% VDD, 0.415% VSS; partition 0.071%, 0.145%. At 1.25 x: 0.610% VDD, 0.700% VSS across both levels | same |
 
 ## Layout of the repository
 
@@ -100,10 +100,11 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
     make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
-                              # eco-top runs five rounds: the third and fifth for slew at weak
+                              # eco-top runs six rounds: the third and fifth for slew at weak
                               # drivers, the fourth (eco-port-top) for scan chain ends and
-                              # capture clock taps
-    make parasitics-top VARIANT=eco5
+                              # capture clock taps, the sixth (eco-pin-top) for buffers at
+                              # partition outputs
+    make parasitics-top VARIANT=eco6
                               # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
@@ -120,24 +121,15 @@ holds up to about 41 GB.
 
 ## Open items
 
-Every miss below stands in `signoff/pending` with its figure.
+Every miss below stands in `signoff/pending` with its figure. The other items are
+weaknesses that a run or a probe has shown, or that were found by reasoning.
 
-- Top strict antenna count: 22 items on 4 gate shapes, worst 244.6 against 200, at the
-  inputs of two hold delay cells that partition outputs drive (`u_line_sum/hold40354`
-  and `hold39311`), on `eco3`. Each has a diode beside it, but the router joined the
-  diode to the gate's Metal2 only through a Metal3 jumper, which the strict count
-  credits from Metal3 alone. Three attempts stand (diodes at partition pins, beside
-  partition-driven gates before routing, and after each ECO round: 274.9, 254.6, 244.6);
-  sign-off's own antenna check passes. On `eco5` it reads 30 items on 6 gate shapes,
-  worst 296.9, a third hold delay cell (`hold39605`) among them, since each ECO round
-  routes these nets again for the diodes it adds (below).
-- Each top ECO round adds a diode again beside the same 118 to 122 gates behind partition
-  outputs, since legalisation puts the earlier ones 20 to 40 um away in the crowded rows
-  of `u_line_sum` (1,602 diodes on `eco3`, 1,840 on `eco5`; `runs/top-port-round.rst`).
-  Such a diode protects its net only from the layer that joins it. The step is not
-  changed yet.
+- The buffers at partition outputs sit 20 to 133 um from their pins, since the top keeps
+  a 20 um halo round each partition and the rows beyond it are full. The strict count
+  passes with them, but a longer stub or a smaller buffer would bring the charge back
+  (`runs/top-pin-buffers.rst`).
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- `make signoff` has not run on main's five-round top (Release, below).
+- `make signoff` has not run on main's six-round top (Release, below).
 - Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
   can stay latched in a partition. No run has shown it, and no fix is in.
 - Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
@@ -156,7 +148,7 @@ on 25 December, from 04:52 to 11:35 UTC (6 h 43 min) (`runs/make-signoff.rst`). 
 
 `signoff run --release` was not run, since neither verdict allows it with the top open.
 Design review DR14 and the mutant survivors above stand at the release too. Since the
-release, main has added the top's fourth and fifth ECO rounds (`make eco-port-top`),
-whose database `eco5` passes the top's sign-off run (SIGNOFF PASS) but has not yet been
-built by `make signoff`; the table of targets gives main's figures. Views for hand-off are made with `make views` and
+release, main has added the top's fourth to sixth ECO rounds (`make eco-port-top`),
+whose database `eco6` passes the top's sign-off run (SIGNOFF PASS) and every own check
+but has not yet been built by `make signoff`; the table of targets gives main's figures. Views for hand-off are made with `make views` and
 are not committed.
