@@ -86,10 +86,12 @@ endef
 # The last misses of a routed level are mended by ECO rounds on its database, each a
 # flow variant of its own that starts from the one before: $(1) level, $(2) variant read,
 # $(3) variant written, $(4) settings of the round. A round reads the extraction of the
-# database it starts from.
+# database it starts from. Only the last round gets the flow's final report and GDS,
+# which take about 9 minutes at the top, so a round starts from the filled database of
+# the one before, which the report would only copy.
 define eco_round
 	mkdir -p $(call variant_results,$(1),$(3))
-	cp -p $(call variant_results,$(1),$(2))/6_final.odb $(call variant_results,$(1),$(3))/6_0_base.odb
+	cp -p $(call variant_results,$(1),$(2))/6_1_fill.odb $(call variant_results,$(1),$(3))/6_0_base.odb
 	cp -p $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(3))/6_0_base.sdc
 	rm -f $(call variant_results,$(1),$(3))/6_1_fill.odb $(call variant_results,$(1),$(3))/6_final.*
 	$(call parasitics,$(1),$(3),6_0_base.odb)
@@ -99,12 +101,12 @@ define eco_round
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call variant_results,$(1),$(3))/6_1_fill.odb
 	$(call antenna_eco,$(1),$(3))
-	$(call orfs,$(1)) FLOW_VARIANT=$(3) do-6_report do-gds
 endef
 
 # The last round's database is the level's final one, and its own extraction gives the
 # hand-off parasitics.
 define eco_final
+	$(call orfs,$(1)) FLOW_VARIANT=$(2) do-6_report do-gds
 	$(call parasitics,$(1),$(2),6_final.odb)
 	cp -p $(call variant_results,$(1),$(2))/6_final.odb $(BUILD)/$(1)/final.odb
 	cp -p $(call variant_results,$(1),$(2))/6_final.gds $(BUILD)/$(1)/final.gds
@@ -198,23 +200,17 @@ TOP_PORT_ROUND = VFB_ECO_CHAIN_ENDS="capture_clk=0.75 core_clk=0.5" VFB_ECO_CHAI
   VFB_ECO_PORT_SKEW="capture_clk=0.6" VFB_ECO_GATE_MOVE_MAX=1
 # The moved chain ends' nets keep their old extraction during that round, so a fifth
 # round, for slew as the third, reads them routed: on eco4, sign-off read 1.009 ns at the
-# scan_out buffer of a chain end moved 468 um.
+# scan_out buffer of a chain end moved 468 um. The same round serves the strict antenna
+# count: every partition output with a load more than 20 um from its pin drives its loads
+# through a buffer near the pin (flow/scripts/pin_buffers.tcl). The gates over the limit
+# on eco3 and eco5 were hold delay cells about 44 um from their partition pin, and on eco3
+# the Metal2 wire alone gave one of them a ratio of 223.
+TOP_LAST_ROUND = VFB_ECO_PIN_BUFFER_REACH=20 VFB_ECO_SLEW_AT_DRIVER=1
 .PHONY: eco-port-top
 eco-port-top:
 	$(call eco_round,$(TOP),eco3,eco4,$(TOP_PORT_ROUND))
-	$(call eco_round,$(TOP),eco4,eco5,VFB_ECO_SLEW_AT_DRIVER=1)
-	$(MAKE) --no-print-directory eco-pin-top
-
-# A sixth round for the strict antenna count: every partition output with a load more
-# than 20 um from its pin drives its loads through a buffer near the pin
-# (flow/scripts/pin_buffers.tcl). The gates over the limit on eco3 and eco5 were hold
-# delay cells about 44 um from their partition pin, and on eco3 the Metal2 wire alone gave
-# one of them a ratio of 223. The round also repairs slew at drivers, as the third and
-# fifth.
-.PHONY: eco-pin-top
-eco-pin-top:
-	$(call eco_round,$(TOP),eco5,eco6,VFB_ECO_PIN_BUFFER_REACH=20 VFB_ECO_SLEW_AT_DRIVER=1)
-	$(call eco_final,$(TOP),eco6)
+	$(call eco_round,$(TOP),eco4,eco5,$(TOP_LAST_ROUND))
+	$(call eco_final,$(TOP),eco5)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top
@@ -308,16 +304,18 @@ test-early: test-flow synth-top-early
 
 # sign-off of every level from a clean checkout, then the project's own checks; every
 # step runs, and the target fails if any of them failed. The partition's sign-off run and
-# own checks go on while the top is built, their output in $(SIGNOFF_OUT)/partition.log;
-# the top's own checks follow its sign-off run, three at a time.
+# own checks go on while the top is built, their output in $(SIGNOFF_OUT)/partition.log.
+# The top's strict antenna count, the longest of its own checks, runs beside its sign-off
+# run, its output in $(SIGNOFF_OUT)/antenna-top.log, and the other checks follow, three
+# at a time.
 .PHONY: signoff
 PARTITION_OWN_CHECKS = scan-partition four-state-partition antenna-partition
 TOP_OWN_CHECKS = scan-top four-state-top flat-timing gating-share activity-power \
   antenna-top views pin-order
 OWN_CHECKS = $(PARTITION_OWN_CHECKS) $(TOP_OWN_CHECKS)
-# The top's run holds about 18 GB in its main process while its DRC and LVS jobs take
-# up to 25 GB more, so it runs at three jobs on a machine of 47 GB.
-SIGNOFF_TOP_JOBS ?= 3
+# The top's run holds up to about 41 GB at three jobs. At two, with a strict antenna count
+# beside it, the machine of 47 GB read at most 40 GB in use (runs/top-pin-buffers.rst).
+SIGNOFF_TOP_JOBS ?= 2
 SIGNOFF_PARTITION_JOBS ?= 4
 signoff: eco-partition abstract-partition
 	mkdir -p $(SIGNOFF_OUT)
@@ -332,8 +330,11 @@ signoff: eco-partition abstract-partition
 	$(MAKE) --no-print-directory eco-top || status=1; \
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_OUT)/partition.log; \
+	$(MAKE) --no-print-directory antenna-top > $(SIGNOFF_OUT)/antenna-top.log 2>&1 & antenna=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 $(TOP_OWN_CHECKS) || status=1; \
+	wait $$antenna || status=1; \
+	cat $(SIGNOFF_OUT)/antenna-top.log; \
+	$(MAKE) --no-print-directory -k -j 3 $(filter-out antenna-top,$(TOP_OWN_CHECKS)) || status=1; \
 	exit $$status
 
 # the power report reads the activity runs

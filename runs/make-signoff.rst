@@ -61,3 +61,26 @@ commit ``148baf1`` is release 1.0 (README). The partition's and the top's verdic
 the README of that commit. Its top is not the database of the records' build, so its
 figures differ from those of ``eco3`` in the last decimals, and its strict antenna count
 found 8 gate shapes where the records' ``eco3`` had 4.
+
+The next run
+------------
+
+The top's chain of ECO rounds has since grown from three to six, each about 31 minutes,
+so the same recipe would now take about 8 hours. Three changes shorten it, and none has
+yet run in ``make signoff``:
+
+- Only the last round of each level gets the flow's final report and GDS, about 9
+  minutes at the top. The others start from the filled database of the round before,
+  which the report only copies after a ``global_connect``. One round
+  (``make eco-round-top FROM=eco5m TO=eco5n``) ran this way on the records' build, and
+  the final report and GDS on its database then ran as ``eco_final`` runs them, ending
+  with status 0 (17:12 to 17:21 UTC).
+- The fifth and sixth rounds are one (``TOP_LAST_ROUND``), as the trial ``eco5m`` in
+  ``top-pin-buffers.rst`` shows.
+- The top's strict antenna count, about an hour, runs beside the top's sign-off run,
+  which then takes two jobs (the records' build read at most 40.1 GB in use with the two
+  side by side), and the other own checks follow.
+
+The estimate is then about 6 h 20 min: 38 minutes for the partition, 72 for the top's
+build, about 2 h for five rounds, 2 h 10 min for the sign-off run and half an hour for the
+checks that follow it.

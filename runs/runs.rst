@@ -663,7 +663,7 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
    * - merged fifth and sixth round trial (``eco5m``, from ``eco4``)
      - ``c7ca4c8``
      - top
-     - routed, 0 router markers; sign-off not run
+     - routed, 0 router markers; strict antenna count 0 items; sign-off not run
      - +0.14 (flow's extraction)
      -
      - +0.17 (slow)

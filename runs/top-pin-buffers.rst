@@ -41,9 +41,10 @@ Fix
 with a load more than that distance from the pin. The buffer is placed 4 um outside the
 partition's edge and drives every load of the net. Its input, 0.3146 um2 of gate, is then
 the only gate on the partition's net, and its drain joins the rest of the net on Metal1,
-which the router's own antenna check can see. ``make eco-pin-top`` runs it as a sixth
-round from ``eco5`` at 20 um, with the slew repair of the third and fifth rounds, and
-``make eco-top`` now ends with it.
+which the router's own antenna check can see. At commit ``c7ca4c8``, ``make eco-pin-top``
+ran it as a sixth round from ``eco5`` at 20 um, with the slew repair of the third and
+fifth rounds, and ``make eco-top`` ended with it. Later, the fifth and sixth rounds were
+merged into one (below).
 
 The antenna step (``flow/scripts/antenna_margin.tcl``) now records on each diode the gate
 it was placed for, and gives a gate its own diode once only.
@@ -206,4 +207,8 @@ rounds can be one. ``VFB_ECO_PIN_BUFFER_REACH=20 VFB_ECO_SLEW_AT_DRIVER=1 make
 eco-round-top FROM=eco4 TO=eco5m`` ran as a trial on the same build: it upsized the same
 driver as the fifth round, added the same 620 buffers and two hold buffers, and the flow's
 extraction then gives setup +0.14 ns and hold +0.17 ns at slow, on the same path as
-``eco6``, with no slew over the limit.
+``eco6``, with no slew over the limit. The router ended with no marker, and the strict
+antenna count on its GDS found 0 items. ``make eco-top`` now runs this merged round as
+its fifth and last (``TOP_LAST_ROUND``), which saves one round of about 31 minutes in
+``make signoff``. ``eco5m`` has had no sign-off run, and the next ``make signoff`` will be
+the first to judge the merged chain.

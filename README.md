@@ -100,9 +100,9 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
     make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
-                              # eco-top runs six rounds: the third and fifth for slew at weak
-                              # drivers, the fourth (eco-port-top) for scan chain ends and
-                              # capture clock taps, the sixth (eco-pin-top) for buffers at
+                              # eco-top runs five rounds: the third for slew at weak drivers,
+                              # the fourth (eco-port-top) for scan chain ends and capture
+                              # clock taps, the fifth for slew again and for buffers at
                               # partition outputs
     make parasitics-top VARIANT=eco6
                               # a variant's extraction, as sign-off extracts, and the split-net check
@@ -115,7 +115,8 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 
 Each level's flow runs at a pinned thread count (partition 5, top 10; `PARTITION_THREADS`,
 `TOP_THREADS`), since a run repeats exactly only at the same count. The top's sign-off run
-holds up to about 41 GB.
+holds up to about 41 GB at three jobs; `make signoff` runs it at two, beside the strict
+antenna count, and takes about 6 h 20 min (estimate, `runs/make-signoff.rst`).
 
 `build/` holds every generated file and is never committed.
 
@@ -129,7 +130,9 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
   passes with them, but a longer stub or a smaller buffer would bring the charge back
   (`runs/top-pin-buffers.rst`).
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- `make signoff` has not run on main's six-round top (Release, below).
+- `make signoff` has not run on main's top with its later ECO rounds (Release, below). The
+  records' `eco6` came from six rounds; `make eco-top` now merges the fifth and sixth into
+  one, which ran as the trial `eco5m` but has had no sign-off run.
 - Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
   can stay latched in a partition. No run has shown it, and no fix is in.
 - Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
