@@ -104,7 +104,7 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the fourth (eco-port-top) for scan chain ends and capture
                               # clock taps, the fifth for slew again and for buffers at
                               # partition outputs
-    make parasitics-top VARIANT=eco6
+    make parasitics-top VARIANT=eco5
                               # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
