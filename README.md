@@ -153,5 +153,5 @@ on 25 December, from 04:52 to 11:35 UTC (6 h 43 min) (`runs/make-signoff.rst`). 
 Design review DR14 and the mutant survivors above stand at the release too. Since the
 release, main has added the top's fourth to sixth ECO rounds (`make eco-port-top`),
 whose database `eco6` passes the top's sign-off run (SIGNOFF PASS) and every own check
-but has not yet been built by `make signoff`; the table of targets gives main's figures. Views for hand-off are made with `make views` and
-are not committed.
+but has not yet been built by `make signoff`; the table of targets gives main's figures.
+Views for hand-off are made with `make views` and are not committed.
