@@ -415,6 +415,21 @@ timing-top:
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 	  VFB_STAGE=$(STAGE) RUN_LOG_NAME_STEM=timing_$(STAGE)
 
+# one timing path of a variant's final database on its own extraction, e.g.
+# make path-top VARIANT=eco5 FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK' TO='u_line_sum/pair_low[16]$$_DFF_P_/D'
+TRACE_MODE ?= func
+TRACE_CORNER ?= slow
+TRACE_DELAY ?= max
+path_report = $(call orfs,$(1)) FLOW_VARIANT=$(VARIANT) CORNERS=$(TRACE_CORNER) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/path_report.tcl VFB_MODE=$(TRACE_MODE) VFB_DELAY=$(TRACE_DELAY) \
+  VFB_FROM='$(subst $$,$$$$,$(FROM))' VFB_TO='$(subst $$,$$$$,$(TO))' RUN_LOG_NAME_STEM=path_$(TRACE_MODE)_$(TRACE_CORNER)
+.PHONY: path-partition path-top
+path-partition:
+	$(call path_report,$(PARTITION))
+
+path-top:
+	$(call path_report,$(TOP))
+
 # clock latency of every sink at the slow corner, with the cells on its path, e.g.
 # make clock-report-top STAGE=4_cts
 .PHONY: clock-report-partition clock-report-top

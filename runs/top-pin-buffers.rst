@@ -146,8 +146,26 @@ Own checks on ``eco6``
 Setup lost 72 ps in flat timing, on ``u_line_sum/step[2]`` to ``pair_low[16]``, whose
 cells the round did not touch, and the timing session above reads the same +0.13 ns on
 the flow's extraction. The round routed 1,242 nets again beside ``u_line_sum`` (620 of
-them twice, for the diodes), which probably added capacitance next to that path's wires.
-This was not traced further.
+them twice, for the diodes).
+
+``make path-top`` (``flow/scripts/path_report.tcl``: the variant's final database, its
+slow extraction and the ``func`` constraints, at slow alone) traced that path on both
+databases, with ``FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK'`` and
+``TO='u_line_sum/pair_low[16]$$_DFF_P_/D'``. It reads the same slack as sign-off's
+endpoint table for that endpoint, +0.2759 ns on ``eco5`` and +0.1324 ns on ``eco6``.
+
+- The launch clock reaches ``step[2]`` at 5.3973 ns on both, and the capture clock
+  differs by 1.5 ps.
+- The data path is the same 29 cells, none resized or moved, and arrives 0.1402 ns
+  later. Its nets carry more wire: 20 of its 29 stages are slower, the most at
+  ``u_line_sum/_3398_`` (9.9 to 11.6 fF, +20.7 ps), the chain of placement buffers
+  ``place32374`` to ``place32380`` (+5 to +11 ps each) and the hold delay cell
+  ``hold41305`` before the endpoint (+12.9 ps).
+
+So the margin went to longer routes of unchanged nets, which the round rerouted beside
+the new buffers and diodes. The path also carries two hold delay cells of about 0.7 ns
+each (``hold40944`` and ``hold41305``), so 1.4 ns of its 8.9 ns data delay is hold
+repair on a path that sets the top's setup margin. That was not looked into.
 
 Sign-off of ``eco6``
 --------------------

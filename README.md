@@ -112,6 +112,9 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
     make scan-top four-state-top flat-timing activity-power gating-share antenna-top
                               # the project's own checks on the final netlists
     make views pin-order      # hand-off views into build/views, doc/pin_order.rst
+    make path-top VARIANT=eco5 FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK' TO='u_line_sum/pair_low[16]$$_DFF_P_/D'
+                              # one path of a variant on its own extraction, one mode and
+                              # corner (TRACE_MODE, TRACE_CORNER, TRACE_DELAY; func, slow, max)
 
 Each level's flow runs at a pinned thread count (partition 5, top 10; `PARTITION_THREADS`,
 `TOP_THREADS`), since a run repeats exactly only at the same count. The top's sign-off run
