@@ -707,4 +707,4 @@ Records
 - ``top-final.rst``: the top on the final partition, its sign-off runs, the third ECO round for slew, the diodes behind partition outputs, the clock-tap trial and the interrupted ``make signoff``.
 - ``top-port-round.rst``: the port registers over the spread limit on ``eco3``, the fourth ECO round that moves scan chain ends and taps the capture clock, its sign-off run, the fifth round for slew and its sign-off run, the top's first SIGNOFF PASS.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout of ``148baf1``.
-- ``top-pin-buffers.rst``: the strict antenna count behind partition outputs, the sixth ECO round that buffers them, its own checks and sign-off run, and the merged round.
+- ``top-pin-buffers.rst``: the strict antenna count behind partition outputs, the sixth ECO round that buffers them, its own checks and sign-off run, the trace of the setup margin that it lost, and the merged round.
