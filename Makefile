@@ -316,12 +316,14 @@ OWN_CHECKS = $(PARTITION_OWN_CHECKS) $(TOP_OWN_CHECKS)
 # The top's run holds up to about 41 GB at three jobs. At two, with a strict antenna count
 # beside it, the machine of 47 GB read at most 40 GB in use (runs/top-pin-buffers.rst).
 SIGNOFF_TOP_JOBS ?= 2
+# SIGNOFF_ARGS = --release judges both levels by the release bars, where nothing may be open.
+SIGNOFF_ARGS ?=
 SIGNOFF_PARTITION_JOBS ?= 4
 signoff: eco-partition abstract-partition
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	{ pstatus=0; \
-	  signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_PARTITION_JOBS) \
+	  signoff run signoff/$(PARTITION).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_PARTITION_JOBS) \
 	    --out $(SIGNOFF_OUT)/$(PARTITION) || pstatus=1; \
 	  for check in $(PARTITION_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || pstatus=1; \
@@ -331,7 +333,7 @@ signoff: eco-partition abstract-partition
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_OUT)/partition.log; \
 	$(MAKE) --no-print-directory antenna-top > $(SIGNOFF_OUT)/antenna-top.log 2>&1 & antenna=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(SIGNOFF_OUT)/antenna-top.log; \
 	$(MAKE) --no-print-directory -k -j 3 $(filter-out antenna-top,$(TOP_OWN_CHECKS)) || status=1; \

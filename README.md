@@ -108,7 +108,8 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
-                              # top is built, its log in build/signoff/partition.log
+                              # top is built, its log in build/signoff/partition.log;
+                              # SIGNOFF_ARGS=--release judges both by the release bars
     make scan-top four-state-top flat-timing activity-power gating-share antenna-top
                               # the project's own checks on the final netlists
     make views pin-order      # hand-off views into build/views, doc/pin_order.rst
