@@ -1,9 +1,8 @@
 ``make signoff`` from a clean checkout of ``148baf1``
 ======================================================
 
-``make signoff`` ran on a fresh clone of ``148baf1`` with an empty build folder and
-``../shared`` beside it, started at 04:51:54 UTC on 25 December, at the pinned thread
-counts (partition 5, top 10). That checkout builds the top with three ECO rounds; the
+``make signoff`` ran on a fresh clone of ``148baf1`` with an empty build folder, started
+at 04:51:54 UTC on 25 December, at the pinned thread counts (partition 5, top 10). That checkout builds the top with three ECO rounds; the
 fourth and fifth rounds of ``runs/top-port-round.rst`` came after it.
 
 .. list-table::
