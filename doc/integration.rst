@@ -416,9 +416,11 @@ Known limits and open items
 ---------------------------
 
 These are the misses that stand in ``signoff/pending``, and what else the top's build
-means for integration. The top's sign-off run on
-``eco6`` (commit ``c7ca4c8``, the hand-off database) gives SIGNOFF PASS with every check,
-as did ``eco5`` before it, and the partition's on ``bf3e860`` does too, each in its own
+means for integration. ``make signoff`` on commit ``37ed784`` (release 1.1,
+``runs/make-signoff-37ed784.rst``) builds the hand-off databases from a clean checkout,
+the partition's ``eco`` and the top's ``eco5``, and gives SIGNOFF PASS at both levels
+with every own check passing. In the records' build, the top's ``eco6`` (commit
+``c7ca4c8``) and the partition on ``bf3e860`` gave SIGNOFF PASS too, each in its own
 run.
 
 .. list-table::

@@ -83,3 +83,6 @@ yet run in ``make signoff``:
 The estimate is then about 6 h 20 min: 38 minutes for the partition, 72 for the top's
 build, about 2 h for five rounds, 2 h 10 min for the sign-off run and half an hour for the
 checks that follow it.
+
+That run is ``make-signoff-37ed784.rst``: the shortened recipe took 5 h 28 min in all, and
+both levels gave SIGNOFF PASS.

@@ -681,6 +681,27 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      -
      -
+   * - partition ``signoff run --release`` (records' build)
+     - ``37ed784``
+     - partition
+     - SIGNOFF PASS, 30 checks, with the release bars; 977 s at 4 jobs
+     - +0.550
+     -
+     - +0.034
+     -
+     - 0
+     -
+   * - ``make signoff`` from a clean checkout (release 1.1)
+     - ``37ed784``
+     - both
+     - partition SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks) on ``eco5`` of
+       five rounds; every own check passes; ``make-signoff-37ed784.rst``
+     - top +0.204
+     - 0
+     - top +0.010 (fast)
+     -
+     - 0
+     - cell area 928,731 um2
 
 Records
 -------
@@ -707,4 +728,5 @@ Records
 - ``top-final.rst``: the top on the final partition, its sign-off runs, the third ECO round for slew, the diodes behind partition outputs, the clock-tap trial and the interrupted ``make signoff``.
 - ``top-port-round.rst``: the port registers over the spread limit on ``eco3``, the fourth ECO round that moves scan chain ends and taps the capture clock, its sign-off run, the fifth round for slew and its sign-off run, the top's first SIGNOFF PASS.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout of ``148baf1``.
+- ``make-signoff-37ed784.rst``: ``make signoff`` from a clean checkout of ``37ed784``, both levels SIGNOFF PASS (release 1.1), and the partition's release bars.
 - ``top-pin-buffers.rst``: the strict antenna count behind partition outputs, the sixth ECO round that buffers them, its own checks and sign-off run, the trace of the setup margin that it lost, and the merged round.

@@ -8,16 +8,16 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-The design is **not signed off**, since no single `make signoff` has yet given SIGNOFF
-PASS at both levels with the project's own checks passing. Each level has passed
-`signoff run` on its own: the partition (SIGNOFF PASS, commit `bf3e860`, recorded;
-`runs/lane-rebuild.rst`, and again in `make signoff` from clean checkouts of `21de3b4`
-and `148baf1`), and the top on its sixth ECO round `eco6` (SIGNOFF PASS, 30 checks,
-commit `c7ca4c8`, recorded; `runs/top-pin-buffers.rst`), the final database. Every own
-check of the project passes on `eco6` and on the partition. The partition's clock
-insertion still misses the plan after three attempts. Release 1.0 is commit `148baf1`,
-whose `make signoff` ran in one piece (Release, below). Every miss that is known stands in
-`signoff/pending` and in the table below.
+Both levels are signed off from a clean checkout: `make signoff` on commit `37ed784`
+(release 1.1) built the partition and the top from the committed files alone and gave
+SIGNOFF PASS at both levels, `vfb_subaperture` with 30 checks and `vfb_top` with 31, and
+every own check of the project passed on the databases it built
+(`runs/make-signoff-37ed784.rst`). The top's final database there is `eco5`, from five
+ECO rounds. Before it, each level had passed `signoff run --record` in the records'
+build: the partition on `bf3e860` (`runs/lane-rebuild.rst`) and the top on its sixth
+round `eco6` (commit `c7ca4c8`, `runs/top-pin-buffers.rst`). One target of the plan is
+still missed: the partition's clock insertion, after three attempts, which stands in
+`signoff/pending` and in the table below with the other open items.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -27,7 +27,8 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco6` (`make picture-top PICTURE=final`, commit `c7ca4c8`): four
+The routed top level, `eco5` of release 1.1 (`make picture-top PICTURE=final` in the build
+of `make signoff` on `37ed784`): four
 partitions in the north row, the eight state macros in two pairs of rows around the
 channel at the centre, the datapath in the channel and the capture and result registers
 along the south edge; filler cells fill the rest of the core.
@@ -36,11 +37,13 @@ along the south edge; filler cells fill the rest of the core.
 
 Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on
 the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners. The top's figures come from one build folder: synthesis on `2e491da` together
-with its partition, whose own sign-off run in that build passed (SIGNOFF PASS), the third
-ECO round of `5c4b3f3` (`eco3`), the fourth of `228c6c4` (`eco4`), the fifth of `ef918c9`
-(`eco5`) and the sixth of `c7ca4c8` (`eco6`, the final database). The project's own
-checks ran on the same build.
+corners. Rows that name the release run give the figures of `make signoff` on commit
+`37ed784`: one build from a clean checkout, with the partition's sign-off run and own
+checks beside the top's build, five top ECO rounds and the top's sign-off run and own
+checks after them. The records' build came before it, one build folder in which the top
+was synthesized on `2e491da` with its partition, its third ECO round made by `5c4b3f3`
+(`eco3`), the fourth by `228c6c4` (`eco4`), the fifth by `ef918c9` (`eco5`) and the sixth
+by `c7ca4c8` (`eco6`); `runs/signoff.csv` holds `eco6`'s figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,24 +54,24 @@ checks ran on the same build.
 | Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 (both on the frozen lane; the rebuilt levels were not measured at placement) | `runs/first-placement.rst`; `runs/top-signoff.rst` |
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (13.07 mW); again SIGNOFF PASS (30 checks) in `make signoff` from a clean checkout of `21de3b4` | `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `runs/top-final.rst` |
-| Top sign-off | SIGNOFF PASS | `eco6`: SIGNOFF PASS, 30 checks, recorded; `eco5` before it too. Before: `eco4` SIGNOFF FAIL (`clocks` on its stale pending row, `electrical` on 4 slew pins at 1.009 ns); `eco3` SIGNOFF OPEN, `clocks` open | `signoff run --record` on `eco6`, commit `c7ca4c8`, `runs/top-pin-buffers.rst`; `eco5`: `37af567`, `runs/top-port-round.rst`; `eco3`: `ad36291`, `runs/top-final.rst` |
-| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.132 ns (`func` and `mbist`, slow), hold +0.007 ns (fast); `eco5` before: +0.204 ns and +0.011 ns | partition sign-off `bf3e860`; top sign-off `c7ca4c8` (`eco6`) |
-| Top slew, capacitance, fanout | within limits | `eco6`: no pin over; worst slew 0.962 ns at slow (limit 1 ns), capacitance 60.7 fF (64), fanout 8 (8). `eco4` before: 4 pins up to 1.009 ns | top sign-off `c7ca4c8` (`eco6`); `228c6c4`; `runs/top-port-round.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.461 ns, core_clk 0.488 ns, ring 0.663 ns, tck 0.650 ns; shift at most 0.905 ns (`eco3` before: capture 0.976 ns, core 0.612 ns) | top sign-off `c7ca4c8` (`eco6`), `runs/top-pin-buffers.rst`; `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11; no net split by the extraction | top sign-off `c7ca4c8` (`eco6`) |
-| Power and static drop in sign-off | IR within 1.1% at the top | 70.73 mW with the partitions; 0.355% VDD, 0.351% VSS | top sign-off `c7ca4c8` (`eco6`) |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.132 ns, hold +0.013 ns (fast), every driver and load annotated, core-clock boundary skew -0.590 ns within 0.6 ns | `make flat-timing` on `eco6`, `runs/top-pin-buffers.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.550 ns, hold +0.034 ns, 13.07 mW); the same figures recorded in the records' build, and SIGNOFF PASS with `--release` there | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `--release` on `37ed784` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, on `eco5` of the merged five-round chain. Records' build: `eco6` SIGNOFF PASS, 30 checks, recorded; `eco5` before it; `eco4` SIGNOFF FAIL (slew 1.009 ns), `eco3` SIGNOFF OPEN (`clocks`) | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `signoff run --record` on `eco6`, `c7ca4c8`, `runs/top-pin-buffers.rst`; `runs/top-port-round.rst`, `runs/top-final.rst` |
+| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.204 ns (`func` and `mbist`, slow), hold +0.010 ns (fast). Records' `eco6`: +0.132 ns and +0.007 ns | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `eco6`: `c7ca4c8` |
+| Top slew, capacitance, fanout | within limits | no pin over; worst slew 0.962 ns at slow (limit 1 ns) at `portbuf_56/A` | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; records' `eco4` before the slew round: 4 pins up to 1.009 ns, `runs/top-port-round.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.458 ns, core_clk 0.489 ns, ring 0.661 ns, tck 0.648 ns; shift at most 0.905 ns (records' `eco3` before the port round: capture 0.976 ns, core 0.612 ns) | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11; no net split by the extraction | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Power and static drop in sign-off | IR within 1.1% at the top | 70.73 mW with the partitions; 0.355% VDD | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.204 ns, hold +0.013 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; records' `eco6`: +0.132 ns, +0.013 ns |
 | Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | partition sign-off `bf3e860`; top sign-off `c7ca4c8` (`eco6`) |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels, with the chain ends that the fourth round moved | `make scan-partition` on `bf3e860`; `make scan-top` on `eco6` (`c7ca4c8`) |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition`; `make four-state-top` on `eco6` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (827 diodes); top `eco6` 0 items, with a buffer near the pin of each partition output. Before: `eco5` 30 items on 6 gate shapes, worst 296.9, at hold delay cells behind partition outputs | `make antenna-partition` on `bf3e860`; the strict check on `eco6`'s GDS, `runs/top-pin-buffers.rst`; `eco5`: `runs/top-port-round.rst` |
-| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` on `eco6` |
-| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 103.20 mW) | `make activity-power` on `eco6` and the partition, commit `c7ca4c8`, `doc/power.rst` (whose tables give the `eco3` run: 10.0%) |
-| Half aperture / full load | at most 70% | 33.3% (36.81 of 110.53 mW) | same (`eco3`: 33.4%) |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels | `make scan-partition` and `make scan-top` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` and `make four-state-top` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items; top 0 items, with a buffer near the pin of each partition output. Before: records' `eco5` 30 items on 6 gate shapes, worst 296.9, at hold delay cells behind partition outputs | `make antenna-partition` and `make antenna-top` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `runs/top-pin-buffers.rst` |
+| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 103.19 mW) | `make activity-power` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
+| Half aperture / full load | at most 70% | 33.3% (36.81 of 110.53 mW) | same (`eco6`: 33.3%) |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
 | Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.417% VDD, 0.415% VSS; partition 0.071%, 0.145%. At 1.25 x: 0.610% VDD, 0.700% VSS across both levels | same |
 
@@ -120,7 +123,7 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 Each level's flow runs at a pinned thread count (partition 5, top 10; `PARTITION_THREADS`,
 `TOP_THREADS`), since a run repeats exactly only at the same count. The top's sign-off run
 holds up to about 41 GB at three jobs; `make signoff` runs it at two, beside the strict
-antenna count, and takes about 6 h 20 min (estimate, `runs/make-signoff.rst`).
+antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signoff-37ed784.rst`).
 
 `build/` holds every generated file and is never committed.
 
@@ -134,9 +137,12 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
   passes with them, but a longer stub or a smaller buffer would bring the charge back
   (`runs/top-pin-buffers.rst`).
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- `make signoff` has not run on main's top with its later ECO rounds (Release, below). The
-  records' `eco6` came from six rounds; `make eco-top` now merges the fifth and sixth into
-  one, which ran as the trial `eco5m` but has had no sign-off run.
+- The top has not been judged with `signoff run --release`; the partition has, and
+  passed. `make signoff SIGNOFF_ARGS=--release` runs both levels that way.
+- Hold at the fast corner is +0.010 ns at the top (`scan_in[32]` to
+  `u_subaperture1/scan_in[0]`), a thin margin on an input path into a partition's view.
+- The top's setup path of the records' `eco6` carries two hold delay cells of about 0.7 ns
+  each (`runs/top-pin-buffers.rst`); that was not looked into.
 - Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
   can stay latched in a partition. No run has shown it, and no fix is in.
 - Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
@@ -144,18 +150,22 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
 
 ## Release
 
-Release 1.0 is commit `148baf1`. Its `make signoff` ran from a clean checkout in one piece
-on 25 December, from 04:52 to 11:35 UTC (6 h 43 min) (`runs/make-signoff.rst`). The design is
-**not signed off** at this release.
+Release 1.1 is commit `37ed784`. Its `make signoff` ran from a clean checkout in one
+piece on 25 December, from 18:00 to 23:28 UTC (5 h 28 min,
+`runs/make-signoff-37ed784.rst`), and the design is signed off at this release: both
+levels give SIGNOFF PASS and every own check passes.
 
 | Level | `signoff run` | Own checks | Open items at the release |
 |---|---|---|---|
-| `vfb_subaperture` | SIGNOFF PASS, 30 checks | scan, four-state and strict antenna pass | clock insertion 1.722 ns against the plan's 1.5 ns |
-| `vfb_top` | SIGNOFF OPEN, 30 checks pass, `clocks` open: capture_clk 0.971 ns against 0.75 ns, core_clk 0.612 ns against 0.5 ns | scan, four-state, gating, flat timing, activity and power, views and pin order pass; strict antenna fails (46 items on 8 gate shapes, worst 244.6) | port-register spread; strict antenna |
+| `vfb_subaperture` | SIGNOFF PASS, 30 checks; with `--release` on the records' build (same figures), SIGNOFF PASS | scan, four-state and strict antenna pass | clock insertion 1.722 ns against the plan's 1.5 ns |
+| `vfb_top` | SIGNOFF PASS, 31 checks | scan, four-state, gating, flat timing, activity and power, views, pin order and strict antenna pass | none in `signoff/pending` |
 
-`signoff run --release` was not run, since neither verdict allows it with the top open.
-Design review DR14 and the mutant survivors above stand at the release too. Since the
-release, main has added the top's fourth to sixth ECO rounds (`make eco-port-top`),
-whose database `eco6` passes the top's sign-off run (SIGNOFF PASS) and every own check
-but has not yet been built by `make signoff`; the table of targets gives main's figures.
-Views for hand-off are made with `make views` and are not committed.
+The top was not run with `--release`. Design review DR14, the mutant survivors and the
+weaknesses above stand at the release too. Views for hand-off are made with `make views`
+and are not committed.
+
+Release 1.0 is commit `148baf1`, whose `make signoff` ran from 04:52 to 11:35 UTC on 25
+December (6 h 43 min, `runs/make-signoff.rst`): the partition gave SIGNOFF PASS and the
+top SIGNOFF OPEN on `clocks` (capture_clk 0.971 ns against 0.75 ns, core_clk 0.612 ns
+against 0.5 ns), and the top's strict antenna count failed (46 items on 8 gate shapes,
+worst 244.6). The design was not signed off at that release.
