@@ -691,6 +691,16 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - 0
      -
+   * - top ``signoff run --release`` on the build of release 1.1
+     - ``37ed784``
+     - top
+     - SIGNOFF PASS, 31 checks, with the release bars; 6185 s at 2 jobs
+     -
+     -
+     -
+     -
+     - 0
+     -
    * - ``make signoff`` from a clean checkout (release 1.1)
      - ``37ed784``
      - both

@@ -137,8 +137,6 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
   passes with them, but a longer stub or a smaller buffer would bring the charge back
   (`runs/top-pin-buffers.rst`).
 - The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- The top has not been judged with `signoff run --release`; the partition has, and
-  passed. `make signoff SIGNOFF_ARGS=--release` runs both levels that way.
 - Hold at the fast corner is +0.010 ns at the top (`scan_in[32]` to
   `u_subaperture1/scan_in[0]`), a thin margin on an input path into a partition's view.
 - The top's setup path of the records' `eco6` carries two hold delay cells of about 0.7 ns
@@ -158,9 +156,9 @@ levels give SIGNOFF PASS and every own check passes.
 | Level | `signoff run` | Own checks | Open items at the release |
 |---|---|---|---|
 | `vfb_subaperture` | SIGNOFF PASS, 30 checks; with `--release` on the records' build (same figures), SIGNOFF PASS | scan, four-state and strict antenna pass | clock insertion 1.722 ns against the plan's 1.5 ns |
-| `vfb_top` | SIGNOFF PASS, 31 checks | scan, four-state, gating, flat timing, activity and power, views, pin order and strict antenna pass | none in `signoff/pending` |
+| `vfb_top` | SIGNOFF PASS, 31 checks; with `--release` on the same build, SIGNOFF PASS (31 checks) | scan, four-state, gating, flat timing, activity and power, views, pin order and strict antenna pass | none in `signoff/pending` |
 
-The top was not run with `--release`. Design review DR14, the mutant survivors and the
+Design review DR14, the mutant survivors and the
 weaknesses above stand at the release too. Views for hand-off are made with `make views`
 and are not committed.
 
