@@ -121,6 +121,6 @@ The partition's ``signoff run --release`` (commit ``37ed784``, the records' buil
 partition has this run's figures; 4 jobs, 18:03 to 18:17) ends SIGNOFF PASS with 30
 checks, so the release bars pass with the partition's own pending row on its clock
 insertion. The top's ``signoff run --release`` on this run's build (commit ``37ed784``, 2
-jobs, 23:30 to 01:13, 6185 s, started once the records above had landed) ends SIGNOFF
+jobs, 23:30 to 01:13 on 26 December, 6,185 s, after the target ended) ends SIGNOFF
 PASS with 31 checks, so the top meets the release bars too. ``make signoff
 SIGNOFF_ARGS=--release`` now runs both levels that way.
