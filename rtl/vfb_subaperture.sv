@@ -137,18 +137,25 @@ module vfb_subaperture #(
   logic                        unused_scan;
   logic                        unused_lane_flags;
 
-  // gate enables and levels read while the gate is closed
+  // gate enables, levels and strobes read while the gate may be closed
+  // The strobes are registered on the free-running branch, so each is high for exactly one
+  // cycle. On the gated branch a strobe sampled just before the gate closed would be held
+  // until the gate next opened, and then start a slot or a BIST run that nobody issued.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       enable_q <= 1'b0;
       pass_q <= 1'b0;
       armed_q <= 1'b0;
       mbist_mode_q <= 1'b0;
+      pixel_valid_q <= 1'b0;
+      mbist_start_q <= 1'b0;
     end else begin
       enable_q <= subaperture_enable;
       pass_q <= pixel_pass;
       armed_q <= pixel_armed;
       mbist_mode_q <= mbist_mode;
+      pixel_valid_q <= pixel_valid;
+      mbist_start_q <= mbist_start;
     end
   end
 
@@ -174,19 +181,13 @@ module vfb_subaperture #(
   // pixel input registers
   always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pixel_valid_q <= 1'b0;
       pixel_x_q <= '0;
       pixel_z_q <= '0;
       pixel_t_q <= '0;
-      mbist_start_q <= 1'b0;
-    end else begin
-      pixel_valid_q <= pixel_valid;
-      mbist_start_q <= mbist_start;
-      if (pixel_valid) begin
-        pixel_x_q <= pixel_x;
-        pixel_z_q <= pixel_z;
-        pixel_t_q <= pixel_tx_delay;
-      end
+    end else if (pixel_valid) begin
+      pixel_x_q <= pixel_x;
+      pixel_z_q <= pixel_z;
+      pixel_t_q <= pixel_tx_delay;
     end
   end
 

@@ -46,8 +46,10 @@ set_max_delay -ignore_clock_latency 25.0 -from [get_clocks capture_clk] -to $ack
 set_false_path -hold -from [get_clocks capture_clk] -to $acknowledge_sync
 
 set core_held [get_cells {u_top_regs/u_port/held_*}]
-# read data and status are loaded a cycle before the acknowledge rises and stay until the
-# next access, which cannot start before the acknowledge has fallen
+# read data and status are loaded on the edge that raises the acknowledge, and the node
+# takes them a ring_clk cycle after its second synchronizer stage shows the acknowledge, so
+# they have stood still for at least a ring_clk cycle. They stay until the next access,
+# which cannot start before the acknowledge has fallen.
 set_max_delay -ignore_clock_latency 9.71 -from $core_held -to [get_clocks ring_clk]
 set_false_path -hold -from $core_held -to [get_clocks ring_clk]
 
