@@ -23,6 +23,7 @@ module vfb_capture (
   logic       trigger_previous;
   logic       trigger_rise;
   logic [1:0] ready_history;
+  logic [1:0] armed_history;
   logic       ready;
   logic       busy;
   logic       taken;
@@ -58,9 +59,10 @@ module vfb_capture (
   assign trigger_rise = trigger_sync && !trigger_previous;
 
   // A rise is taken only after two ready cycles, so the gate was already open for the
-  // edge that registers beat 0 when the synchronizer resolves late.
+  // edge that registers beat 0 when the synchronizer resolves late. A rise in the first two
+  // armed cycles raced the arm, so it is neither taken nor counted as dropped.
   assign taken = trigger_rise && &ready_history && !busy;
-  assign dropped = trigger_rise && armed_sync && !taken;
+  assign dropped = trigger_rise && armed_sync && &armed_history && !taken;
 
   assign start = (start_pending || taken) && valid_q && beat == 2'd0;
 
@@ -68,11 +70,13 @@ module vfb_capture (
     if (!rst_n) begin
       trigger_previous <= 1'b0;
       ready_history <= '0;
+      armed_history <= '0;
       start_pending <= 1'b0;
       dropped_toggle <= 1'b0;
     end else begin
       trigger_previous <= trigger_sync;
       ready_history <= {ready_history[0], ready};
+      armed_history <= {armed_history[0], armed_sync};
 
       if (start)
         start_pending <= 1'b0;

@@ -52,6 +52,13 @@ module vfb_sequencer #(
   logic                         pass_end;
   logic [PARTITION_LATENCY-1:0] schedule;
   logic                         arm_previous;
+  logic                         arm_rise;
+  logic                         restart_pending;
+  logic                         restart;
+  logic                         restart_now;
+  logic [7:0]                   next_emission;
+  logic                         next_last;
+  logic                         closing;
   logic                         dropped_flag;
 
   logic [4:0]         column;
@@ -67,6 +74,14 @@ module vfb_sequencer #(
   logic [17:0]        delay;
 
   assign pass_start = window_full && !bank_busy;
+
+  // A rise of arm starts a new ensemble, so the emission index returns to 0. A rise during
+  // a pass takes effect at the pass end, and that pass then leaves the index at 0.
+  assign arm_rise = arm && !arm_previous;
+  assign restart = arm_rise || restart_pending;
+  assign restart_now = restart && (pass_end || !pass_running);
+  assign next_emission = restart ? 8'd0 : emission;
+  assign next_last = {1'b0, next_emission} + 9'd1 >= ensemble_length;
   assign slot_end = phase == PHASE_WIDTH'(SLOT - 1);
   assign pixel_total = {region_rows == 6'd0, region_rows, 5'd0};
   assign all_issued = issued == pixel_total;
@@ -93,6 +108,7 @@ module vfb_sequencer #(
       last_emission <= 1'b0;
       emission <= '0;
       arm_previous <= 1'b0;
+      restart_pending <= 1'b0;
     end else begin
       pixel_armed <= arm || bank_busy;
       arm_previous <= arm;
@@ -104,8 +120,8 @@ module vfb_sequencer #(
         pixel_pass <= 1'b1;
         phase <= '0;
         issued <= '0;
-        first_emission <= emission == 8'd0;
-        last_emission <= {1'b0, emission} + 9'd1 >= ensemble_length;
+        first_emission <= next_emission == 8'd0;
+        last_emission <= next_last;
       end
 
       if (issue) begin
@@ -123,11 +139,16 @@ module vfb_sequencer #(
       if (pixel_pass && all_issued && !pixel_valid)
         pixel_pass <= 1'b0;
 
-      if (pass_end) begin
+      if (pass_end)
         pass_running <= 1'b0;
-        emission <= last_emission ? 8'd0 : emission + 8'd1;
-      end else if (arm && !arm_previous && !bank_busy) begin
+
+      if (restart_now) begin
         emission <= '0;
+        restart_pending <= 1'b0;
+      end else if (pass_end) begin
+        emission <= last_emission ? 8'd0 : emission + 8'd1;
+      end else if (arm_rise) begin
+        restart_pending <= 1'b1;
       end
 
       if (bank_busy && !pass_running && !window_full)
@@ -136,18 +157,29 @@ module vfb_sequencer #(
   end
 
   // dropped flag of the ensemble
+  // A drop marks the ensemble whose last pass has not started yet. Drops that arrive while
+  // a pass closes an ensemble, by its length or by a new arm, mark none, and the next
+  // ensemble starts clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      closing <= 1'b0;
       dropped_flag <= 1'b0;
       result_dropped <= 1'b0;
     end else begin
-      if (pass_start && emission == 8'd0)
-        dropped_flag <= trigger_dropped;
-      else if (trigger_dropped)
+      if (pass_start)
+        closing <= next_last;
+      else if (arm_rise && bank_busy)
+        closing <= 1'b1;
+      else if (!bank_busy)
+        closing <= 1'b0;
+
+      if (restart_now || pass_start && next_last)
+        dropped_flag <= 1'b0;
+      else if (trigger_dropped && !(bank_busy && closing))
         dropped_flag <= 1'b1;
 
-      if (pass_start && {1'b0, emission} + 9'd1 >= ensemble_length)
-        result_dropped <= dropped_flag || trigger_dropped;
+      if (pass_start && next_last)
+        result_dropped <= !restart_now && (dropped_flag || trigger_dropped);
     end
   end
 

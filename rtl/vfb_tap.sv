@@ -151,7 +151,9 @@ module vfb_tap (
         control <= '0;
       end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
         control <= data_shift[1:0];
-        if (data_shift[1]) begin
+        // a start counts only while mbist_mode stays set, so an engine never holds a
+        // start for a later mode
+        if (data_shift[1] && data_shift[0] && control[0]) begin
           mbist_start_toggle <= !mbist_start_toggle;
           stale <= '1;
         end

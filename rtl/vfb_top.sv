@@ -53,11 +53,15 @@ module vfb_top (
   logic [1:0] settle;
   logic       toggles_primed;
   logic       dropped_seen;
+  logic       dropped_change;
+  logic       capture_live;
   logic       trigger_dropped;
   logic [4:0] pending_sync;
   logic       mbist_mode_sync;
   logic       start_toggle_sync;
   logic       start_seen;
+  logic       start_change;
+  logic       tap_live;
   logic       mbist_mode_q;
   logic       mbist_start_q;
 
@@ -191,6 +195,21 @@ module vfb_top (
     .rst_n    (tap_reset_n)
   );
 
+  // the capture and TAP resets as the core sees them
+  vfb_reset_sync u_capture_live (
+    .clk      (core_clk),
+    .rst_pin_n(capture_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (capture_live)
+  );
+
+  vfb_reset_sync u_tap_live (
+    .clk      (core_clk),
+    .rst_pin_n(trst_n),
+    .test_mode(test_mode),
+    .rst_n    (tap_live)
+  );
+
   // core synchronizers
   vfb_sync #(
     .WIDTH(2)
@@ -223,9 +242,9 @@ module vfb_top (
   // The bist_enable term keeps the clock running for the edge at which the engine hands
   // the macros back after mbist_mode falls.
   assign core_gate_request = bank_busy || pass_running || window_full_sync
-                          || trigger_dropped || fifo_not_empty || core_port_busy
+                          || dropped_change || fifo_not_empty || core_port_busy
                           || |pending_sync || mbist_mode_sync || mbist_mode_q
-                          || start_toggle_sync != start_seen || mbist_start_q || bist_enable
+                          || start_change || mbist_start_q || bist_enable
                           || !toggles_primed;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -359,7 +378,10 @@ module vfb_top (
   // handshakes seen by the gated core
   // The toggles from the capture unit and the TAP keep their value through a core reset,
   // so the seen copies take them over without an event until the synchronizers have
-  // settled after the reset.
+  // settled after the reset. A reset of the capture unit or the TAP clears its toggle, and
+  // the core sees that reset from its assertion until two edges after its release, so the
+  // seen copy follows the cleared toggle without an event. That takes at most five core
+  // cycles, less than the least length of either reset.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n)
       settle <= '0;
@@ -367,7 +389,9 @@ module vfb_top (
       settle <= {settle[0], 1'b1};
   end
 
-  assign trigger_dropped = toggles_primed && dropped_sync != dropped_seen;
+  assign dropped_change = dropped_sync != dropped_seen;
+  assign start_change = start_toggle_sync != start_seen;
+  assign trigger_dropped = toggles_primed && capture_live && dropped_change;
 
   always_ff @(posedge core_gated_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -381,7 +405,7 @@ module vfb_top (
       dropped_seen <= dropped_sync;
       start_seen <= start_toggle_sync;
       mbist_mode_q <= mbist_mode_sync;
-      mbist_start_q <= toggles_primed && start_toggle_sync != start_seen;
+      mbist_start_q <= toggles_primed && tap_live && start_change;
     end
   end
 
