@@ -56,7 +56,7 @@ lib = { slow = "$subaperture/vfb_subaperture_slow.lib", typical = "$subaperture/
 scheme = "reset"
 from = ["core_rst_n", "capture_rst_n", "ring_rst_n", "trst_n"]
 modes = ["func", "mbist"]
-reason = "reset pins, asserted asynchronously and released through a two-flop synchronizer of their own clock"
+reason = "reset pins, asserted asynchronously and released through a two-flop synchronizer of their own clock, and for capture_rst_n and trst_n also of core_clk"
 
 [[crossing]]
 scheme = "other"

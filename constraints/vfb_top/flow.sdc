@@ -114,8 +114,10 @@ set_input_delay 0.0 -clock capture_clk [get_ports {capture_rst_n trigger}]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_input_delay 0.0 -clock tck [get_ports trst_n]
 
-# outside shift mode each reset pin drives only the two stages of its synchronizer, so
-# assertion is bounded to a cycle of that clock and release is resynchronized
+# outside shift mode each reset pin drives only the two stages of its synchronizers (the
+# capture and test reset pins have a second one on core_clk, through which the core sees
+# those resets), so assertion is bounded to a cycle of the pin's clock and release is
+# resynchronized
 set_max_delay -ignore_clock_latency 9.71 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # capture reset pin, bounded to a capture cycle
