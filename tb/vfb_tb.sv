@@ -1882,14 +1882,29 @@ module vfb_tb;
     end
   endtask
 
+  // The least core reset is the longer of 4 core cycles and 2 ring cycles, because the
+  // ring node drops its request up to two ring cycles after it first samples the acknowledge.
+  function automatic real minimum_core_reset_ns();
+    return (4.0 * core_period > 2.0 * RING_PERIOD) ? 4.0 * core_period : 2.0 * RING_PERIOD;
+  endfunction
+
+  task automatic pulse_minimum_core_reset;
+    @(posedge core_clk);
+    #(core_period * reset_phase());
+    core_rst_n = 1'b0;
+    reset_core_shadows();
+    #(minimum_core_reset_ns());
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic apply_minimum_reset(input int kind);
     case (kind)
-      0: pulse_core_reset(4);
+      0: pulse_minimum_core_reset();
       1: pulse_capture_reset(4);
       2: pulse_ring_reset(4);
       3: pulse_tap_reset(4);
       default: fork
-        pulse_core_reset(4);
+        pulse_minimum_core_reset();
         pulse_capture_reset(4);
         pulse_ring_reset(4);
         pulse_tap_reset(4);
@@ -1922,7 +1937,7 @@ module vfb_tb;
         ring_frame(0, {1'b0, TOP_ENSEMBLE}, 32'h0, reply, returned);
         begin
           repeat (c) @(posedge ring_clk);
-          pulse_core_reset(4);
+          pulse_minimum_core_reset();
         end
       join
       if (!returned || reply[0] != 8'hFF || reply[6][2:0] != 3'b001 ||
@@ -1950,7 +1965,7 @@ module vfb_tb;
         ring_frame(1, {1'b1, PART_DEMOD}, value, reply, returned);
         begin
           repeat (c) @(posedge ring_clk);
-          pulse_core_reset(4);
+          pulse_minimum_core_reset();
         end
       join
       ring_read(1, PART_DEMOD, data);
@@ -2091,7 +2106,7 @@ module vfb_tb;
         #(start + real'(offset_ps) / 1000.0 - $realtime);
         core_rst_n = 1'b0;
         reset_core_shadows();
-        #(core_period * 4.0);
+        #(minimum_core_reset_ns());
         core_rst_n = 1'b1;
       end
     join
@@ -2187,7 +2202,7 @@ module vfb_tb;
     sweep_read_reset_edge();
 
     phase = "small ensemble after the resets";
-    pulse_core_reset(4);
+    pulse_minimum_core_reset();
     ready_mode = READY_HIGH;
     #(5000.0);
     result_queue.delete();
