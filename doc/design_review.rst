@@ -150,9 +150,11 @@ DR13). The runs of that review are described in ``runs/lane-review.rst``.
        closes keeps it, and would run March C- unasked the next time ``mbist_mode`` is
        set.
      - low
-     - None yet. The start could be qualified with ``mbist_mode`` in the partition, or
-       the interface could say that the start is ignored only while the mode is set.
-     - No test. No run has shown the case.
+     - The TAP issues a start only while ``mbist_mode`` stays set, a TAP reset starts no
+       engine, and the partition registers ``mbist_start`` on the free-running branch.
+     - ``test=mbist``, which holds the sequences that reach the case: a TAP reset, and a
+       start written with ``mbist_mode`` low, each timed against a partition register
+       read.
    * - R1
      - The beat counter stops while the capture root gate is shut, so after an idle gap of
        4m + 2 beats channel 4w + 2 is stored as channel 4w.

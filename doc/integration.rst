@@ -133,11 +133,13 @@ owner's held read data. The figures come from ``LEVEL_clock_latency_CORNER.rpt``
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a two-flop synchronizer
-of its own clock. The pin must stay low for at least four cycles of that clock, and the
-first transfer on the domain's ports is allowed in the fourth cycle after the release
-(the first cycle whose rising edge is the fourth after the pin rises). What each reset
-clears and what the other domains then do is given in the interface manual (Resets).
+Each reset pin is asserted asynchronously and released through a two-flop synchronizer of
+its own clock. ``capture_rst_n`` and ``trst_n`` also reach two-flop synchronizers of
+``core_clk`` (``u_capture_live`` and ``u_tap_live``). The pin must stay low for at least
+the minimum length below, and the first transfer on the domain's ports is allowed in the
+fourth cycle after the release (the first cycle whose rising edge is the fourth after the
+pin rises). What each reset clears and what the other domains then do is given in the
+interface manual (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +150,7 @@ clears and what the other domains then do is given in the interface manual (Rese
      - First legal transfer
    * - ``core_rst_n``
      - ``core_clk``
-     - 4 cycles (38.84 ns)
+     - the longer of 4 cycles and 2 ``ring_clk`` cycles (80 ns)
      - the result stream from the fourth cycle
    * - ``capture_rst_n``
      - ``capture_clk``
@@ -163,8 +165,12 @@ clears and what the other domains then do is given in the interface manual (Rese
      - 4 cycles (160 ns)
      - ``tms`` and ``tdi`` sampled in the fourth cycle
 
+``trst_n`` must be asserted at power-up with the other resets, and held low while the TAP
+is unused.
+
 The trigger is asynchronous but must rise while beat 1 or 2 of a sample period is on the
-capture bus and stay high for at least 8 ``capture_clk`` cycles.
+capture bus, stay high for at least 8 ``capture_clk`` cycles, and low for at least 2
+``capture_clk`` cycles between rises.
 
 Port budgets
 ------------
@@ -336,9 +342,11 @@ holds 387 flops, so a full load takes 387 shift cycles.
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001.
-Data registers shift least significant bit first, and unlisted codes select
-``BYPASS``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001. Data
+registers shift least significant bit first, and unlisted codes select ``BYPASS``. Only
+``trst_n`` and Test-Logic-Reset clear ``MBIST_CTRL``, and ``core_rst_n`` leaves
+``mbist_mode`` as the TAP holds it. A power-up value with ``mbist_mode`` set would keep
+every macro in BIST, and no result would ever leave.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +376,9 @@ Memory BIST runs March C- on every macro at core speed, with ``core_clk`` at 9.7
 
 1. Load ``MBIST_CTRL`` and update it with 0b01 (``mbist_mode`` set).
 2. Wait at least 8 ``tck`` cycles.
-3. Update ``MBIST_CTRL`` with 0b11 to start every engine.
+3. Update ``MBIST_CTRL`` with 0b11 to start every engine. A start is issued only while
+   ``mbist_mode`` is already 1, so one written with ``mbist_mode`` low, or with bit 0
+   cleared by the same update, is ignored and leaves the done bits as they were.
 4. Load ``MBIST_STATUS`` and capture it until bits 4:0 are all 1.
 5. Compare the five signatures with the table below.
 6. Update ``MBIST_CTRL`` with 0b00. The macros return to functional use 8 ``tck``

@@ -190,7 +190,10 @@ occupy the west third, bank 1's the east third, and every other pin the middle t
      - 1 each
      - in
      - each
-     - clocks from the top's gated core and capture branches and the ring clock
+     - clocks from the top's gated core and capture branches and the ring clock.
+       ``core_clk`` may stop while no pass, drain, register access or BIST needs it. The
+       partition needs one ``capture_clk`` edge after the edge that samples its last
+       ``capture_wen``.
    * - ``core_rst_n``, ``capture_rst_n``, ``ring_rst_n``
      - 1 each
      - in
@@ -220,22 +223,25 @@ occupy the west third, bank 1's the east third, and every other pin the middle t
      - 1
      - in
      - core
-     - high from at least 4 cycles before the first slot of a pass until the cycle after its last slot strobe
+     - high from at least 4 cycles before the first slot of a pass through the cycle after
+       its last slot strobe
    * - ``pixel_x``
      - 16
      - in
      - core
-     - lateral pixel position, signed, 6 fraction bits, unit ``u``
+     - lateral pixel position, signed, 6 fraction bits, unit ``u``, taken only with
+       ``pixel_valid``
    * - ``pixel_z``
      - 16
      - in
      - core
-     - pixel depth, signed, 6 fraction bits, unit ``u``
+     - pixel depth, signed, 6 fraction bits, unit ``u``, taken only with ``pixel_valid``
    * - ``pixel_tx_delay``
      - 18
      - in
      - core
-     - transmit delay less the delay offset, signed, 6 fraction bits, in samples
+     - transmit delay less the delay offset, signed, 6 fraction bits, in samples, taken
+       only with ``pixel_valid``
    * - ``pixel_armed``
      - 1
      - in
@@ -245,7 +251,8 @@ occupy the west third, bank 1's the east third, and every other pin the middle t
      - 1
      - in
      - core
-     - this partition takes part in the pass
+     - this partition takes part in the pass. While low, no slot is taken and
+       ``psum_valid`` stays low
    * - ``psum_valid``
      - 1
      - out
@@ -390,7 +397,9 @@ Result word
      - pixel index, 0 to 2047
    * - 43
      - ``dropped``
-     - a trigger was dropped during this ensemble
+     - a trigger drop reached the core before the ensemble's last pass started. A drop
+       while the last pass of an ensemble is in flight, or while a pass in flight closes
+       an ensemble because ``arm`` rose, marks no ensemble, and each ensemble starts clear
    * - 47:44
      - ``magnitude``
      - bit length of the larger component of R1, divided by four
@@ -423,12 +432,12 @@ previous one has returned, so at most one frame is in the ring.
    * - 6
      - status, sent as 0 by the host
 
-Each node stores a frame whole. A node that receives hop count 0 performs the access,
-then sends the frame on with hop count 255, the read data (or the written data) in
-bytes 2 to 5 and the status byte set. A node that receives any other count below 255
-sends the frame on with the count less one. A served frame passes unchanged. A frame
-leaves a node no earlier than one ``ring_clk`` cycle after its last byte arrived, and
-its seven bytes leave in seven consecutive cycles.
+Each node stores a frame whole. A node that receives hop count 0 performs the access, then
+sends the frame on with hop count 255, the status byte set and in bytes 2 to 5 the read
+data, or for a write the frame's data unchanged. A node that receives any other count
+below 255 sends the frame on with the count less one. A served frame passes unchanged. A
+frame leaves a node no earlier than one ``ring_clk`` cycle after its last byte arrived,
+and its seven bytes leave in seven consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +497,7 @@ are ignored by a write.
      - ``ID``
      - bits 31:16 0x5646, bits 15:8 node type 0 (top), bits 7:0 ``LANES``
      - 32
-     - 0x5646_0001
+     - 0x5646_0000 + ``LANES``
      - read only
      - core
      - ignored, served
@@ -503,7 +512,7 @@ are ignored by a write.
    * - 0x02
      - ``STATUS``
      - bit 0 armed, bit 1 pass running, bit 2 bank busy, bit 3 last write refused,
-       bits 15:8 emission index in the ensemble
+       bits 15:8 emission index in the ensemble, advanced when a pass ends
      - 12
      - 0
      - read only
@@ -575,7 +584,8 @@ are ignored by a write.
      - refused
    * - 0x0B
      - ``DROPPED``
-     - bits 15:0 dropped triggers since core reset, saturating
+     - bits 15:0 dropped triggers since core reset, saturating. ``DROPPED`` counts
+       triggers dropped while armed, and a trigger while disarmed is ignored
      - 16
      - 0
      - read only
@@ -618,7 +628,7 @@ Partition registers (hop count 1 to 4)
      - ``ID``
      - bits 31:16 0x5646, bits 15:8 node type 1 (partition), bits 7:0 ``LANES``
      - 32
-     - 0x5646_0101
+     - 0x5646_0100 + ``LANES``
      - read only
      - partition core
      - ignored, served
@@ -690,7 +700,7 @@ Instructions not listed select ``BYPASS``.
      - 32 bits, 0x1564_6001
    * - 0b1000
      - ``MBIST_CTRL``
-     - 2 bits: bit 0 ``mbist_mode``, bit 1 start; a start is issued at Update-DR when bit 1 is 1
+     - 2 bits, bit 0 ``mbist_mode`` and bit 1 start
    * - 0b1001
      - ``MBIST_STATUS``
      - 165 bits, captured: bits 4:0 done of the top and ``u_subaperture0`` to 3, then five
@@ -699,13 +709,17 @@ Instructions not listed select ``BYPASS``.
      - ``BYPASS``
      - 1 bit
 
-Data registers shift least significant bit first. Test-Logic-Reset clears ``MBIST_CTRL``, so ``mbist_mode`` falls. From a start until its
-synchronized done bit has been seen low, each done bit and its signature read as 0, so a
-poll never returns the previous run's result. ``MBIST_CTRL`` reads back its last
-update. Memory BIST runs only in ``mbist`` mode: set ``mbist_mode``, wait at least 8
-``tck`` cycles, issue start, poll ``MBIST_STATUS`` until all five done bits are 1.
-Clearing ``mbist_mode`` returns the macros to functional use after 8 ``tck`` cycles.
-Functional traffic during BIST is not allowed; the outcome is undefined.
+Data registers shift least significant bit first. ``MBIST_CTRL`` reads back its last
+update, and Test-Logic-Reset clears it, so ``mbist_mode`` falls. An Update-DR of
+``MBIST_CTRL`` issues a start only when it writes 0b11 while ``mbist_mode`` is already 1.
+A start while ``mbist_mode`` is low is ignored, and a TAP reset starts no engine. A start
+whose update clears bit 0 is ignored too. From a start until its synchronized done bit has
+been seen low, each done bit and its signature read as 0, so a poll never returns the
+previous run's result. An ignored start does not make them read as 0. Memory BIST runs
+only in ``mbist`` mode: set ``mbist_mode``, wait at least 8 ``tck`` cycles, issue start,
+poll ``MBIST_STATUS`` until all five done bits are 1. Clearing ``mbist_mode`` returns the
+macros to functional use after 8 ``tck`` cycles. Functional traffic during BIST is not
+allowed; the outcome is undefined.
 
 Scan chains
 -----------
@@ -736,14 +750,19 @@ its own clock at the top. The partitions take the released resets. In ``shift`` 
    * - ``core_rst_n``
      - sequencer, pass, pixel state pipeline, velocity unit, result FIFO and port,
        core registers of both levels, ``bank_busy``, BIST engines
-     - capture sees ``bank_busy`` fall and may open the next window; a ring access that
-       the core has already performed returns that access's outcome, and one not yet
-       performed is performed after the reset, on the reset values
-     - 4 ``core_clk`` cycles
+     - Capture sees ``bank_busy`` fall and may open the next window. A window open at the
+       reset completes, and its pass runs on the reset values with no results. A ring
+       access that the core has already performed returns that access's outcome, and one
+       not yet performed is performed after the reset, on the reset values.
+     - the longer of 4 ``core_clk`` cycles and 2 ``ring_clk`` cycles (80 ns)
    * - ``capture_rst_n``
      - capture unit, beat counter, window, ``SKIP``
-     - an open window is abandoned, so no window-full request is raised; a pass in
-       progress completes on the samples already stored
+     - An open window is abandoned, so no window-full request is raised, and a pass in
+       progress completes on the samples already stored. A window-full request still
+       pending may or may not start a pass. A ``SKIP`` access already performed returns
+       that access's outcome, and one not yet performed is performed after the reset, on
+       the reset values. The reset adds nothing to ``DROPPED`` and marks no result, and a
+       drop in the last few ``core_clk`` cycles before it may go uncounted.
      - 4 ``capture_clk`` cycles
    * - ``ring_rst_n``
      - ring nodes of both levels, including a frame in flight
@@ -751,9 +770,16 @@ its own clock at the top. The partitions take the released resets. In ``shift`` 
        no register changes because of the ring reset
      - 4 ``ring_clk`` cycles
    * - ``trst_n``
-     - TAP state machine, instruction and ``MBIST_CTRL``
+     - TAP state machine, instruction and ``MBIST_CTRL``, which no other reset clears.
+       ``trst_n`` must be asserted at power-up with the other resets, and held low while
+       the TAP is unused.
      - ``mbist_mode`` falls in the core domain
      - 4 ``tck`` cycles
+
+The core reset must outlast the ring node's release of its request, which can come up to
+two ``ring_clk`` cycles after the node first samples the acknowledge. A shorter reset can
+clear the core's side of a handshake whose request is still high, and a write that the
+node returns as refused is then performed after the reset.
 
 While a domain is in reset its ports accept no transfer: ``result_valid`` is low during
 core reset, capture beats are ignored during capture reset, and ring bytes are ignored
@@ -772,9 +798,10 @@ idle cycles with ``capture_valid`` low do not change the count, whether or not a
 is open.
 
 The trigger is asynchronous but must rise while beat 1 or beat 2 of a sample period is on
-the bus, and stay high for at least 8 ``capture_clk`` cycles. Its synchronizer then
-resolves either one or two edges before beat 3, and in both cases the window opens at the
-next beat 0. The window skips ``SKIP`` whole sample periods and then stores 256.
+the bus, stay high for at least 8 ``capture_clk`` cycles, and low for at least 2
+``capture_clk`` cycles between rises. Its synchronizer then resolves either one or two
+edges before beat 3, and in both cases the window opens at the next beat 0. The window
+skips ``SKIP`` whole sample periods and then stores 256.
 
 Meeting requests
 ----------------
@@ -791,10 +818,8 @@ Meeting requests
      - reads are served; writes to beamforming registers and ``SKIP`` are refused with
        status bit 1; writes to ``CONTROL`` are served
    * - trigger during a window or a pass, or while ``bank_busy`` is high
-     - the trigger is dropped and ``DROPPED`` counts it. The results of the current
-       ensemble carry the ``dropped`` bit when the drop comes before its last pass
-       starts. A later drop marks no result of that ensemble, and the next ensemble's
-       results are clear
+     - the trigger is dropped, ``DROPPED`` counts it, and the results of the ensemble
+       may carry the ``dropped`` bit (see Result word)
    * - ``result_ready`` low at the end of an ensemble
      - the sequencer stops issuing pixels while the FIFO cannot take every pixel in flight;
        no result is lost or repeated, and the next window waits for the pass to end

@@ -334,15 +334,26 @@ periods. On beat ``k`` of sample period ``n`` it writes, for each partition ``s`
 beats (25.6 us at 40 MHz), plus ``4 * SKIP`` beats before it.
 
 At the end of the window the capture unit raises a window-full request level, which the
-core takes through a synchronizer. The core accepts it by setting ``bank_busy``; capture
-drops the request when it sees ``bank_busy``. A trigger rise that is not taken (during a
-window, while ``bank_busy`` is high, or while the request is pending) is dropped: a pulse
-crosses to the core, which counts it in ``DROPPED`` and sets the ensemble's ``dropped``
-flag. The flag is copied into the results when the last pass of the ensemble starts, and
-cleared when the first emission of the next ensemble is accepted.
+core takes through a synchronizer. The core accepts it by setting ``bank_busy``, and
+capture drops the request when it sees ``bank_busy``.
 
-Setting ``CONTROL.arm`` starts a new ensemble, so the emission index returns to 0. The
-index also returns to 0 after the last emission of an ensemble.
+While armed, a trigger rise that is not taken (during a window, while the window-full
+request is pending or ``bank_busy`` is high, or while a start is pending) is dropped. The
+drop crosses to the core as a toggle, and the core counts it in ``DROPPED``. A rise in the
+first two ``capture_clk`` cycles after the synchronized arm has risen raced the arm, and
+it is neither taken nor counted. A trigger that races the end of a pass may still be
+counted.
+
+A drop that reaches the core before the ensemble's last pass starts marks every result of
+that ensemble (the ``dropped`` bit). A drop while the last pass of an ensemble is in
+flight, or while a pass in flight closes an ensemble because ``arm`` rose, marks no
+ensemble. Each ensemble starts clear.
+
+Setting ``CONTROL.arm`` starts a new ensemble, so the emission index returns to 0. Only a
+change of ``arm`` from 0 to 1 does so. A write of 1 while armed, and a disarm, keep the
+index. A rise during a pass takes effect when that pass ends. The pass in flight
+completes, its results leave if it was the ensemble's last pass, and the index is 0
+afterwards. The index also returns to 0 after the last emission of an ensemble.
 
 Beamforming pass
 ~~~~~~~~~~~~~~~~
@@ -444,37 +455,50 @@ Clocks, resets and gating
 The four clocks are mutually asynchronous. Crossings use only two-flop synchronizers
 (``vfb_sync``) for levels and toggles, the window-full request against ``bank_busy``, the
 request and acknowledge of register access, and data held stable under a synchronized
-qualifier (ring address and data, BIST signatures).
+qualifier (ring address and data, BIST signatures). Besides the synchronizer of its own
+clock, each of ``capture_rst_n`` and ``trst_n`` has a two-flop reset synchronizer of
+``core_clk`` (``u_capture_live`` and ``u_tap_live`` in ``vfb_top``), released two
+``core_clk`` edges after the pin. Through them the core follows the toggles that those
+resets clear, so a capture or TAP reset makes no event in the core.
 
 Each level has root clock gates (``vfb_clock_gate``) for its core and capture domains. At
 the top, a free-running branch ahead of each gate clocks the reset, trigger and handshake
 synchronizers, the gate-enable registers, the beat counter with its registered valid, and
-the result FIFO's read side with the output registers. The top core gate opens for an
-armed window or pass in progress, a pipeline not drained, a non-empty FIFO, a handshake not
-idle (including any partition's ``ring_pending``), ``mbist_mode`` and ``test_mode``. The
-top capture gate opens for a window in progress or about to start and ``test_mode``. The
-partition core gate opens for ``subaperture_enable`` with ``pixel_pass``, a pipeline not
-drained, a register access in progress, ``mbist_mode`` and ``test_mode``; its capture gate
-for ``capture_wen`` and the registered write and ``test_mode``. Registers with load enables
+the result FIFO's read side with the output registers. In the partition, the free-running
+branch clocks the register handshake and the registers of ``subaperture_enable``,
+``pixel_pass``, ``pixel_armed``, ``mbist_mode``, ``pixel_valid`` and ``mbist_start``, so
+``pixel_valid`` and ``mbist_start`` are each taken for exactly one cycle whether or not
+the partition's gate is open. The top core gate opens for an armed window or pass in
+progress, a pipeline not drained, a non-empty FIFO, a handshake not idle (including any
+partition's ``ring_pending``), ``mbist_mode`` and ``test_mode``. The top capture gate
+opens for a window in progress or about to start and ``test_mode``. The partition core
+gate opens for ``subaperture_enable`` with ``pixel_pass``, a pipeline not drained, a
+register access in progress, ``mbist_mode`` and ``test_mode``; its capture gate for
+``capture_wen`` and the registered write and ``test_mode``. Registers with load enables
 are gated by cells inferred at synthesis.
 
-The sequencer drops ``pixel_pass`` in the cycle after the last slot strobe of a pass, so the
-partition's pipeline keeps its clock by itself. Every issued channel holds the gate open for
-18 more edges at either lane count, so after the last channel of a pass the gate stays
-open up to the edge that clears ``psum_valid`` again, one cycle after the last partial sum
-has left. Assertions in the partition check that the gate never closes while a slot taken
-at its pins has not yet left, and that the drain count is zero once no slot is in flight.
+The sequencer holds ``pixel_pass`` high for a pass through the cycle after its last slot
+strobe, and the partition's pipeline then keeps its clock by itself. Every issued channel
+holds the gate open for 18 more edges at either lane count, so after the last channel of a
+pass the gate stays open up to the edge that clears ``psum_valid`` again, one cycle after
+the last partial sum has left. Assertions in the partition check that the gate never
+closes while a slot taken at its pins has not yet left, and that the drain count is zero
+once no slot is in flight.
 
-The flow builds both levels' clock trees with ``sg13g2_buf_16`` only. Leaves hold at most
-eight registers within 60 um, clock gates and macro pins are clustered in fours within
-100 um, repeaters stand every 300 um, and a tree driver with more than eight loads is
-split after the tree is built, so that every sink below it gains the same stage. The
-top's tree allows for the partitions' insertion delay from their timing views, so a
-partition's clock pin is reached earlier than the top's registers by about that delay.
-The top's root gates are placed at the mean position of their loads before the tree is
-built, because the tree's root buffer stands there and a size-1 gate cannot drive a long
-wire to it. The core root gate therefore sits about 600 um south of the die centre,
-which the plan named for it. The latencies that result are in the run records.
+Both levels' clock trees are built of ``sg13g2_buf_16``, except that in the partition the
+tree roots, and the buffer beside each clock gate with more than one load, are
+``sg13g2_buf_8``, a lighter load for the size-1 gates. At the top, the port registers' own
+branches, added after the tree, use ``sg13g2_buf_8`` taps and ``sg13g2_buf_2`` delay
+stages. Leaves hold at most eight registers within 60 um, clock gates and macro pins are
+clustered in fours within 100 um, repeaters stand every 300 um, and a tree driver with
+more than eight loads is split after the tree is built, so that every sink below it gains
+the same stage. The top's tree allows for the partitions' insertion delay from their
+timing views, so a partition's clock pin is reached earlier than the top's registers by
+about that delay. The top's root gates are placed at the mean position of their loads
+before the tree is built, because the tree's root buffer stands there and a size-1 gate
+cannot drive a long wire to it. The core root gate therefore sits about 600 um south of
+the die centre, which the plan named for it. The latencies that result are in the run
+records.
 
 A designed top tree is selected by ``VFB_CLOCK_DESIGN = 1``. The core and capture
 clocks then run up spines of buffers, one every 300 um, to root gates at the die centre,
