@@ -32,12 +32,16 @@ module vfb_sequencer #(
   output logic [15:0] pixel_x,
   output logic [15:0] pixel_z,
   output logic [17:0] pixel_tx_delay,
-  output logic        take
+  output logic        take,
+  output logic        closing
 );
 
   localparam int PHASE_WIDTH = $clog2(SLOT);
   localparam int IN_FLIGHT = (PARTITION_LATENCY + RESULT_LATENCY) / SLOT + 2;
   localparam int COUNT_WIDTH = $clog2(IN_FLIGHT + 1);
+  // core cycles after bank_busy falls within which a drop judged against capture's
+  // synchronized bank_busy can still arrive
+  localparam int CLOSING_CYCLES = 16;
 
   logic [PHASE_WIDTH-1:0]       phase;
   logic                         slot_end;
@@ -58,7 +62,7 @@ module vfb_sequencer #(
   logic                         restart_now;
   logic [7:0]                   next_emission;
   logic                         next_last;
-  logic                         closing;
+  logic [4:0]                   closing_count;
   logic                         dropped_flag;
 
   logic [4:0]         column;
@@ -159,23 +163,33 @@ module vfb_sequencer #(
   // dropped flag of the ensemble
   // A drop marks the ensemble whose last pass has not started yet. Drops that arrive while
   // a pass closes an ensemble, by its length or by a new arm, mark none, and the next
-  // ensemble starts clear.
+  // ensemble starts clear. Capture judges a trigger against its own copy of bank_busy, so
+  // the closing pass keeps discarding drops for CLOSING_CYCLES after bank_busy falls. The
+  // next ensemble's first possible drop comes at least twelve capture cycles after that
+  // fall: its first trigger is taken two cycles after capture sees it, and the next rise
+  // follows at least ten cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= 1'b0;
+      closing_count <= '0;
       dropped_flag <= 1'b0;
       result_dropped <= 1'b0;
     end else begin
+      if (bank_busy)
+        closing_count <= 5'(CLOSING_CYCLES);
+      else if (closing_count != '0)
+        closing_count <= closing_count - 5'd1;
+
       if (pass_start)
         closing <= next_last;
       else if (arm_rise && bank_busy)
         closing <= 1'b1;
-      else if (!bank_busy)
+      else if (!bank_busy && closing_count == '0)
         closing <= 1'b0;
 
       if (restart_now || pass_start && next_last)
         dropped_flag <= 1'b0;
-      else if (trigger_dropped && !(bank_busy && closing))
+      else if (trigger_dropped && !closing)
         dropped_flag <= 1'b1;
 
       if (pass_start && next_last)

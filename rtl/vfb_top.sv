@@ -107,6 +107,7 @@ module vfb_top (
   logic        first_emission;
   logic        last_emission;
   logic        result_dropped;
+  logic        ensemble_closing;
   logic [7:0]  emission;
   logic        pixel_valid;
   logic        pixel_pass;
@@ -242,7 +243,8 @@ module vfb_top (
   // The bist_enable term keeps the clock running for the edge at which the engine hands
   // the macros back after mbist_mode falls.
   assign core_gate_request = bank_busy || pass_running || window_full_sync
-                          || dropped_change || fifo_not_empty || core_port_busy
+                          || ensemble_closing || dropped_change || fifo_not_empty
+                          || core_port_busy
                           || |pending_sync || mbist_mode_sync || mbist_mode_q
                           || start_change || mbist_start_q || bist_enable
                           || !toggles_primed;
@@ -444,7 +446,8 @@ module vfb_top (
     .pixel_x        (pixel_x),
     .pixel_z        (pixel_z),
     .pixel_tx_delay (pixel_tx_delay),
-    .take           (take)
+    .take           (take),
+    .closing        (ensemble_closing)
   );
 
   assign pixel_done = last_emission ? fifo_write : state_written;
