@@ -1543,6 +1543,32 @@ module vfb_tb;
     check_no_more_results(2000.0);
   endtask
 
+  // A drop in an ensemble's first window marks its results. A drop in its last pass marks
+  // no ensemble. The first result shows that the last pass has started, and that pass runs
+  // for well over a microsecond after it.
+  task automatic arming_drop_ensembles;
+    int taken_before;
+    phase = "triggers in the first window and in the last pass of an ensemble";
+    fork
+      play_script(1);
+      begin
+        wait (emissions_played == 0 && window_sample >= 100);
+        stray_trigger_at(20.0, 8);
+        triggers_dropped++;
+        dropped_ensemble[expect_pointer / case_pixels] = 1;
+
+        wait (emissions_played == emission_total);
+        taken_before = results_taken;
+        wait (results_taken > taken_before);
+        stray_trigger_at(20.0, 8);
+        triggers_dropped++;
+      end
+    join
+
+    phase = "ensemble after a marked one";
+    play_script(1);
+  endtask
+
   task automatic test_trigger;
     phase = "trigger placement";
     placement_sweep = 1;
@@ -1550,6 +1576,7 @@ module vfb_tb;
     play_script(1);
     play_script(1);
     if (placement_next < 6) fail("fewer than six trigger placements were used");
+    arming_drop_ensembles();
     check_counters(triggers_dropped);
     check_no_more_results(2000.0);
   endtask
@@ -1788,6 +1815,85 @@ module vfb_tb;
     ring_gap_mode = 1;
   endtask
 
+  // One trigger in beat 1 or 2, rising lead ns after the first byte of the frame that sets
+  // CONTROL.arm, so the frame starts at the first ring edge that allows that. After the
+  // disarm a SKIP write is refused only if the trigger opened a window.
+  task automatic arming_race_attempt(input realtime lead, output bit taken);
+    realtime beat_one;
+    realtime frame_edge;
+    realtime rise;
+    realtime offset;
+    logic [7:0] reply [7];
+    bit returned;
+    logic [31:0] data;
+
+    // frame start
+    do @(posedge capture_clk); while (beat != 1);
+    beat_one = $realtime;
+    @(posedge ring_clk);
+    frame_edge = $realtime;
+    do begin
+      frame_edge += RING_PERIOD;
+      rise = frame_edge + RING_DRIVE + lead;
+      offset = rise - beat_one - 4.0 * CAPTURE_PERIOD * $floor((rise - beat_one) / (4.0 * CAPTURE_PERIOD));
+    end while (offset < 3.0 || offset > 47.0);
+
+    // arm and trigger
+    #(frame_edge - 5.0 - $realtime);
+    fork
+      ring_write(0, TOP_CONTROL, 32'h1);
+      begin
+        #(rise - $realtime);
+        trigger = 1'b1;
+        #(8.0 * CAPTURE_PERIOD);
+        trigger = 1'b0;
+      end
+    join
+
+    // outcome
+    ring_read(0, TOP_DROPPED, data);
+    if (data != 32'(triggers_dropped))
+      fail($sformatf("DROPPED %0d after a trigger %0.1f ns after the first byte of the arm, expected %0d",
+                     data, lead, triggers_dropped));
+    ring_write(0, TOP_CONTROL, 32'h0);
+    ring_frame(0, {1'b1, TOP_SKIP}, shadow[0][TOP_SKIP], reply, returned);
+    if (!returned || reply[0] != 8'hFF || reply[6][2] != 1'b0 || reply[6][0] != 1'b1)
+      fail($sformatf("write of SKIP after a disarm: reply %s", reply_text(reply)));
+    taken = reply[6][1];
+  endtask
+
+  // Each trigger comes 12.5 ns later against the arm than the one before, from before the
+  // capture unit sees the arm up to the first trigger it takes. A trigger that rises within
+  // 25 ns after the arm leaves the core meets the first two cycles of the synchronized arm,
+  // and that moment moves by less than a core cycle against the frame. The trigger before
+  // the first taken one therefore raced the arm, and it must be neither taken nor counted.
+  task automatic arming_race_sweep;
+    logic [31:0] data;
+    realtime lead;
+    bit taken;
+    int attempts;
+    phase = "triggers racing the arm";
+    ring_write(0, TOP_CONTROL, 32'h0);
+    do ring_read(0, TOP_STATUS, data); while (data[2:0] != 3'b000);
+    lead = 275.0;
+    attempts = 0;
+    do begin
+      arming_race_attempt(lead, taken);
+      attempts++;
+      lead += 12.5;
+      if (!taken && attempts == 20) fail("none of 20 triggers after the arm was taken");
+    end while (!taken);
+    if (attempts == 1) fail("the first trigger was taken, so none raced the arm");
+
+    // window and pass of the taken trigger
+    phase = "trigger taken after the arm";
+    #(real'(4 * (256 + device_skip)) * CAPTURE_PERIOD + pass_ns());
+    ring_read(0, TOP_STATUS, data);
+    if (data[15:0] != 16'h0100)
+      fail($sformatf("STATUS %h after the window of the trigger taken after the arm, expected one emission", data));
+    ring_write(0, TOP_CONTROL, 32'h1);
+  endtask
+
   task automatic test_stall;
     int open_lengths [PHASE_READS];
     int idle_lengths [PHASE_READS];
@@ -1831,8 +1937,43 @@ module vfb_tb;
     phase = "trigger after a long idle period";
     #(50000.0);
     play_script(1);
+    arming_race_sweep();
     check_counters(0);
     check_no_more_results(2000.0);
+  endtask
+
+  // CONTROL.arm falls during a window and rises again in the pass that follows, which is not
+  // the ensemble's last, so the emission index must be 0 after that pass. A ring access
+  // takes most of a pass of 32 pixels, so the write starts as the window ends and must
+  // return before the pass can have ended.
+  task automatic arming_rearm_in_pass;
+    logic [31:0] data;
+    phase = "arm set again during the first pass of an ensemble";
+    fork
+      run_emission(1);
+      begin
+        wait (window_sample >= 128);
+        ring_write(0, TOP_CONTROL, 32'h0);
+      end
+    join
+    ring_write(0, TOP_CONTROL, 32'h1);
+    if ($realtime > window_end_time + pass_ns()) fail("the write to CONTROL returned after the pass");
+    do ring_read(0, TOP_STATUS, data); while (data[2:1] != 2'b00);
+    if (data[15:8] != 8'h00 || data[0] != 1'b1)
+      fail($sformatf("STATUS %h after a pass in which CONTROL.arm rose, expected emission index 0", data));
+    if (result_queue.size() != 0) fail("a result left after the pass in which CONTROL.arm rose");
+
+    // a whole new ensemble, whose last pass sees another arm
+    phase = "ensemble after the arm, with the arm set again during its last pass";
+    fork
+      play_script(1);
+      begin
+        wait (emissions_played == emission_total - 1 && window_sample >= 128);
+        ring_write(0, TOP_CONTROL, 32'h0);
+        wait (emissions_played == emission_total);
+        ring_write(0, TOP_CONTROL, 32'h1);
+      end
+    join
   endtask
 
   task automatic test_beats;
@@ -1842,6 +1983,8 @@ module vfb_tb;
     play_script(1);
     for (int i = 0; i < 4; i++)
       if (gaps_sent[i] == 0) fail($sformatf("no gap of length %0d modulo 4 was sent", i));
+    gap_mode = 0;
+    arming_rearm_in_pass();
     check_counters(0);
     check_no_more_results(2000.0);
   endtask
