@@ -1441,8 +1441,57 @@ module vfb_tb;
     check_no_more_results(2000.0);
   endtask
 
+  // MBIST_STATUS after a sequence that starts no engine: every done bit still set and every
+  // signature that of the last run
+  task automatic crossing_check_bist_held(input string after);
+    logic [255:0] data_out;
+    load_instruction(IR_MBIST_STATUS);
+    shift_dr(165, '0, data_out);
+    if (data_out[4:0] != 5'b11111)
+      fail($sformatf("done bits %b after %s, expected 11111", data_out[4:0], after));
+    for (int i = 0; i < 5; i++) begin
+      if (data_out[5 + 32*i +: 32] != mbist_words[i])
+        fail($sformatf("signature %0d is %h after %s, expected %h", i, data_out[5 + 32*i +: 32], after, mbist_words[i]));
+    end
+  endtask
+
+  // A read of partition 2 from an aligned ring edge, with trst_n low for 4 tck cycles from
+  // offset ns after that edge. From 1439 to 1448 ns the start that a cleared toggle would
+  // send reaches the partition on the last edge of its gated clock for the read.
+  task automatic crossing_read_tap_reset(input realtime offset);
+    realtime start;
+    start = next_aligned_edge();
+    #(start - 1.0 - $realtime);
+    fork
+      ring_read_expect(3, PART_DEMOD, shadow[3][PART_DEMOD]);
+      begin
+        #(1.0 + offset);
+        trst_n = 1'b0;
+        #(4.0 * TCK_PERIOD);
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // an update of MBIST_CTRL that starts its scan cycles tck edges into a read of partition 2
+  task automatic crossing_update_during_read(input logic [1:0] value, input logic [1:0] previous,
+                                             input int cycles);
+    logic [255:0] data_out;
+    load_instruction(IR_MBIST_CTRL);
+    fork
+      ring_read_expect(3, PART_DEMOD, shadow[3][PART_DEMOD]);
+      begin
+        repeat (cycles) @(posedge tck);
+        shift_dr(2, {254'h0, value}, data_out);
+      end
+    join
+    if (data_out[1:0] != previous)
+      fail($sformatf("MBIST_CTRL read back %b, expected the last update %b", data_out[1:0], previous));
+  endtask
+
   task automatic test_mbist;
     logic [255:0] data_out;
+    realtime reset_offsets [3] = '{1440.0, 1443.5, 1447.0};
     phase = "tap";
     load_words("tests/cases/mbist.hex", 5);
     $readmemh("tests/cases/mbist.hex", mbist_words);
@@ -1491,6 +1540,27 @@ module vfb_tb;
     tap_idle(10);
     mbist_run();
     mbist_run();
+
+    // tap reset after an odd number of starts
+    phase = "tap reset during a partition read after an odd number of starts";
+    foreach (reset_offsets[i]) begin
+      mbist_run();
+      mbist_control(2'b00, 2'b01);
+      crossing_read_tap_reset(reset_offsets[i]);
+      tap_reset_logic();
+      mbist_control(2'b01, 2'b00);
+      tap_idle(20);
+      crossing_check_bist_held($sformatf("a tap reset %0.1f ns into a partition read", reset_offsets[i]));
+    end
+
+    // start with mbist_mode low
+    phase = "start with mbist_mode low during a partition read";
+    mbist_control(2'b00, 2'b01);
+    for (int cycles = 25; cycles < 33; cycles++)
+      crossing_update_during_read(2'b10, (cycles == 25) ? 2'b00 : 2'b10, cycles);
+    mbist_control(2'b01, 2'b10);
+    tap_idle(20);
+    crossing_check_bist_held("starts with mbist_mode low");
 
     // leave mbist mode
     mbist_control(2'b00, 2'b01);
@@ -1573,6 +1643,7 @@ module vfb_tb;
   endtask
 
   task automatic test_reset_capture;
+    logic [31:0] data;
     phase = "script with capture resets";
     play_script(0);
     if (capture_resets < 3) fail("the capture resets were not all applied");
@@ -1580,6 +1651,75 @@ module vfb_tb;
     ring_read_expect(0, TOP_SKIP, 32'h0);
     check_counters(0);
     check_no_more_results(2000.0);
+
+    // one drop, so that the capture unit's toggle is set
+    phase = "trigger dropped in a window";
+    fork
+      run_emission(0);
+      begin
+        wait (window_sample >= 64);
+        stray_trigger();
+      end
+    join
+    ring_write(0, TOP_CONTROL, 32'h0);
+    do ring_read(0, TOP_STATUS, data); while (data[2:0] != 3'b000);
+    ring_read_expect(0, TOP_DROPPED, 32'h1);
+
+    // capture resets after an odd number of drops
+    phase = "capture reset while idle after an odd number of drops";
+    pulse_capture_reset(4);
+    wait_core(20);
+    ring_read_expect(0, TOP_DROPPED, 32'h1);
+
+    phase = "capture reset between the emissions of an ensemble after an odd number of drops";
+    ring_write(0, TOP_CONTROL, 32'h1);
+    fork
+      play_script(1);
+      begin
+        wait (emissions_played == 0);
+        wait (emissions_played == 1);
+        #(400.0);
+        pulse_capture_reset(4);
+      end
+    join
+    check_counters(1);
+    check_no_more_results(2000.0);
+  endtask
+
+  // One pass with partition 2 left out and a read of it during the pass. The read starts on
+  // the first ring edge whose count of core edges from the window's last beat is congruent
+  // to attempt modulo a slot, and the window moves by a few capture cycles from one attempt
+  // to the next, so the reads of a sweep end in different cycles of the slot. Partition 2 is
+  // then enabled while idle and read again, which opens its gate with no slot issued.
+  task automatic crossing_left_out_pass(input int attempt);
+    logic [31:0] data;
+    realtime last_beat;
+    realtime start;
+    int edges;
+    ring_write(0, TOP_APERTURE, 32'hB);
+    gap_left = (attempt * 3) % 7;
+    ring_write(0, TOP_CONTROL, 32'h1);
+    fork
+      run_emission(0);
+      begin
+        wait (window_sample >= 0);
+        wait (emission_done);
+        last_beat = window_end_time - CAPTURE_DRIVE;
+        start = ring_phase + RING_PERIOD * $ceil((last_beat + 300.0 - ring_phase) / RING_PERIOD);
+        forever begin
+          edges = int'($floor((start - core_phase) / core_period))
+                  - int'($floor((last_beat - core_phase) / core_period));
+          if (edges % (8 / lanes) == attempt % (8 / lanes)) break;
+          start += RING_PERIOD;
+        end
+        #(start - 1.0 - $realtime);
+        ring_read_expect(3, PART_DEMOD, shadow[3][PART_DEMOD]);
+      end
+    join
+    ring_write(0, TOP_CONTROL, 32'h0);
+    do ring_read(0, TOP_STATUS, data); while (data[2:0] != 3'b000);
+    ring_write(0, TOP_APERTURE, 32'hF);
+    ring_read_expect(3, PART_DEMOD, shadow[3][PART_DEMOD]);
   endtask
 
   task automatic test_ring;
@@ -1646,6 +1786,16 @@ module vfb_tb;
 
     refusal_edge();
     disarmed_window_access();
+    check_no_more_results(1000.0);
+
+    // partition 2 left out of passes during which it is read
+    phase = "reads of a partition left out of the pass";
+    ring_gap_mode = 0;
+    ring_write(0, TOP_ENSEMBLE, 32'd2);
+    ring_write(0, TOP_REGION, 32'd2);
+    for (int attempt = 0; attempt < 16; attempt++)
+      crossing_left_out_pass(attempt);
+    ring_gap_mode = 1;
     check_no_more_results(1000.0);
   endtask
 
