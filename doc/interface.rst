@@ -399,7 +399,8 @@ Result word
      - ``dropped``
      - a trigger drop reached the core before the ensemble's last pass started. A drop
        while the last pass of an ensemble is in flight, or while a pass in flight closes
-       an ensemble because ``arm`` rose, marks no ensemble, and each ensemble starts clear
+       an ensemble because ``arm`` rose, marks no ensemble, even when the trigger races
+       the end of that pass, and each ensemble starts clear
    * - 47:44
      - ``magnitude``
      - bit length of the larger component of R1, divided by four

@@ -347,7 +347,13 @@ counted.
 A drop that reaches the core before the ensemble's last pass starts marks every result of
 that ensemble (the ``dropped`` bit). A drop while the last pass of an ensemble is in
 flight, or while a pass in flight closes an ensemble because ``arm`` rose, marks no
-ensemble. Each ensemble starts clear.
+ensemble. Capture judges a trigger against its synchronized copy of ``bank_busy``, so its
+drop can reach the core up to about 13 core cycles after ``bank_busy`` has fallen. The
+sequencer therefore discards drops for 16 core cycles after a closing pass releases the
+banks, and keeps the core gate open for that time. The next ensemble's first drop cannot
+come sooner than 12 capture cycles after the release (its first trigger is taken two
+cycles after capture sees ``bank_busy`` low, and the next rise follows at least 10 cycles
+later). Each ensemble starts clear.
 
 Setting ``CONTROL.arm`` starts a new ensemble, so the emission index returns to 0. Only a
 change of ``arm`` from 0 to 1 does so. A write of 1 while armed, and a disarm, keep the
