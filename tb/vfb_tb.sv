@@ -1639,6 +1639,128 @@ module vfb_tb;
     play_script(1);
   endtask
 
+  // The rise is placed in beat 2 when it comes in the first half of its capture cycle and
+  // in beat 1 otherwise, so it keeps clear of beats 0 and 3. Idle capture cycles shift the
+  // beats into place, so the call must come at least five capture cycles before the rise.
+  task automatic closing_trigger_at(input realtime rise, input int hold);
+    realtime clock_edge;
+    realtime position;
+    int cycle;
+    int target;
+    @(posedge capture_clk);
+    clock_edge = $realtime;
+    #(1.0);
+    if (rise < clock_edge + 5.0 * CAPTURE_PERIOD) fail("trigger placed too late to shift the beats");
+
+    // a rise on a capture edge would race the synchronizer in simulation
+    position = rise - clock_edge - CAPTURE_PERIOD * $floor((rise - clock_edge) / CAPTURE_PERIOD);
+    if (position < 0.1 || position > CAPTURE_PERIOD - 0.1) rise += 0.2;
+
+    // beats
+    cycle = int'($floor((rise - clock_edge - CAPTURE_DRIVE) / CAPTURE_PERIOD));
+    position = rise - clock_edge - CAPTURE_DRIVE - real'(cycle) * CAPTURE_PERIOD;
+    target = position < CAPTURE_PERIOD / 2.0 ? 2 : 1;
+    gap_left = (beat + cycle - 1 - target + 8) % 4;
+
+    // trigger
+    #(rise - $realtime);
+    trigger = 1'b1;
+    #(real'(hold) * CAPTURE_PERIOD);
+    trigger = 1'b0;
+    if (next_emission_earliest < $realtime + 3.0 * CAPTURE_PERIOD)
+      next_emission_earliest = $realtime + 3.0 * CAPTURE_PERIOD;
+  endtask
+
+  // One ensemble with no drop of its own, so its results must match expect.hex with bit 43
+  // clear. With race set, a trigger rises offset ns after bank_busy falls at the end of the
+  // last pass. With result_ready high the results leave every 8 / LANES core cycles, and
+  // bank_busy falls on the edge that transfers the last of them, so the first result fixes
+  // the fall. The sink records a transfer half a core cycle after its edge.
+  task automatic closing_ensemble(input bit race, input realtime offset, output int differ);
+    int waited;
+    logic [47:0] word;
+    logic [47:0] expected;
+    realtime taken;
+    realtime fall;
+    bit first_seen;
+    emissions_played = 0;
+    run_emission(0);
+    run_emission(1);
+    differ = 0;
+    first_seen = 0;
+    fork
+      for (int i = 0; i < expect_length; i++) begin
+        waited = 0;
+        while (result_queue.size() == 0) begin
+          @(posedge core_clk);
+          waited++;
+          if (waited > RESULT_TIMEOUT) fail($sformatf("result %0d of the ensemble did not arrive", i));
+        end
+        word = result_queue.pop_front();
+        taken = result_times.pop_front();
+        if (i == 0) begin
+          fall = taken - core_period / 2.0 + real'((expect_length - 1) * (8 / lanes)) * core_period;
+          first_seen = 1;
+        end
+        if (i == expect_length - 1 && (taken < fall + core_period / 2.0 - 0.1 || taken > fall + core_period / 2.0 + 0.1))
+          check_error($sformatf("last result of the ensemble taken at %0.3f ns, expected %0.3f ns", taken,
+                                fall + core_period / 2.0));
+        expected = expect_words[i];
+        expected[43] = 1'b0;
+        if (word !== expected) begin
+          if (differ == 0) $display("vfb_tb: result %0d is %h, expected %h", i, word, expected);
+          differ++;
+        end
+      end
+      if (race) begin
+        wait (first_seen);
+        closing_trigger_at(fall + offset, 9);
+      end
+    join
+  endtask
+
+  // Triggers rise from 80 ns before to 20 ns after bank_busy falls at the end of an
+  // ensemble, one per ensemble. Capture judges each against its synchronized bank_busy, so
+  // every one is dropped, and most drops reach the core after the fall. None may mark the
+  // next ensemble, and DROPPED may count each. A rise more than 25 ns after the fall can
+  // be taken.
+  realtime closing_offsets [5] = '{-80.0, -55.0, -30.0, -5.0, 20.0};
+
+  task automatic closing_race_sweep;
+    logic [31:0] dropped;
+    logic [31:0] previous;
+    int differ;
+    int marked;
+    int counted;
+    phase = "triggers racing the end of an ensemble's last pass";
+    ring_read(0, TOP_DROPPED, previous);
+    marked = 0;
+    counted = 0;
+    for (int i = 0; i <= $size(closing_offsets); i++) begin
+      closing_ensemble(i < $size(closing_offsets), i < $size(closing_offsets) ? closing_offsets[i] : 0.0, differ);
+      if (differ > 0 && i == 0)
+        check_error($sformatf("%0d results differ in the ensemble before the first trigger", differ));
+      if (differ > 0 && i > 0) begin
+        marked++;
+        check_error($sformatf("%0d results differ after a trigger %0.1f ns from the fall of bank_busy",
+                              differ, closing_offsets[i-1]));
+      end
+
+      // drop count
+      if (i < $size(closing_offsets)) begin
+        ring_read(0, TOP_DROPPED, dropped);
+        if (dropped != previous && dropped != previous + 1)
+          check_error($sformatf("DROPPED went from %0d to %0d after a trigger %0.1f ns from the fall of bank_busy",
+                                previous, dropped, closing_offsets[i]));
+        counted += int'(dropped - previous);
+        previous = dropped;
+      end
+    end
+    triggers_dropped += counted;
+    $display("vfb_tb: %0d triggers around the end of a pass, %0d counted in DROPPED, %0d ensembles after them differ",
+             $size(closing_offsets), counted, marked);
+  endtask
+
   task automatic test_trigger;
     phase = "trigger placement";
     placement_sweep = 1;
@@ -1647,6 +1769,7 @@ module vfb_tb;
     play_script(1);
     if (placement_next < 6) fail("fewer than six trigger placements were used");
     arming_drop_ensembles();
+    closing_race_sweep();
     check_counters(triggers_dropped);
     check_no_more_results(2000.0);
   endtask
