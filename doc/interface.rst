@@ -753,17 +753,19 @@ its own clock at the top. The partitions take the released resets. In ``shift`` 
        core registers of both levels, ``bank_busy``, BIST engines
      - Capture sees ``bank_busy`` fall and may open the next window. A window open at the
        reset completes, and its pass runs on the reset values with no results. A ring
-       access that the core has already performed returns that access's outcome, and one
-       not yet performed is performed after the reset, on the reset values.
+       access whose acknowledge the ring node has already taken returns that access's
+       outcome. Any other is performed after the reset, on the reset values, even when
+       the core performed it before the reset.
      - the longer of 4 ``core_clk`` cycles and 2 ``ring_clk`` cycles (80 ns)
    * - ``capture_rst_n``
      - capture unit, beat counter, window, ``SKIP``
      - An open window is abandoned, so no window-full request is raised, and a pass in
        progress completes on the samples already stored. A window-full request still
-       pending may or may not start a pass. A ``SKIP`` access already performed returns
-       that access's outcome, and one not yet performed is performed after the reset, on
-       the reset values. The reset adds nothing to ``DROPPED`` and marks no result, and a
-       drop in the last few ``core_clk`` cycles before it may go uncounted.
+       pending may or may not start a pass. A ``SKIP`` access whose acknowledge the ring
+       node has already taken returns that access's outcome, and any other is performed
+       after the reset, on the reset values. The reset adds nothing to ``DROPPED`` and
+       marks no result, and a drop in the last few ``core_clk`` cycles before it may go
+       uncounted.
      - 4 ``capture_clk`` cycles
    * - ``ring_rst_n``
      - ring nodes of both levels, including a frame in flight

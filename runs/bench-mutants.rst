@@ -33,6 +33,16 @@ needs a whole handshake after the release, so its reply must come back later tha
 of a reset at most 0.3 ns later. On the RTL the two replies take 59 and 54 ring cycles.
 With the mutant the edge moves by 6 ns and both take 54.
 
+That catch needed a core reset of 4 ``core_clk`` cycles. The least core reset is now the
+longer of 4 ``core_clk`` cycles and 2 ``ring_clk`` cycles (80 ns, interface manual,
+Resets), and the bench's least resets follow it from commit ``cb52ab5``. The node takes
+the held data two ring cycles after its first stage samples the acknowledge, so a legal
+reset that starts after that sample always ends after the take, and 108 survives again
+(``signoff run --only mutants`` on the merged bench, 27 of 30 and 17 of 20). A scratch
+bench, not committed, compared the mutant with the RTL on 3,750 ``DEMOD`` reads with
+resets of 80 to 98.6 ns stepped 0.613 ns across the frame, and on 3,750 resets of exactly
+80 ns stepped 13 ps across the edge: every reply was the same.
+
 Both checks start every frame on a ring edge a whole number of 38.84 us periods after a
 reference edge, where the core and ring clocks are back at the same phase, so the
 outcomes do not depend on the drift between the clocks. The twelve runs take about 9 s
