@@ -38,7 +38,7 @@ longer of 4 ``core_clk`` cycles and 2 ``ring_clk`` cycles (80 ns, interface manu
 Resets), and the bench's least resets follow it from commit ``cb52ab5``. The node takes
 the held data two ring cycles after its first stage samples the acknowledge, so a legal
 reset that starts after that sample always ends after the take, and 108 survives again
-(``signoff run --only mutants`` on the merged bench, 27 of 30 and 17 of 20). A scratch
+(``signoff run --only mutants`` on the merged bench, 27 of 30 and 18 of 20). A scratch
 bench, not committed, compared the mutant with the RTL on 3,750 ``DEMOD`` reads with
 resets of 80 to 98.6 ns stepped 0.613 ns across the frame, and on 3,750 resets of exactly
 80 ns stepped 13 ps across the edge: every reply was the same.
