@@ -1,19 +1,19 @@
 name,figure,value
 vfb_subaperture,bench_lanes,1
 vfb_subaperture,bench_pixel_cycles,8
-vfb_subaperture,cell_area_um2,459196
+vfb_subaperture,cell_area_um2,459192
 vfb_subaperture,core_area_um2,1.79234e+06
 vfb_subaperture,die_area_um2,1.8504e+06
 vfb_subaperture,excepted_endpoints,3930
 vfb_subaperture,exceptions,16
-vfb_subaperture,hold_slack_ns,0.033528
+vfb_subaperture,hold_slack_ns,0.033004
 vfb_subaperture,max_delays_ns,9.71
 vfb_subaperture,period_ns,9.71
-vfb_subaperture,power_mw,13.0657
-vfb_subaperture,setup_slack_ns,0.550076
+vfb_subaperture,power_mw,13.239
+vfb_subaperture,setup_slack_ns,0.64474
 vfb_subaperture,synth_cells,29540
 vfb_subaperture,timed_endpoints,21364
-vfb_subaperture,wire_length_um,1.31221e+06
+vfb_subaperture,wire_length_um,1.32242e+06
 vfb_top,bench_lanes,1
 vfb_top,bench_pixel_cycles,8
 vfb_top,cell_area_um2,930143
