@@ -426,12 +426,13 @@ Known limits and open items
 ---------------------------
 
 These are the misses that stand in ``signoff/pending``, and what else the top's build
-means for integration. ``make signoff`` on commit ``37ed784`` (release 1.1,
-``runs/make-signoff-37ed784.rst``) builds the hand-off databases from a clean checkout,
-the partition's ``eco`` and the top's ``eco5``, and gives SIGNOFF PASS at both levels
-with every own check passing. In the records' build, the top's ``eco6`` (commit
-``c7ca4c8``) and the partition on ``bf3e860`` gave SIGNOFF PASS too, each in its own
-run.
+means for integration. The hand-off databases are the partition's ``eco`` and the top's
+``eco5`` of the rebuild on the mended RTL (``runs/functional-mends.rst``). The partition
+gives SIGNOFF PASS there. The top misses hold by 0.012 ns at the fast corner on one
+endpoint, and its flat timing and strict antenna count fail, so it is not signed off, and
+``make signoff`` has not yet run on the mends from a clean checkout. Release 1.1 (commit
+``37ed784``, ``runs/make-signoff-37ed784.rst``) is the last build signed off from a clean
+checkout, on the RTL before the mends.
 
 .. list-table::
    :header-rows: 1
@@ -440,9 +441,22 @@ run.
      - State
      - What it means for integration
    * - partition clock insertion
-     - 1.722 ns rising and 1.860 ns falling at the slow corner at the tree stage, against
-       1.5 ns; the final database's mean is 1.615 ns, its latest register 1.843 ns
+     - 1.742 ns rising and 1.867 ns falling at the slow corner at the tree stage, against
+       1.5 ns
      - none at chip level, since the top's tree allows for it
+   * - top hold
+     - -0.012 ns at the fast corner, from ``scan_in[16]`` to ``u_subaperture0/scan_in[0]``
+     - none in functional use; the scan input needs that much more delay until the next
+       ECO round
+   * - top strict antenna count
+     - 28 items on 6 gate shapes, worst cumulative ratio 238.5, not yet traced
+     - none until traced
+   * - flat timing
+     - removal -0.037 ns in ``shift`` mode at the fast corner, from ``core_rst_n`` to the
+       resets of ``u_result_fifo/result_data[44]`` to ``[47]``, with the port reference at
+       the mean clock arrival over both levels; every other mode and corner passes
+     - ``core_rst_n`` must reach the top in ``shift`` mode no earlier than its input
+       delay allows until the next ECO round adds margin there
    * - partition outputs
      - each output with a load more than 20 um from its pin drives one ``sg13g2_buf_4``
        near the pin, 20 to 133 um away beyond the partition's halo, so that no small gate

@@ -1,10 +1,12 @@
 Five functional faults and DR14, mended and laid out again
-========================================================
+==========================================================
 
 Five faults were shown through the top's ports on release 1.1 (commit ``37ed784``), and
 design review DR14 became reachable through one of them. Each was mended in the RTL at
 its cause, each has a check in the testbench that fails on the RTL before the mend and
-passes after it, and both levels were then built again from synthesis and signed off.
+passes after it, and both levels were then built again from synthesis and run through
+sign-off. The partition gives SIGNOFF PASS. The top misses hold by 0.012 ns on one
+endpoint, and its flat timing and strict antenna count fail, so it is not signed off.
 The records' earlier ECO rounds and scripts are all still part of the flow, so nothing
 was set aside.
 
@@ -117,3 +119,64 @@ TAP's rule, and the partition's side of DR14 rests on the ``trst_n`` rounds. A s
 shows only through the partition's RTL assertions, which gate-level and mutant runs do
 not have. The timed phases depend on today's ring and handshake latencies, and a change
 of a cycle there could move them off their windows while they still pass.
+
+Layout and sign-off
+-------------------
+
+Both levels were built again from synthesis in one build folder, at the pinned thread
+counts: the partition from ``4c7d4a0`` (15:07 to 15:55 UTC on 26 December, ``make
+eco-partition abstract-partition``) and the top from ``1fb5a93`` (15:55 to 19:35, ``make
+eco-top`` with its five rounds). The partition's RTL and constraints are the same in both
+commits, and no later commit changes the RTL, constraints or flow. The sign-off runs used
+the bench of ``13a1ed1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rebuild
+     - release 1.1
+   * - partition ``signoff run --record`` (3 jobs)
+     - SIGNOFF PASS, 29 checks; setup +0.645 ns, hold +0.033 ns, 13.24 mW
+     - SIGNOFF PASS, 30 checks; +0.550 ns, +0.034 ns, 13.07 mW
+   * - partition clock insertion, slow, tree stage
+     - 1.742 ns rising, 1.867 ns falling
+     - 1.722 ns, 1.860 ns (records' build)
+   * - partition own checks
+     - scan 16 chains, four-state 4 outputs, strict antenna 0 items
+     - the same
+   * - top flow, final report of ``base`` and of ``eco5``
+     - worst slack -0.13 ns, then +0.11 ns
+     -
+   * - top ``signoff run --record`` (2 jobs, from 19:35), not finished when the session
+       ended
+     - ``slack`` FAIL: hold -0.012 ns at fast in ``func``, ``shift`` and ``mbist``,
+       ``scan_in[16]`` to ``u_subaperture0/scan_in[0]``, 1 endpoint; 19 checks passed,
+       among them LVS 11 of 11, electrical 28 of 28, gatesim 24 of 24, coverage and power;
+       routing, DRC, ``clocks``, IR and mutants unfinished
+     - SIGNOFF PASS, 31 checks; hold +0.010 ns on the same family of paths
+   * - top own checks
+     - scan 80 chains (14,715 flops), four-state 19 outputs, gating 98.84% of 14,715,
+       pin order, views; strict antenna FAIL, 28 items on 6
+       gate shapes, worst 238.5, not yet traced
+     - all passed, strict antenna 0 items
+   * - activity and power
+     - idle 9.6% (9.97 of 104.14 mW of standard cells), half 33.1% (36.88 of 111.48
+       mW); no SRAM enable without an access; drop at full load 0.422% VDD and 0.372% VSS
+       at the top; 0.643% VDD and 0.552% VSS across both levels at 1.25 x
+     - 10.0%, 33.3%; 0.417% and 0.415%; 0.610% and 0.700%
+   * - flat timing
+     - FAIL: removal -0.037 ns in ``shift`` at fast (4 endpoints, TNS -0.143 ns);
+       setup +0.072 ns in ``func`` at slow, hold +0.010 ns in ``func`` at fast, boundary
+       skew -0.506 ns
+     - PASS: +0.204 ns, +0.013 ns, -0.589 ns
+
+The flat timing miss is a removal check in ``shift`` mode, where ``test_mode`` hands the
+reset pin straight to the registers: ``core_rst_n`` reaches the resets of
+``u_result_fifo/result_data[44]`` to ``[47]`` through its pin buffer, the synchronizer's
+select gates and one hold delay cell of 0.249 ns, against those registers' clock arrival
+behind the FIFO's chain of balancing buffers. Flat timing puts the port reference at the
+mean clock arrival over both levels, 0.099 ns earlier than the mean over the top's own
+registers. The path stands in ``signoff/pending``, and the next top ECO
+round needs hold margin on these reset pins and at the partitions' scan inputs, a trace
+of the six gates over the antenna limit, and a sign-off run of its own.

@@ -8,16 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-Both levels are signed off from a clean checkout: `make signoff` on commit `37ed784`
-(release 1.1) built the partition and the top from the committed files alone and gave
-SIGNOFF PASS at both levels, `vfb_subaperture` with 30 checks and `vfb_top` with 31, and
-every own check of the project passed on the databases it built
-(`runs/make-signoff-37ed784.rst`). The top's final database there is `eco5`, from five
-ECO rounds. Before it, each level had passed `signoff run --record` in the records'
-build: the partition on `bf3e860` (`runs/lane-rebuild.rst`) and the top on its sixth
-round `eco6` (commit `c7ca4c8`, `runs/top-pin-buffers.rst`). One target of the plan is
-still missed: the partition's clock insertion, after three attempts, which stands in
-`signoff/pending` and in the table below with the other open items.
+Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and run through sign-off there with the bench of `13a1ed1`. `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. `vfb_top` fails `slack` in its sign-off run: hold misses by 0.012 ns at the fast corner on one endpoint (`scan_in[16]` to `u_subaperture0/scan_in[0]`). That run had passed 19 checks (LVS, power, electrical, gate-level simulation and coverage among them) when the session that ran it ended, and its routing, DRC, `clocks`, IR and mutant checks had not finished. Two of the top's own checks fail too: flat timing across both levels (removal -0.037 ns on four reset pins in `shift` at the fast corner) and the strict antenna count (28 items on 6 gate shapes). These misses stand in `signoff/pending` and need another top ECO round and sign-off run. The mended design is therefore not signed off, and `make signoff` has not run on it from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -27,23 +18,11 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco5` of release 1.1 (`make picture-top PICTURE=final` in the build
-of `make signoff` on `37ed784`): four
-partitions in the north row, the eight state macros in two pairs of rows around the
-channel at the centre, the datapath in the channel and the capture and result registers
-along the south edge; filler cells fill the rest of the core.
+The routed top level, `eco5` of the rebuild with the mended RTL (`make picture-top PICTURE=final` in the build of `1fb5a93`): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on
-the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners. Rows that name the release run give the figures of `make signoff` on commit
-`37ed784`: one build from a clean checkout, with the partition's sign-off run and own
-checks beside the top's build, five top ECO rounds and the top's sign-off run and own
-checks after them. The records' build came before it, one build folder in which the top
-was synthesized on `2e491da` with its partition, its third ECO round made by `5c4b3f3`
-(`eco3`), the fourth by `228c6c4` (`eco4`), the fifth by `ef918c9` (`eco5`) and the sixth
-by `c7ca4c8` (`eco6`); `runs/signoff.csv` holds `eco6`'s figures.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), with five top ECO rounds, in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name the release run give the figures of `make signoff` from a clean checkout of `37ed784` (release 1.1, `runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild and the top's from the records' `eco6`, since the top's run on the rebuild did not finish.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,26 +33,26 @@ by `c7ca4c8` (`eco6`); `runs/signoff.csv` holds `eco6`'s figures.
 | Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 (both on the frozen lane; the rebuilt levels were not measured at placement) | `runs/first-placement.rst`; `runs/top-signoff.rst` |
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +0.550 ns, hold +0.034 ns, 13.07 mW); the same figures recorded in the records' build, and SIGNOFF PASS with `--release` there | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `signoff run --record`, `bf3e860`, `runs/lane-rebuild.rst`; `--release` on `37ed784` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, on `eco5` of the merged five-round chain. Records' build: `eco6` SIGNOFF PASS, 30 checks, recorded; `eco5` before it; `eco4` SIGNOFF FAIL (slew 1.009 ns), `eco3` SIGNOFF OPEN (`clocks`) | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `signoff run --record` on `eco6`, `c7ca4c8`, `runs/top-pin-buffers.rst`; `runs/top-port-round.rst`, `runs/top-final.rst` |
-| Setup and hold, every mode and corner | closed | partition setup +0.550 ns, hold +0.034 ns; top setup +0.204 ns (`func` and `mbist`, slow), hold +0.010 ns (fast). Records' `eco6`: +0.132 ns and +0.007 ns | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `eco6`: `c7ca4c8` |
-| Top slew, capacitance, fanout | within limits | no pin over; worst slew 0.962 ns at slow (limit 1 ns) at `portbuf_56/A` | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; records' `eco4` before the slew round: 4 pins up to 1.009 ns, `runs/top-port-round.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | met at every corner and mode: at slow in `func` capture_clk 0.458 ns, core_clk 0.489 ns, ring 0.661 ns, tck 0.648 ns; shift at most 0.905 ns (records' `eco3` before the port round: capture 0.976 ns, core 0.612 ns) | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | 0 router markers; the kit's decks wrote no marker; LVS 11 of 11; no net split by the extraction | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| Power and static drop in sign-off | IR within 1.1% at the top | 70.73 mW with the partitions; 0.355% VDD | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.204 ns, hold +0.013 ns (fast), every driver and load annotated, core-clock boundary skew -0.589 ns within 0.6 ns | `make flat-timing` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; records' `eco6`: +0.132 ns, +0.013 ns |
-| Partition clock insertion | at most 1.5 ns | 1.722 ns rising and 1.860 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on `bf3e860`, `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (setup +0.645 ns, hold +0.033 ns, 13.24 mW). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Top sign-off | SIGNOFF PASS | not signed off: `slack` fails (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`, 1 endpoint); 19 checks passed, among them LVS 11 of 11, electrical 28 of 28, power, gatesim 24 of 24; routing, DRC, `clocks`, IR and mutants unfinished when the run was stopped. Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1) |
+| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top hold -0.012 ns at fast on one endpoint (setup not read from the unfinished run). Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; release 1.1 |
+| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed (slew, capacitance, fanout) | the rebuild, `runs/functional-mends.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | not finished on the rebuild; release 1.1 met every item (capture_clk 0.458 ns, core_clk 0.489 ns at slow in `func`) | the rebuild, `runs/functional-mends.rst`; `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | LVS 11 of 11, parasitics 3 of 3 on the rebuild; routing and DRC unfinished when the run was stopped. Release 1.1: 0 router markers, no DRC marker | the rebuild, `runs/functional-mends.rst` |
+| Power and static drop in sign-off | IR within 1.1% at the top | rebuild: `power` passes, IR unfinished when the run was stopped. Release 1.1: 70.73 mW, 0.355% VDD | the rebuild, `runs/functional-mends.rst`; release 1.1 |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | FAIL: removal -0.037 ns in `shift` at fast on 4 reset pins (`core_rst_n` to `u_result_fifo/result_data[44]` to `[47]`, TNS -0.143 ns); every other mode and corner passes, setup +0.072 ns (`func`, slow), hold +0.010 ns (`func`, fast), every driver and load annotated, core-clock boundary skew -0.506 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` on the rebuild, `runs/functional-mends.rst`; release 1.1 |
+| Partition clock insertion | at most 1.5 ns | 1.742 ns rising and 1.867 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on the rebuild, `runs/functional-mends.rst`; `runs/partition-clock-insertion.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | the rebuild, `runs/functional-mends.rst` |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 19 of 20 | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,702 flops over both levels | `make scan-partition` and `make scan-top` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` and `make four-state-top` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items; top 0 items, with a buffer near the pin of each partition output. Before: records' `eco5` 30 items on 6 gate shapes, worst 296.9, at hold delay cells behind partition outputs | `make antenna-partition` and `make antenna-top` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `runs/top-pin-buffers.rst` |
-| Flops behind clock gates | at least 90% | 98.88% of 14,702, every level over 90% | `make gating-share` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| Idle power / full load, standard cells | at most 15% | 10.0% (10.29 of 103.19 mW) | `make activity-power` in `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
-| Half aperture / full load | at most 70% | 33.3% (36.81 of 110.53 mW) | same (`eco6`: 33.3%) |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 18 of 20 (function run on `13a1ed1`) | same |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,715 flops over both levels | `make scan-partition` and `make scan-top` on the rebuild, `runs/functional-mends.rst` |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` and `make four-state-top` on the rebuild, `runs/functional-mends.rst` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items; top FAIL, 28 items on 6 gate shapes, worst 238.5 (release 1.1: 0 items), with a buffer near the pin of each partition output. Before: records' `eco5` 30 items on 6 gate shapes, worst 296.9, at hold delay cells behind partition outputs | `make antenna-partition` and `make antenna-top` on the rebuild, `runs/functional-mends.rst`; `runs/top-pin-buffers.rst` |
+| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` on the rebuild, `runs/functional-mends.rst` |
+| Idle power / full load, standard cells | at most 15% | 9.6% (9.97 of 104.14 mW) | `make activity-power` on the rebuild, `runs/functional-mends.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
+| Half aperture / full load | at most 70% | 33.1% (36.88 of 111.48 mW) | same (`eco6`: 33.3%) |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.417% VDD, 0.415% VSS; partition 0.071%, 0.145%. At 1.25 x: 0.610% VDD, 0.700% VSS across both levels | same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.422% VDD, 0.372% VSS; partition 0.092%, 0.069%. At 1.25 x: 0.643% VDD, 0.552% VSS across both levels | same |
 
 ## Layout of the repository
 
@@ -132,21 +111,46 @@ antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signo
 Every miss below stands in `signoff/pending` with its figure. The other items are
 weaknesses that a run or a probe has shown, or that were found by reasoning.
 
+- Flat timing on the rebuild misses by 0.037 ns: a removal check in `shift` mode at the
+  fast corner, from `core_rst_n` to the resets of `u_result_fifo/result_data[44]` to
+  `[47]`, with the port reference at the mean clock arrival over both levels. The next
+  top ECO round needs hold margin on those reset pins, and a new sign-off run after it.
+- `make signoff` has not run from a clean checkout of the mends.
+- The partition's clock insertion is 1.742 ns against 1.5 ns after three attempts.
 - The buffers at partition outputs sit 20 to 133 um from their pins, since the top keeps
   a 20 um halo round each partition and the rows beyond it are full. The strict count
   passes with them, but a longer stub or a smaller buffer would bring the charge back
   (`runs/top-pin-buffers.rst`).
-- The partition's clock insertion is 1.722 ns against 1.5 ns after three attempts.
-- Hold at the fast corner is +0.010 ns at the top (`scan_in[32]` to
-  `u_subaperture1/scan_in[0]`), a thin margin on an input path into a partition's view.
+- Hold at the top misses by 0.012 ns at the fast corner on one endpoint of the rebuild
+  (`scan_in[16]` to `u_subaperture0/scan_in[0]`, an input path into a partition's view);
+  release 1.1 passed the same family of paths at +0.010 ns. The next top ECO round needs
+  hold margin at the partitions' scan inputs.
+- The strict antenna count at the top fails on the rebuild: 28 items on 6 gate shapes,
+  worst cumulative ratio 238.5 (release 1.1: 0 items). It has not been traced yet.
 - The top's setup path of the records' `eco6` carries two hold delay cells of about 0.7 ns
   each (`runs/top-pin-buffers.rst`); that was not looked into.
-- Design review DR14, found by reasoning only: a BIST start sent while `mbist_mode` is low
-  can stay latched in a partition. No run has shown it, and no fix is in.
-- Mutant survivors: partition 1, 25 and 101, top 4, 6, 19 and 97. No port shows any of
-  them under traffic the top can give (`runs/bench-mutants.rst`, `runs/bench-latency.rst`).
+- The sequencer discards drops for 16 core cycles after a closing pass releases the
+  banks, and the latest drop that capture judges against its own `bank_busy` reaches the
+  core about 130 ns after the release: a margin of two to three core cycles at the
+  specified clock periods.
+- A drop in the last few core cycles before a capture reset may go uncounted, and a BIST
+  start just before a TAP reset may be lost (interface manual, Resets).
+- The bench shows a stray partition slot only through the partition's RTL assertions,
+  which gate-level and mutant runs do not have. Its updates of `MBIST_CTRL` with 0b10
+  never land on a partition's gate window, since `tck` and `ring_clk` run at the same
+  period, so the partition's side of DR14 rests on the `trst_n` rounds of `test=mbist`.
+  The timed phases of the new checks depend on today's ring and handshake latencies
+  (`runs/functional-mends.rst`).
+- Mutant survivors: partition 1, 26 and 100; top 4, 6, 19, 91 and 108. No port shows any
+  of them under legal traffic (`runs/bench-mutants.rst`, `runs/bench-latency.rst`). Top
+  108 was caught with a core reset of 4 cycles, which is shorter than the least core reset
+  of 80 ns.
 
 ## Release
+
+The mends of the five functional faults and of DR14 (`runs/functional-mends.rst`) are not
+in a release. On their rebuild the partition gives SIGNOFF PASS, while the top misses hold
+by 0.012 ns on one endpoint, and its flat timing and strict antenna count fail.
 
 Release 1.1 is commit `37ed784`. Its `make signoff` ran from a clean checkout in one
 piece on 25 December, from 18:00 to 23:28 UTC (5 h 28 min,
