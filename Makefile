@@ -100,7 +100,7 @@ define eco_round
 	  $(call orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(call variant_results,$(1),$(3))/6_1_fill.odb
-	$(call antenna_eco,$(1),$(3))
+	$(4) $(call antenna_eco,$(1),$(3))
 endef
 
 # The last round's database is the level's final one, and its own extraction gives the
@@ -210,7 +210,20 @@ TOP_LAST_ROUND = VFB_ECO_PIN_BUFFER_REACH=20 VFB_ECO_SLEW_AT_DRIVER=1
 eco-port-top:
 	$(call eco_round,$(TOP),eco3,eco4,$(TOP_PORT_ROUND))
 	$(call eco_round,$(TOP),eco4,eco5,$(TOP_LAST_ROUND))
-	$(call eco_final,$(TOP),eco5)
+	$(MAKE) --no-print-directory eco-hold-top
+
+# Two more rounds hold every input port's paths 0.1 ns beyond the hold margin, since on
+# the rebuild with the mended RTL port paths that eco5 had held to that margin read
+# -0.012 ns at sign-off (scan_in[16]) and -0.037 ns in the flat check (core_rst_n), whose
+# references for the ports differ from the ECO's. The first also gives each state macro
+# input a diode beside its pin, and the second repairs the timing of the nets that this
+# routes again.
+TOP_HOLD_ROUND = VFB_ECO_INPUT_HOLD_MARGIN=0.1 VFB_ECO_SLEW_AT_DRIVER=1
+.PHONY: eco-hold-top
+eco-hold-top:
+	$(call eco_round,$(TOP),eco5,eco6,$(TOP_HOLD_ROUND) VFB_ANTENNA_MACROS=RM_IHPSG13_1P_1024x64_c2_bm_bist)
+	$(call eco_round,$(TOP),eco6,eco7,$(TOP_HOLD_ROUND))
+	$(call eco_final,$(TOP),eco7)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top

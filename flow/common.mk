@@ -89,6 +89,8 @@ export VFB_ANTENNA_ROUNDS = 3
 # near an existing diode on the net counts as beside the gate (um)
 export VFB_ANTENNA_BLOCKS ?=
 export VFB_ANTENNA_BLOCK_REACH = 20
+# macros whose signal inputs each get a diode beside the pin (set by an ECO round)
+export VFB_ANTENNA_MACROS ?=
 
 # extraction with sign-off's rules, cut resistances (ohm) and capacitance scales
 export VFB_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -93,6 +93,48 @@ proc antenna_block_gates { masters } {
   return $gates
 }
 
+# A macro's LEF gives each input its gate area and some of the metal behind the pin, but
+# the kit's deck reads far more: on the top rebuilt with the mended RTL the router gave a
+# state macro's A_BIST_REN a Metal2 ratio of 16 where the deck read 235. As at the
+# partition's banks (pin_diodes.tcl), each signal input of these masters with no diode
+# within VFB_ANTENNA_BLOCK_REACH um of its pin gets one, once.
+proc antenna_macro_gates { masters } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(VFB_ANTENNA_BLOCK_REACH)]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $masters [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] found x y
+      set near 0
+      foreach other [$net getITerms] {
+        set diode [$other getInst]
+        if { [[$diode getMaster] getName] ne "sg13g2_antennanp" } {
+          continue
+        }
+        set property [odb::dbStringProperty_find $diode vfb_gate]
+        lassign [$diode getLocation] diode_x diode_y
+        if { abs($diode_x - $x) + abs($diode_y - $y) <= $reach
+             || ($property ne "NULL" && [$property getValue] eq $pin) } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        dict set gates $pin [$net getName]
+      }
+    }
+  }
+  return $gates
+}
+
 proc antenna_margin_diodes { gates } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -117,8 +159,23 @@ proc antenna_margin_diodes { gates } {
       utl::error FLW 994 "antenna report names $pin on $net_name, not in the design"
     }
     set diode [odb::dbInst_create $block $master antenna_[incr index]_in]
-    lassign [$inst getLocation] x y
-    $diode setLocation [expr { $x - [$master getWidth] }] $y
+    if { [[$inst getMaster] isBlock] } {
+      # just outside the macro edge nearest the pin
+      set box [$inst getBBox]
+      lassign [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getAvgXY] found x y
+      set distances [list [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }] \
+        [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }]]
+      switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set y [expr { [$box yMin] - [$master getHeight] }] }
+        1 { set y [$box yMax] }
+        2 { set x [expr { [$box xMin] - [$master getWidth] }] }
+        3 { set x [$box xMax] }
+      }
+    } else {
+      lassign [$inst getLocation] x y
+      set x [expr { $x - [$master getWidth] }]
+    }
+    $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     odb::dbStringProperty_create $diode vfb_gate $pin
@@ -157,6 +214,13 @@ while { $antenna_rounds < $::env(VFB_ANTENNA_ROUNDS) } {
     utl::info FLW 968 "$::antenna_far_diodes gates driven by [join $blocks {, }] keep\
       their own diode placed beyond the reach in an earlier round"
     set gates [dict merge $gates $block_gates]
+    set macros [expr { [info exists ::env(VFB_ANTENNA_MACROS)] ? $::env(VFB_ANTENNA_MACROS) : {} }]
+    if { [llength $macros] } {
+      set macro_gates [antenna_macro_gates $macros]
+      utl::info FLW 964 "[dict size $macro_gates] inputs of [join $macros {, }] without a diode\
+        beside their pin"
+      set gates [dict merge $gates $macro_gates]
+    }
   }
   if { [dict size $gates] == 0 } {
     break

@@ -377,6 +377,32 @@ if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)] } {
   }
 }
 
+# Sign-off and the flat check each choose their own reference register for the ports.
+# On the rebuild with the mended RTL, port paths that the ECO had held to the hold margin
+# read -0.012 ns at sign-off and -0.037 ns in the flat check, so a round can hold the
+# paths from every input port to a margin of their own on top, by lowering each port's
+# minimum delay.
+if { [info exists ::env(VFB_ECO_INPUT_HOLD_MARGIN)] && $::env(VFB_ECO_INPUT_HOLD_MARGIN) ne "" } {
+  set inputs_by_clock [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set path [find_timing_paths -from $port -path_delay min]
+    if { $path eq "" } {
+      continue
+    }
+    set clock [get_property [lindex $path 0] startpoint_clock]
+    if { $clock ne "" } {
+      dict lappend inputs_by_clock [get_name $clock] $port
+    }
+  }
+  set lowered 0
+  dict for {clock ports} $inputs_by_clock {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr { -$::env(VFB_ECO_INPUT_HOLD_MARGIN) }] $ports
+    incr lowered [llength $ports]
+  }
+  utl::info FLW 965 "minimum delay of $lowered input ports lowered by\
+    $::env(VFB_ECO_INPUT_HOLD_MARGIN) ns on [join [dict keys $inputs_by_clock] {, }]"
+}
+
 report_worst_slack -min
 report_tns -min
 
@@ -476,10 +502,11 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# With the asynchronous pins' minimums in the session, their reference pins would count
-# the clock's latency into the pins' upper bounds, so the database then keeps the
-# constraints it came with.
-if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)] } {
+# With the asynchronous pins' or the lowered minimums in the session, their reference
+# pins would count the clock's latency into the pins' upper bounds, so the database then
+# keeps the constraints it came with.
+if { [info exists ::env(VFB_ECO_ASYNC_INPUTS)]
+     || ([info exists ::env(VFB_ECO_INPUT_HOLD_MARGIN)] && $::env(VFB_ECO_INPUT_HOLD_MARGIN) ne "") } {
   file copy -force $::env(RESULTS_DIR)/6_0_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 } else {
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
