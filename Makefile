@@ -217,13 +217,18 @@ eco-port-top:
 # -0.012 ns at sign-off (scan_in[16]) and -0.037 ns in the flat check (core_rst_n), whose
 # references for the ports differ from the ECO's. The first also gives each state macro
 # input a diode beside its pin, and the second repairs the timing of the nets that this
-# routes again.
+# routes again. On eco7 the BIST write data trees of the state macros, routed again round
+# the diodes, missed setup by 0.18 ns in flat timing behind three hold delay cells, which
+# the ECO had not seen, since it read the macros' clock pins without setup uncertainty. A
+# third round restores that uncertainty and moves loads short of setup ahead of their
+# delay cells.
 TOP_HOLD_ROUND = VFB_ECO_INPUT_HOLD_MARGIN=0.1 VFB_ECO_SLEW_AT_DRIVER=1
 .PHONY: eco-hold-top
 eco-hold-top:
 	$(call eco_round,$(TOP),eco5,eco6,$(TOP_HOLD_ROUND) VFB_ANTENNA_MACROS=RM_IHPSG13_1P_1024x64_c2_bm_bist)
 	$(call eco_round,$(TOP),eco6,eco7,$(TOP_HOLD_ROUND))
-	$(call eco_final,$(TOP),eco7)
+	$(call eco_round,$(TOP),eco7,eco8,$(TOP_HOLD_ROUND) VFB_ECO_HOLD_BYPASS=1 VFB_ECO_MACRO_SETUP_UNCERTAINTY=0.3)
+	$(call eco_final,$(TOP),eco8)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top

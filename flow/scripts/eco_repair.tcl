@@ -9,6 +9,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VFB_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The database's SDC keeps the hold uncertainty of 0.45 ns that the tree stage sets at the
+# macros' clock pins (post_cts.tcl). A pin's uncertainty takes the place of its clock's,
+# so those pins had none for setup, and on eco7 of the rebuild with the mended RTL the
+# ECO read a path into a state macro at +0.21 ns where sign-off's constraints give
+# -0.09 ns. With VFB_ECO_MACRO_SETUP_UNCERTAINTY set, the pins get that setup uncertainty.
+if { [info exists ::env(VFB_ECO_MACRO_SETUP_UNCERTAINTY)] && $::env(VFB_ECO_MACRO_SETUP_UNCERTAINTY) ne "" } {
+  set_clock_uncertainty -setup $::env(VFB_ECO_MACRO_SETUP_UNCERTAINTY) [get_pins -quiet */u_macro/*CLK]
+}
+
 # In shift mode every port's minimum input delay is 0 ns, below the functional
 # budgets that the flow repaired against, so the ECO holds the inputs to 0 ns.
 foreach clock {core_clk capture_clk} {
@@ -363,6 +372,94 @@ for { set round 0 } { $round < 3 } { incr round } {
 utl::info FLW 972 "$upsized drivers of pins near the slew limit upsized, $slew_buffers loads\
   buffered, [dict size $kept] left at their largest size: [dict keys $kept]"
 report_check_types -max_slew -violators
+
+# Hold repair puts its delay cells at a driver, so a net that feeds both a near load short
+# of hold and a far load short of setup carries the cells to both. On eco7 of the rebuild
+# with the mended RTL, three delay cells of 2 ns in all sat ahead of the BIST write data
+# tree of every state macro, whose far pins then missed setup by 0.18 ns. With
+# VFB_ECO_HOLD_BYPASS set, the load that follows the last delay cell on each path short of
+# setup moves to the net ahead of that chain of delay cells and buffers, and stays there
+# only if every path through it keeps the hold margin.
+set bypassed 0
+if { [info exists ::env(VFB_ECO_HOLD_BYPASS)] && $::env(VFB_ECO_HOLD_BYPASS) } {
+  set paths [find_timing_paths -path_delay max -slack_max $::env(VFB_ECO_SETUP_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1]
+  # the loads first, since an edit frees the paths found before it
+  set loads {}
+  foreach path $paths {
+    set load ""
+    set after_delay 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if { [get_property $pin direction] eq "output" } {
+        set after_delay [string match sg13g2_dlygate* $master]
+      } elseif { $after_delay } {
+        set load [get_full_name $pin]
+        set after_delay 0
+      }
+    }
+    if { $load ne "" && [lsearch -exact $loads $load] < 0 } {
+      lappend loads $load
+    }
+  }
+  utl::info FLW 960 "[llength $loads] loads follow a delay cell on paths short of setup"
+
+  foreach load_name $loads {
+    set load [get_pins $load_name]
+    # up the chain of delay cells and buffers to the first other driver
+    set old_net [get_nets -of_objects $load]
+    set root_net $old_net
+    while { 1 } {
+      set driver [get_pins -quiet -of_objects $root_net -filter "direction==output&&is_hierarchical==0"]
+      if { [llength $driver] != 1 } {
+        break
+      }
+      set driver_cell [get_cells -of_objects $driver]
+      if { ![string match sg13g2_dlygate* [get_property $driver_cell ref_name]]
+           && ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
+        break
+      }
+      set root_net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]]
+    }
+    if { [get_full_name $root_net] eq [get_full_name $old_net] } {
+      continue
+    }
+
+    set old_name [get_full_name $old_net]
+    set root_name [get_full_name $root_net]
+    disconnect_pin $old_net $load
+    connect_pin $root_net $load
+    foreach net [list $old_net $root_net] {
+      est::estimate_parasitic_net $net
+    }
+    sta::worst_slack_cmd min
+    set hold [find_timing_paths -path_delay min -through [get_pins $load_name]]
+    set hold_slack [expr { [llength $hold] ? [get_property [lindex $hold 0] slack] : 1.0 }]
+    if { $hold_slack < $::env(VFB_ECO_HOLD_MARGIN) } {
+      disconnect_pin $root_net [get_pins $load_name]
+      connect_pin $old_net [get_pins $load_name]
+      foreach net [list $old_net $root_net] {
+        est::estimate_parasitic_net $net
+      }
+      utl::info FLW 962 [format "%s stays behind its delay cells: hold %.3f ns ahead of them" \
+        $load_name $hold_slack]
+      continue
+    }
+    foreach net [list $old_net $root_net] {
+      set db_net [sta::sta_to_db_net $net]
+      dict set tapped_nets $db_net $db_net
+    }
+    incr bypassed
+    utl::info FLW 963 [format "%s moved from %s to %s ahead of its delay cells, hold %.3f ns" \
+      $load_name $old_name $root_name $hold_slack]
+  }
+  utl::info FLW 961 "$bypassed loads moved ahead of their delay cells"
+  report_worst_slack -max
+}
 
 # In shift mode the reset and trigger pins are ordinary inputs at a 0 ns minimum from the
 # mean clock arrival, while the flow SDC bounds them only from above. The ECO drops their
