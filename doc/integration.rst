@@ -427,12 +427,13 @@ Known limits and open items
 
 These are the misses that stand in ``signoff/pending``, and what else the top's build
 means for integration. The hand-off databases are the partition's ``eco`` and the top's
-``eco5`` of the rebuild on the mended RTL (``runs/functional-mends.rst``). The partition
-gives SIGNOFF PASS there. The top misses hold by 0.012 ns at the fast corner on one
-endpoint, and its flat timing and strict antenna count fail, so it is not signed off, and
-``make signoff`` has not yet run on the mends from a clean checkout. Release 1.1 (commit
-``37ed784``, ``runs/make-signoff-37ed784.rst``) is the last build signed off from a clean
-checkout, on the RTL before the mends.
+``eco8`` of the rebuild on the mended RTL (``runs/functional-mends.rst``,
+``runs/top-hold-round.rst``). The partition gives SIGNOFF PASS there. The top's own
+checks pass on ``eco8``, flat timing across both levels among them, but its sign-off run
+has not finished, so it is not signed off, and ``make signoff`` has not yet run on the
+mends from a clean checkout. Release 1.1 (commit ``37ed784``,
+``runs/make-signoff-37ed784.rst``) is the last build signed off from a clean checkout, on
+the RTL before the mends.
 
 .. list-table::
    :header-rows: 1
@@ -444,19 +445,16 @@ checkout, on the RTL before the mends.
      - 1.742 ns rising and 1.867 ns falling at the slow corner at the tree stage, against
        1.5 ns
      - none at chip level, since the top's tree allows for it
-   * - top hold
-     - -0.012 ns at the fast corner, from ``scan_in[16]`` to ``u_subaperture0/scan_in[0]``
-     - none in functional use; the scan input needs that much more delay until the next
-       ECO round
-   * - top strict antenna count
-     - 28 items on 6 gate shapes, worst cumulative ratio 238.5, not yet traced
-     - none until traced
-   * - flat timing
-     - removal -0.037 ns in ``shift`` mode at the fast corner, from ``core_rst_n`` to the
-       resets of ``u_result_fifo/result_data[44]`` to ``[47]``, with the port reference at
-       the mean clock arrival over both levels; every other mode and corner passes
-     - ``core_rst_n`` must reach the top in ``shift`` mode no earlier than its input
-       delay allows until the next ECO round adds margin there
+   * - top sign-off
+     - the run on ``eco8`` was unfinished at landing; sign-off read hold -0.012 ns at
+       fast on ``eco5`` from ``scan_in[16]``, and the ECO rounds since hold every input
+       port's paths 0.1 ns beyond the hold margin
+     - none known; flat timing on ``eco8`` passes in every mode at both corners
+   * - state macro inputs
+     - each signal input of the eight state macros has a diode, placed at its pin and
+       moved up to 58.5 um by legalisation where the rows beside the macro were full
+     - a state macro moved at another level needs the same diodes, since the router's
+       antenna check reads its pins' metal at a fraction of the kit's deck
    * - partition outputs
      - each output with a load more than 20 um from its pin drives one ``sg13g2_buf_4``
        near the pin, 20 to 133 um away beyond the partition's halo, so that no small gate

@@ -767,6 +767,30 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - LVS 11 of 11
      -
+   * - top ECO rounds ``eco6`` (port hold margin, state macro diodes) and ``eco7`` on that
+       ``eco5``
+     - ``54e02fb``
+     - top
+     - routed, GDS; flow's final report of ``eco7``; strict antenna PASS (0 items); flat
+       timing FAIL, setup -0.181 ns in ``func`` at slow (``top-hold-round.rst``)
+     - -0.181 (flat, slow); the flow's report read +0.10 without setup uncertainty at
+       the macros
+     - -2.631 (flat)
+     - +0.027 (flat, fast)
+     -
+     - 0 router markers
+     -
+   * - top ECO round ``eco8`` (setup uncertainty at the macros' clock pins)
+     - ``3e34a40``
+     - top
+     - routed, GDS; flat timing PASS; scan 80 chains, four-state 19 outputs, gating 98.84%,
+       pin order pass
+     - +0.064 (flat, slow)
+     - 0.000
+     - +0.027 (flat, fast)
+     -
+     - 0 router markers
+     -
 
 Records
 -------
@@ -796,3 +820,4 @@ Records
 - ``make-signoff-37ed784.rst``: ``make signoff`` from a clean checkout of ``37ed784``, both levels SIGNOFF PASS (release 1.1), and the partition's release bars.
 - ``top-pin-buffers.rst``: the strict antenna count behind partition outputs, the sixth ECO round that buffers them, its own checks and sign-off run, the trace of the setup margin that it lost, and the merged round.
 - ``functional-mends.rst``: five functional faults and DR14, their mends and bench checks, and both levels built again and signed off.
+- ``top-hold-round.rst``: the top's port hold margin, the diodes at the state macros' inputs, the setup uncertainty that the ECO lacked at the macros, and the sign-off run of ``eco8``.

@@ -8,7 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and run through sign-off there with the bench of `13a1ed1`. `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. `vfb_top` fails `slack` in its sign-off run: hold misses by 0.012 ns at the fast corner on one endpoint (`scan_in[16]` to `u_subaperture0/scan_in[0]`). That run had passed 19 checks (LVS, power, electrical, gate-level simulation and coverage among them) when the session that ran it ended, and its routing, DRC, `clocks`, IR and mutant checks had not finished. Two of the top's own checks fail too: flat timing across both levels (removal -0.037 ns on four reset pins in `shift` at the fast corner) and the strict antenna count (28 items on 6 gate shapes). These misses stand in `signoff/pending` and need another top ECO round and sign-off run. The mended design is therefore not signed off, and `make signoff` has not run on it from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
+Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and the top then took three more ECO rounds from `3e34a40` (`runs/top-hold-round.rst`). `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. The top's final database, `eco8`, passes every own check that has run on it: flat timing across both levels (setup +0.064 ns, hold +0.027 ns), scan, four-state, gating, activity and power, views and pin order. The strict antenna count passes on `eco7` (0 items), and its run on `eco8` had not finished at landing. The top's sign-off run on `eco8` had not finished when the session had to land: 12 checks had passed (bench 18 of 18, gatesim 24 of 24, coverage, crossings, equivalence, structure and sign-off's antenna check among them), and its timing in `func` at slow read setup +0.064 ns and hold +0.154 ns, while the fast corner, routing, DRC, LVS, IR, `clocks` and mutants were still running. The top is therefore not signed off, and `make signoff` has not run on the mends from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -18,11 +18,11 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco5` of the rebuild with the mended RTL (`make picture-top PICTURE=final` in the build of `1fb5a93`): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
+The routed top level, `eco8` of the rebuild with the mended RTL (`make picture-top PICTURE=final` in the build of `1fb5a93` and the ECO rounds of `3e34a40`): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), with five top ECO rounds, in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name the release run give the figures of `make signoff` from a clean checkout of `37ed784` (release 1.1, `runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild and the top's from the records' `eco6`, since the top's run on the rebuild did not finish.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name the release run give the figures of `make signoff` from a clean checkout of `37ed784` (release 1.1, `runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild and the top's from the records' `eco6`, since no top run on the rebuild has finished.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,25 +34,25 @@ Figures name their run; the records are in `runs/`. Sign-off runs are `signoff r
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (setup +0.645 ns, hold +0.033 ns, 13.24 mW). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| Top sign-off | SIGNOFF PASS | not signed off: `slack` fails (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`, 1 endpoint); 19 checks passed, among them LVS 11 of 11, electrical 28 of 28, power, gatesim 24 of 24; routing, DRC, `clocks`, IR and mutants unfinished when the run was stopped. Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1) |
-| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top hold -0.012 ns at fast on one endpoint (setup not read from the unfinished run). Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; release 1.1 |
-| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed (slew, capacitance, fanout) | the rebuild, `runs/functional-mends.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | not finished on the rebuild; release 1.1 met every item (capture_clk 0.458 ns, core_clk 0.489 ns at slow in `func`) | the rebuild, `runs/functional-mends.rst`; `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | LVS 11 of 11, parasitics 3 of 3 on the rebuild; routing and DRC unfinished when the run was stopped. Release 1.1: 0 router markers, no DRC marker | the rebuild, `runs/functional-mends.rst` |
-| Power and static drop in sign-off | IR within 1.1% at the top | rebuild: `power` passes, IR unfinished when the run was stopped. Release 1.1: 70.73 mW, 0.355% VDD | the rebuild, `runs/functional-mends.rst`; release 1.1 |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | FAIL: removal -0.037 ns in `shift` at fast on 4 reset pins (`core_rst_n` to `u_result_fifo/result_data[44]` to `[47]`, TNS -0.143 ns); every other mode and corner passes, setup +0.072 ns (`func`, slow), hold +0.010 ns (`func`, fast), every driver and load annotated, core-clock boundary skew -0.506 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` on the rebuild, `runs/functional-mends.rst`; release 1.1 |
+| Top sign-off | SIGNOFF PASS | not signed off: the run on `eco8` was unfinished at landing; 12 checks passed, among them bench 18 of 18, gatesim 24 of 24, coverage, crossings and equivalence; timing, routing, DRC, LVS, IR, `clocks` and mutants unfinished. On `eco5`: `slack` failed (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`). Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | `signoff run` on `eco8`, `runs/top-hold-round.rst`; `make signoff` on `37ed784` (release 1.1) |
+| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top `eco8` setup +0.064 ns and hold +0.154 ns in `func` at slow from the unfinished sign-off run (the fast corner not yet timed); flat timing: setup +0.064 ns, hold +0.027 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst`; release 1.1 |
+| Top slew, capacitance, fanout | within limits | not yet judged on `eco8`; 28 of 28 items passed on the rebuild's `eco5` | `eco8`; the rebuild's `eco5`, `runs/functional-mends.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | not yet judged on `eco8` or the rebuild; release 1.1 met every item (capture_clk 0.458 ns, core_clk 0.489 ns at slow in `func`) | `eco8`; `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | not yet judged on `eco8`; LVS 11 of 11 and parasitics 3 of 3 on the rebuild's `eco5`; the ECO router ended with 0 markers in every round. Release 1.1: 0 router markers, no DRC marker | `eco8`, `runs/top-hold-round.rst`; the rebuild's `eco5` |
+| Power and static drop in sign-off | IR within 1.1% at the top | not yet judged on `eco8`; `power` passed on the rebuild's `eco5`. Release 1.1: 70.73 mW, 0.355% VDD | `eco8`; release 1.1 |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.064 ns (`func` and `mbist`, slow), hold +0.027 ns (fast), every driver and load annotated, core-clock boundary skew -0.497 ns. On `eco5`: removal -0.037 ns in `shift` at fast; on `eco7`: setup -0.181 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` on `eco8` of the rebuild, `runs/top-hold-round.rst`; release 1.1 |
 | Partition clock insertion | at most 1.5 ns | 1.742 ns rising and 1.867 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on the rebuild, `runs/functional-mends.rst`; `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | the rebuild, `runs/functional-mends.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24 on `eco8`, `test=mbist` included | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst` |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 18 of 20 (function run on `13a1ed1`) | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,715 flops over both levels | `make scan-partition` and `make scan-top` on the rebuild, `runs/functional-mends.rst` |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` and `make four-state-top` on the rebuild, `runs/functional-mends.rst` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items; top FAIL, 28 items on 6 gate shapes, worst 238.5 (release 1.1: 0 items), with a buffer near the pin of each partition output. Before: records' `eco5` 30 items on 6 gate shapes, worst 296.9, at hold delay cells behind partition outputs | `make antenna-partition` and `make antenna-top` on the rebuild, `runs/functional-mends.rst`; `runs/top-pin-buffers.rst` |
-| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` on the rebuild, `runs/functional-mends.rst` |
-| Idle power / full load, standard cells | at most 15% | 9.6% (9.97 of 104.14 mW) | `make activity-power` on the rebuild, `runs/functional-mends.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
-| Half aperture / full load | at most 70% | 33.1% (36.88 of 111.48 mW) | same (`eco6`: 33.3%) |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,715 flops over both levels | `make scan-partition` on the rebuild, `runs/functional-mends.rst`; `make scan-top` on `eco8`, `runs/top-hold-round.rst` |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` on the rebuild; `make four-state-top` on `eco8` |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items; top `eco7` 0 items (the run on `eco8` unfinished at landing), with a diode beside each state macro input and a buffer near the pin of each partition output. On `eco5`: 28 items on 6 gate shapes, worst 238.5, at state macro inputs | `make antenna-partition` on the rebuild; `make antenna-top` on `eco7` and `eco8`, `runs/top-hold-round.rst` |
+| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` on `eco8` |
+| Idle power / full load, standard cells | at most 15% | 9.6% (9.97 of 104.15 mW) | `make activity-power` on `eco8`, `runs/top-hold-round.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
+| Half aperture / full load | at most 70% | 33.1% (36.89 of 111.49 mW) | same (`eco6`: 33.3%) |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
-| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.422% VDD, 0.372% VSS; partition 0.092%, 0.069%. At 1.25 x: 0.643% VDD, 0.552% VSS across both levels | same |
+| Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.422% VDD, 0.372% VSS; partition 0.092%, 0.069%. At 1.25 x: 0.644% VDD, 0.552% VSS across both levels | same |
 
 ## Layout of the repository
 
@@ -82,11 +82,13 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
     make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
-                              # eco-top runs five rounds: the third for slew at weak drivers,
+                              # eco-top runs eight rounds: the third for slew at weak drivers,
                               # the fourth (eco-port-top) for scan chain ends and capture
                               # clock taps, the fifth for slew again and for buffers at
-                              # partition outputs
-    make parasitics-top VARIANT=eco5
+                              # partition outputs, the sixth to eighth (eco-hold-top) for
+                              # hold margin at the input ports, diodes at the state macros'
+                              # inputs and setup uncertainty at the macros' clock pins
+    make parasitics-top VARIANT=eco8
                               # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
@@ -95,7 +97,7 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
     make scan-top four-state-top flat-timing activity-power gating-share antenna-top
                               # the project's own checks on the final netlists
     make views pin-order      # hand-off views into build/views, doc/pin_order.rst
-    make path-top VARIANT=eco5 FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK' TO='u_line_sum/pair_low[16]$$_DFF_P_/D'
+    make path-top VARIANT=eco8 FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK' TO='u_line_sum/pair_low[16]$$_DFF_P_/D'
                               # one path of a variant on its own extraction, one mode and
                               # corner (TRACE_MODE, TRACE_CORNER, TRACE_DELAY; func, slow, max)
 
@@ -111,24 +113,26 @@ antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signo
 Every miss below stands in `signoff/pending` with its figure. The other items are
 weaknesses that a run or a probe has shown, or that were found by reasoning.
 
-- Flat timing on the rebuild misses by 0.037 ns: a removal check in `shift` mode at the
-  fast corner, from `core_rst_n` to the resets of `u_result_fifo/result_data[44]` to
-  `[47]`, with the port reference at the mean clock arrival over both levels. The next
-  top ECO round needs hold margin on those reset pins, and a new sign-off run after it.
-- `make signoff` has not run from a clean checkout of the mends.
+- The top's sign-off run on `eco8` has not finished, so its `slack` item stays open in
+  `signoff/pending` until a run judges it. `make signoff` has not run from a clean
+  checkout of the mends.
 - The partition's clock insertion is 1.742 ns against 1.5 ns after three attempts.
+- The tree stage sets a hold uncertainty of 0.45 ns at the macros' clock pins, and since
+  a pin's uncertainty takes the place of its clock's, every later stage of the flow, both
+  levels, timed the paths into the macros without setup uncertainty. Only the top's
+  `eco8` round puts it back. The flow's final reports still read those paths 0.3 ns
+  better than sign-off does, and the next build from synthesis should set both at the
+  tree stage (`runs/top-hold-round.rst`).
+- The same hold uncertainty put three hold delay cells (2.0 ns) on the trunk of each
+  BIST write data bit of the state macros, ahead of a tree to all 512 BIST data pins.
+  Sign-off's timing of `eco8` in `func` at slow leaves them +0.205 ns of setup, just
+  above the ECO's margin of 0.2 ns, so the round that moves loads ahead of delay cells
+  left them where they are.
 - The buffers at partition outputs sit 20 to 133 um from their pins, since the top keeps
   a 20 um halo round each partition and the rows beyond it are full. The strict count
   passes with them, but a longer stub or a smaller buffer would bring the charge back
-  (`runs/top-pin-buffers.rst`).
-- Hold at the top misses by 0.012 ns at the fast corner on one endpoint of the rebuild
-  (`scan_in[16]` to `u_subaperture0/scan_in[0]`, an input path into a partition's view);
-  release 1.1 passed the same family of paths at +0.010 ns. The next top ECO round needs
-  hold margin at the partitions' scan inputs.
-- The strict antenna count at the top fails on the rebuild: 28 items on 6 gate shapes,
-  worst cumulative ratio 238.5 (release 1.1: 0 items). It has not been traced yet.
-- The top's setup path of the records' `eco6` carries two hold delay cells of about 0.7 ns
-  each (`runs/top-pin-buffers.rst`); that was not looked into.
+  (`runs/top-pin-buffers.rst`). Legalisation moved some of the 2,269 diodes at the state
+  macros' inputs up to 58.5 um from their pin.
 - The sequencer discards drops for 16 core cycles after a closing pass releases the
   banks, and the latest drop that capture judges against its own `bank_busy` reaches the
   core about 130 ns after the release: a margin of two to three core cycles at the
@@ -149,8 +153,9 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
 ## Release
 
 The mends of the five functional faults and of DR14 (`runs/functional-mends.rst`) are not
-in a release. On their rebuild the partition gives SIGNOFF PASS, while the top misses hold
-by 0.012 ns on one endpoint, and its flat timing and strict antenna count fail.
+in a release. On their rebuild the partition gives SIGNOFF PASS. The top's `eco8` passes
+every own check that has run on it, but its sign-off run has not finished
+(`runs/top-hold-round.rst`).
 
 Release 1.1 is commit `37ed784`. Its `make signoff` ran from a clean checkout in one
 piece on 25 December, from 18:00 to 23:28 UTC (5 h 28 min,
