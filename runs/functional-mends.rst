@@ -180,3 +180,6 @@ mean clock arrival over both levels, 0.099 ns earlier than the mean over the top
 registers. The path stands in ``signoff/pending``, and the next top ECO
 round needs hold margin on these reset pins and at the partitions' scan inputs, a trace
 of the six gates over the antenna limit, and a sign-off run of its own.
+
+Those rounds, ``eco6`` to ``eco8``, and the trace of the six gates are in
+``top-hold-round.rst``.

@@ -145,7 +145,7 @@ The own checks ran on ``eco8`` beside its sign-off run, from 01:15 UTC on 27 Dec
        boundary skew -0.497 ns, every net annotated
    * - strict antenna count
      - FAIL: 28 items on 6 gate shapes, worst 238.5
-     - running at landing (``eco7``: PASS, 0 items)
+     - PASS: 31 rules read, 0 violations (``eco7`` the same)
    * - scan shift
      - 80 chains, 14,715 flops
      - the same
