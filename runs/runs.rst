@@ -783,8 +783,9 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
    * - top ECO round ``eco8`` (setup uncertainty at the macros' clock pins)
      - ``3e34a40``
      - top
-     - routed, GDS; flat timing PASS; scan 80 chains, four-state 19 outputs, gating 98.84%,
-       pin order pass
+     - routed, GDS; flat timing PASS; strict antenna PASS (0 items); scan 80 chains,
+       four-state 19 outputs, gating 98.84%, activity and power (idle 9.6%, half 33.1%,
+       drop 0.644% VDD at 1.25 x), views and pin order pass
      - +0.064 (flat, slow)
      - 0.000
      - +0.027 (flat, fast)
