@@ -429,8 +429,8 @@ These are the misses that stand in ``signoff/pending``, and what else the top's 
 means for integration. The hand-off databases are the partition's ``eco`` and the top's
 ``eco8`` of the rebuild on the mended RTL (``runs/functional-mends.rst``,
 ``runs/top-hold-round.rst``). The partition gives SIGNOFF PASS there. The top's own
-checks pass on ``eco8``, flat timing across both levels among them, but its sign-off run
-has not finished, so it is not signed off, and ``make signoff`` has not yet run on the
+checks pass on ``eco8``, flat timing across both levels among them, and its sign-off
+run met timing everywhere, but that run has not finished, so the top is not signed off, and ``make signoff`` has not yet run on the
 mends from a clean checkout. Release 1.1 (commit ``37ed784``,
 ``runs/make-signoff-37ed784.rst``) is the last build signed off from a clean checkout, on
 the RTL before the mends.
@@ -446,9 +446,9 @@ the RTL before the mends.
        1.5 ns
      - none at chip level, since the top's tree allows for it
    * - top sign-off
-     - the run on ``eco8`` was unfinished at landing; sign-off read hold -0.012 ns at
-       fast on ``eco5`` from ``scan_in[16]``, and the ECO rounds since hold every input
-       port's paths 0.1 ns beyond the hold margin
+     - the run on ``eco8`` was unfinished at landing; its timing met in every mode at
+       every corner (setup +0.064 ns, hold +0.052 ns), while routing, DRC, IR,
+       ``clocks``, power and mutants had not finished
      - none known; flat timing on ``eco8`` passes in every mode at both corners
    * - state macro inputs
      - each signal input of the eight state macros has a diode, placed at its pin and

@@ -792,6 +792,17 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - 0 router markers
      -
+   * - top ``signoff run --record`` on ``eco8``, unfinished at landing
+     - ``3e34a40``
+     - top
+     - 18 checks passed, LVS 11 of 11, electrical 28 of 28; ``slack`` 63 of 64, its one
+       fail the stale pending row; routing, DRC, IR, ``clocks``, power, mutants unfinished
+     - +0.064
+     - 0
+     - +0.052 (fast)
+     -
+     - LVS 11 of 11
+     -
 
 Records
 -------

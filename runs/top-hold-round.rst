@@ -166,19 +166,26 @@ The own checks ran on ``eco8`` beside its sign-off run, from 01:15 UTC on 27 Dec
      - pass
    * - sign-off, ``slack``
      - FAIL: hold -0.012 ns at fast
-     - not judged, the run was unfinished at landing; ``func`` at every corner has no
-       miss (setup +0.064 ns, hold +0.052 ns)
+     - every mode and corner met (setup +0.064 ns, hold +0.052 ns); the item fails only
+       on the stale pending row, now removed
 
 The sign-off run (``signoff run signoff/vfb_top.toml -j 2 --record``, from 01:15 UTC)
-had passed 14 checks when the session had to land: lock, design, size, equivalence,
+had passed 18 checks when the session had to land: lock, design, size, equivalence,
 structure, coverage, bench (18 of 18), crossings, sign-off's antenna check, placement,
-gatesim (24 of 24), rtl, LVS (11 of 11) and grid. Its timing had finished ``func`` at all
-three corners with no miss: setup +0.064 ns at slow, at
-``g_row[0].g_column[0].u_state_ram/read_data[44]``, the BIST data paths at +0.205 ns,
-and hold +0.052 ns at fast. The path that failed on ``eco5``, ``scan_in[16]`` to
-``u_subaperture0/scan_in[0]``, reads +0.231 ns at fast. ``shift`` and ``mbist``,
-routing, DRC, IR, ``clocks``, electrical, parasitics and mutants had not finished, so the
-run gave no verdict and wrote no record.
+gatesim (24 of 24), rtl, LVS (11 of 11), grid, macros, parasitics, electrical (28 of 28)
+and corners. ``slack`` passed 63 of 64 items. Every mode at every corner met: setup
++0.064 ns at slow, at ``g_row[0].g_column[0].u_state_ram/read_data[44]``, the BIST data
+paths at +0.205 ns, hold +0.052 ns at fast, and removal +0.132 ns in ``shift`` at fast.
+The path that failed on ``eco5``, ``scan_in[16]`` to ``u_subaperture0/scan_in[0]``,
+reads +0.231 ns at fast. The one failing item was the pending row of that hold miss:
+
+::
+
+    FAIL  slack        63 of 64 items passed, 8756 s
+            fail pending/*: nothing fails under the pending row vfb_top:slack: remove the row
+
+The row is removed. Routing, DRC, IR, ``clocks``, power and mutants had not finished, so
+the run gave no verdict and wrote no record.
 
 An earlier run of the own checks on ``eco7`` lost the top's drop analysis: the kernel
 ended its three sessions when the machine ran out of memory, with sign-off's DRC, the

@@ -8,7 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and the top then took three more ECO rounds from `3e34a40` (`runs/top-hold-round.rst`). `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. The top's final database, `eco8`, passes every own check: flat timing across both levels (setup +0.064 ns, hold +0.027 ns), scan, four-state, gating, activity and power, views and pin order. The strict antenna count passes on `eco8` (0 items). The top's sign-off run on `eco8` had not finished when the session had to land: 14 checks had passed (bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, grid, coverage, crossings, equivalence and sign-off's antenna check among them). Its timing had finished `func` at every corner, with setup +0.064 ns at slow and hold +0.052 ns at fast (`scan_in[16]` to `u_subaperture0/scan_in[0]` now +0.231 ns), while `shift`, `mbist`, routing, DRC, IR, `clocks` and mutants were still running. The top is therefore not signed off, and `make signoff` has not run on the mends from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
+Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and the top then took three more ECO rounds from `3e34a40` (`runs/top-hold-round.rst`). `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. The top's final database, `eco8`, passes every own check: flat timing across both levels (setup +0.064 ns, hold +0.027 ns), scan, four-state, gating, activity and power, views and pin order. The strict antenna count passes on `eco8` (0 items). The top's sign-off run on `eco8` had not finished when the session had to land: 18 checks had passed (bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, electrical 28 of 28, corners, parasitics, grid, coverage, crossings and equivalence among them). Its `slack` check passed 63 of 64 items, every mode at every corner with setup +0.064 ns at slow and hold +0.052 ns at fast (`scan_in[16]` to `u_subaperture0/scan_in[0]` now +0.231 ns), and failed only because the pending row for the old hold miss had nothing left under it. That row is now removed. Routing, DRC, IR, `clocks`, power and mutants were still running. The top is therefore not signed off, and `make signoff` has not run on the mends from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -34,11 +34,11 @@ Figures name their run; the records are in `runs/`. Sign-off runs are `signoff r
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (setup +0.645 ns, hold +0.033 ns, 13.24 mW). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
-| Top sign-off | SIGNOFF PASS | not signed off: the run on `eco8` was unfinished at landing; 14 checks passed, among them bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, grid, coverage, crossings and equivalence; `func` timed at every corner with no miss; `shift` and `mbist` timing, routing, DRC, IR, `clocks` and mutants unfinished. On `eco5`: `slack` failed (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`). Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | `signoff run` on `eco8`, `runs/top-hold-round.rst`; `make signoff` on `37ed784` (release 1.1) |
-| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top `eco8` `func` in the unfinished sign-off run: setup +0.064 ns at slow, hold +0.052 ns at fast (`shift` and `mbist` not yet timed); flat timing in every mode: setup +0.064 ns, hold +0.027 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst`; release 1.1 |
-| Top slew, capacitance, fanout | within limits | not yet judged on `eco8`; 28 of 28 items passed on the rebuild's `eco5` | `eco8`; the rebuild's `eco5`, `runs/functional-mends.rst` |
+| Top sign-off | SIGNOFF PASS | not signed off: the run on `eco8` was unfinished at landing; 18 checks passed, among them bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, electrical 28 of 28 and corners; `slack` 63 of 64 items, its one fail the stale pending row of the `eco5` hold miss (now removed); routing, DRC, IR, `clocks`, power and mutants unfinished. On `eco5`: `slack` failed (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`). Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | `signoff run` on `eco8`, `runs/top-hold-round.rst`; `make signoff` on `37ed784` (release 1.1) |
+| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top `eco8` sign-off on `eco8`, every mode and corner: setup +0.064 ns at slow, hold +0.052 ns at fast; flat timing: setup +0.064 ns, hold +0.027 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst`; release 1.1 |
+| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed on `eco8` (slew, capacitance, fanout) | `eco8`; the rebuild's `eco5`, `runs/functional-mends.rst` |
 | Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | not yet judged on `eco8` or the rebuild; release 1.1 met every item (capture_clk 0.458 ns, core_clk 0.489 ns at slow in `func`) | `eco8`; `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | LVS 11 of 11 on `eco8`; routing, DRC and parasitics not yet judged there (parasitics 3 of 3 on the rebuild's `eco5`); the ECO router ended with 0 markers in every round. Release 1.1: 0 router markers, no DRC marker | `eco8`, `runs/top-hold-round.rst`; the rebuild's `eco5` |
+| Top routing, DRC, LVS, parasitics | clean | LVS 11 of 11 and parasitics 3 of 3 on `eco8`; routing and DRC unfinished at landing; the ECO router ended with 0 markers in every round. Release 1.1: 0 router markers, no DRC marker | `eco8`, `runs/top-hold-round.rst`; the rebuild's `eco5` |
 | Power and static drop in sign-off | IR within 1.1% at the top | not yet judged on `eco8`; `power` passed on the rebuild's `eco5`. Release 1.1: 70.73 mW, 0.355% VDD | `eco8`; release 1.1 |
 | Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.064 ns (`func` and `mbist`, slow), hold +0.027 ns (fast), every driver and load annotated, core-clock boundary skew -0.497 ns. On `eco5`: removal -0.037 ns in `shift` at fast; on `eco7`: setup -0.181 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` on `eco8` of the rebuild, `runs/top-hold-round.rst`; release 1.1 |
 | Partition clock insertion | at most 1.5 ns | 1.742 ns rising and 1.867 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on the rebuild, `runs/functional-mends.rst`; `runs/partition-clock-insertion.rst` |
@@ -113,9 +113,9 @@ antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signo
 Every miss below stands in `signoff/pending` with its figure. The other items are
 weaknesses that a run or a probe has shown, or that were found by reasoning.
 
-- The top's sign-off run on `eco8` has not finished, so its `slack` item stays open in
-  `signoff/pending` until a run judges it. `make signoff` has not run from a clean
-  checkout of the mends.
+- The top's sign-off run on `eco8` had not finished its routing, DRC, IR, `clocks`, power
+  and mutant checks at landing, so the top is not signed off. `make signoff` has not run
+  from a clean checkout of the mends.
 - The partition's clock insertion is 1.742 ns against 1.5 ns after three attempts.
 - The tree stage sets a hold uncertainty of 0.45 ns at the macros' clock pins, and since
   a pin's uncertainty takes the place of its clock's, every later stage of the flow, both
