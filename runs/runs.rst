@@ -803,6 +803,30 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      - LVS 11 of 11
      -
+   * - ``make signoff`` from a clean checkout, ``SIGNOFF_ARGS="--release --record"``;
+       the sign-off runs by hand with ``--release`` after signoff refused the pair
+     - ``761d1cd``
+     - both
+     - partition SIGNOFF PASS (30 checks, release bars, the rebuild's figures); own
+       checks pass; top's eight rounds built, its sign-off run running at this writing;
+       ``make-signoff-761d1cd.rst``
+     - partition +0.645
+     - 0
+     - partition +0.033
+     - 0
+     - 0
+     - 459,192 um2 of cells (partition)
+   * - partition with setup uncertainty kept at the macros' clock pins after the tree
+     - ``761d1cd`` and one line
+     - partition
+     - ``eco`` and its views; netlist, layout and views the same as without the line
+       (``macro-setup-uncertainty.rst``)
+     - +0.68 (flow's final report)
+     - 0.00
+     - +0.05 (ECO's extraction)
+     -
+     -
+     -
 
 Records
 -------
@@ -833,3 +857,5 @@ Records
 - ``top-pin-buffers.rst``: the strict antenna count behind partition outputs, the sixth ECO round that buffers them, its own checks and sign-off run, the trace of the setup margin that it lost, and the merged round.
 - ``functional-mends.rst``: five functional faults and DR14, their mends and bench checks, and both levels built again and signed off.
 - ``top-hold-round.rst``: the top's port hold margin, the diodes at the state macros' inputs, the setup uncertainty that the ECO lacked at the macros, and the sign-off run of ``eco8``.
+- ``make-signoff-761d1cd.rst``: ``make signoff`` from a clean checkout of ``761d1cd``, the mends and the eight top rounds.
+- ``macro-setup-uncertainty.rst``: the macros' clock pins keep the setup uncertainty after the tree, tried at the partition.

@@ -10,6 +10,8 @@ sub-aperture partition, `vfb_subaperture`.
 
 Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and the top then took three more ECO rounds from `3e34a40` (`runs/top-hold-round.rst`). `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. The top's final database, `eco8`, passes every own check: flat timing across both levels (setup +0.064 ns, hold +0.027 ns), scan, four-state, gating, activity and power, views and pin order. The strict antenna count passes on `eco8` (0 items). The top's sign-off run on `eco8` had not finished when the session had to land: 18 checks had passed (bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, electrical 28 of 28, corners, parasitics, grid, coverage, crossings and equivalence among them). Its `slack` check passed 63 of 64 items, every mode at every corner with setup +0.064 ns at slow and hold +0.052 ns at fast (`scan_in[16]` to `u_subaperture0/scan_in[0]` now +0.231 ns), and failed only because the pending row for the old hold miss had nothing left under it. That row is now removed. Routing, DRC, IR, `clocks`, power and mutants were still running. The top is therefore not signed off, and `make signoff` has not run on the mends from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
 
+`make signoff` from a clean checkout of `761d1cd`, the mends with all eight top rounds, started at 04:41 UTC on 27 December (`runs/make-signoff-761d1cd.rst`). Its partition gives SIGNOFF PASS with the release bars (30 checks, the figures of the rebuild, `record` 17 of 17) and passes its own checks. The top's build ended its eight rounds; its sign-off run with the release bars was still running when this was written.
+
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
 coefficients formed ahead of the address (`runs/lane-change.rst`), reviewed against the
@@ -33,7 +35,7 @@ Figures name their run; the records are in `runs/`. Sign-off runs are `signoff r
 | Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 (both on the frozen lane; the rebuilt levels were not measured at placement) | `runs/first-placement.rst`; `runs/top-signoff.rst` |
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (setup +0.645 ns, hold +0.033 ns, 13.24 mW). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (setup +0.645 ns, hold +0.033 ns, 13.24 mW). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`. `make signoff` on `761d1cd`: SIGNOFF PASS, 30 checks with `--release`, the rebuild's figures (`runs/make-signoff-761d1cd.rst`) |
 | Top sign-off | SIGNOFF PASS | not signed off: the run on `eco8` was unfinished at landing; 18 checks passed, among them bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, electrical 28 of 28 and corners; `slack` 63 of 64 items, its one fail the stale pending row of the `eco5` hold miss (now removed); routing, DRC, IR, `clocks`, power and mutants unfinished. On `eco5`: `slack` failed (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`). Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | `signoff run` on `eco8`, `runs/top-hold-round.rst`; `make signoff` on `37ed784` (release 1.1) |
 | Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top `eco8` sign-off on `eco8`, every mode and corner: setup +0.064 ns at slow, hold +0.052 ns at fast; flat timing: setup +0.064 ns, hold +0.027 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst`; release 1.1 |
 | Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed on `eco8` (slew, capacitance, fanout) | `eco8`; the rebuild's `eco5`, `runs/functional-mends.rst` |
@@ -93,7 +95,8 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
                               # top is built, its log in build/signoff/partition.log;
-                              # SIGNOFF_ARGS=--release judges both by the release bars
+                              # SIGNOFF_ARGS=--release judges both by the release bars;
+                              # signoff refuses --release with --record in one run
     make scan-top four-state-top flat-timing activity-power gating-share antenna-top
                               # the project's own checks on the final netlists
     make views pin-order      # hand-off views into build/views, doc/pin_order.rst
@@ -122,7 +125,10 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
   levels, timed the paths into the macros without setup uncertainty. Only the top's
   `eco8` round puts it back. The flow's final reports still read those paths 0.3 ns
   better than sign-off does, and the next build from synthesis should set both at the
-  tree stage (`runs/top-hold-round.rst`).
+  tree stage (`runs/top-hold-round.rst`). A trial at the partition with both set there
+  built the same netlist, layout and views (`runs/macro-setup-uncertainty.rst`); at the
+  top the change would alter the tree stage's repair and every round after it, so it
+  waits for the top's next build.
 - The same hold uncertainty put three hold delay cells (2.0 ns) on the trunk of each
   BIST write data bit of the state macros, ahead of a tree to all 512 BIST data pins.
   Sign-off's timing of `eco8` in `func` at slow leaves them +0.205 ns of setup, just
