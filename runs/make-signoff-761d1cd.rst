@@ -56,15 +56,21 @@ below are.
        -0.08 ns (TNS -0.98 ns) to +0.05 ns, one load moved ahead of its delay cells
        (``u_line_sum/pair_low[23]``, hold 0.333 ns); final report +0.09 ns, TNS 0
    * - top strict antenna count (beside the sign-off run)
-     - running at this writing
-     - running at this writing
-   * - top ``signoff run --release`` (2 jobs, by hand, from 09:36)
-     - running at this writing
-     - running at this writing
+     - 10:46
+     - ``antenna-top`` FAIL: 31 rules read, 8 items on 2 gate shapes, worst cumulative
+       ratio 201.2 against 200
    * - top own checks, one at a time after the strict antenna count, beside the sign-off
-       run
-     - running at this writing
-     - running at this writing
+       run, each started with at least 16 GB available
+     - 11:35
+     - all passed: ``scan-top`` (80 chains), ``four-state-top`` (19 outputs),
+       ``flat-timing`` (setup +0.054 ns at slow, hold +0.027 ns at fast, core-clock
+       boundary skew -0.498 ns), ``gating-share`` (98.84% of 14,715 flops),
+       ``activity-power`` (idle 9.6%, half 33.1%, no SRAM enable without an access; drop
+       0.422% VDD and 0.372% VSS at full load, 0.644% and 0.552% across both levels at
+       1.25 x), ``views`` and ``pin-order``
+   * - top ``signoff run --release`` (2 jobs, by hand, from 09:36)
+     - 11:32
+     - SIGNOFF FAIL, 6,954 s: 30 checks passed, ``record`` failed (17 of 18 items)
 
 The build repeats the rebuild of ``functional-mends.rst`` and ``top-hold-round.rst`` as
 far as their records go, with three small differences from ``eco7`` on. The records'
@@ -74,3 +80,54 @@ read +0.10 ns. The records' rounds ``eco6`` and ``eco7`` came from a second star
 the rounds after a first had stopped in ``eco6``'s ECO step (``top-hold-round.rst``),
 which may be where they part; that was not traced. The partition's figures are the
 rebuild's to the last digit.
+
+The top's sign-off run
+----------------------
+
+::
+
+    PASS  lvs          11 of 11 items passed, 4762 s
+    PASS  drc          3 of 3 items passed, 5861 s
+    PASS  ir           2 of 2 items passed, 6012 s
+    PASS  slack        63 of 63 items passed, 6410 s
+    PASS  routing      6 of 6 items passed, 6485 s
+    PASS  mutants      2 of 2 items passed, 6952 s
+    PASS  clocks       42 of 42 items passed, 6952 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 2872, recorded as 2840 (within 0.02)
+    SIGNOFF FAIL vfb_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Every check of the design passes: setup +0.054 ns at slow in ``func`` and ``mbist``,
+hold +0.051 ns at fast, electrical 28 of 28, ``clocks`` 42 of 42, no DRC marker, no
+router marker, LVS 11 of 11, static drop 0.346%, 71.25 mW on sign-off's workload,
+coverage 99.85% of lines and 99.74% of branches, mutants 27 of 30 and 18 of 20 with
+survivors 4, 6, 19, 91 and 108 (``bench-mutants.rst``, ``bench-latency.rst``).
+
+The one fail is ``record``. ``runs/signoff.csv`` holds the top's figures from the
+records' ``eco6``, on the RTL before the mends, since no top run with ``--record`` has
+finished on the mended RTL. The excepted endpoints are 2,872 against the recorded 2,840,
+outside the record's bound; the mends changed the registers of the sequencer, capture,
+TAP and top, and which endpoints the 32 are was not listed. Every other figure lies within it (setup +0.054 ns
+against +0.132 ns, hold +0.051 ns against +0.007 ns, 71.25 mW against 70.73 mW, cell
+area 932,502 um2 against 930,143 um2). The record is renewed only by a run of its own
+with ``--record``, which CI and the release runs then compare with; the top is not
+signed off at this commit until that is done and a release run passes.
+
+The strict antenna count
+------------------------
+
+The 8 items are four layers of one gate inside the state macro
+``g_row[0].g_column[0].u_state_ram/u_macro``, two shapes at x = 1775.4 um, 0.4 um from
+its ``A_ADDR[6]`` pin: Metal2 adds 62.2 and Metal4 136.9 to a cumulative ratio of 201.2.
+The diode that ``eco6`` placed for that input, ``antenna_1721_in``, stands about 44 um
+from the pin after legalisation, and the deck counts no diode at that gate. The records'
+``eco8`` of the same rounds read 0 items; this build's rounds part from the records' at
+``eco7`` (above); how this net's routing differs from theirs was not traced. The same input was among the six gate
+shapes of the rebuild's ``eco5`` (``top-hold-round.rst``). ``signoff``'s own ``antenna``
+check passes on this build.
+
+Memory and time
+---------------
+
+The machine read at most 39.6 GB in use (a log of ``free`` every 30 s). From the start
+to the top's verdict took 6 h 51 min; the top's rounds took 12 to 31 minutes each.

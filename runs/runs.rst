@@ -807,15 +807,17 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
        the sign-off runs by hand with ``--release`` after signoff refused the pair
      - ``761d1cd``
      - both
-     - partition SIGNOFF PASS (30 checks, release bars, the rebuild's figures); own
-       checks pass; top's eight rounds built, its sign-off run running at this writing;
+     - partition SIGNOFF PASS (30 checks, release bars, the rebuild's figures), own
+       checks pass; top SIGNOFF FAIL with the release bars on ``record`` alone (30
+       checks passed; excepted endpoints 2,872 against the 2,840 recorded before the
+       mends); top own checks pass but the strict antenna count (8 items, 201.2);
        ``make-signoff-761d1cd.rst``
-     - partition +0.645
+     - partition +0.645, top +0.054
      - 0
-     - partition +0.033
+     - partition +0.033, top +0.051 (fast)
      - 0
-     - 0
-     - 459,192 um2 of cells (partition)
+     - 0, LVS 10 of 10 and 11 of 11
+     - 459,192 and 932,502 um2 of cells
    * - partition with setup uncertainty kept at the macros' clock pins after the tree
      - ``761d1cd`` and one line
      - partition

@@ -8,9 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-Both levels were built again from synthesis with the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`), in one build folder from the committed files of `1fb5a93`, and the top then took three more ECO rounds from `3e34a40` (`runs/top-hold-round.rst`). `vfb_subaperture` gives SIGNOFF PASS with 29 checks, and its own checks pass. The top's final database, `eco8`, passes every own check: flat timing across both levels (setup +0.064 ns, hold +0.027 ns), scan, four-state, gating, activity and power, views and pin order. The strict antenna count passes on `eco8` (0 items). The top's sign-off run on `eco8` had not finished when the session had to land: 18 checks had passed (bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, electrical 28 of 28, corners, parasitics, grid, coverage, crossings and equivalence among them). Its `slack` check passed 63 of 64 items, every mode at every corner with setup +0.064 ns at slow and hold +0.052 ns at fast (`scan_in[16]` to `u_subaperture0/scan_in[0]` now +0.231 ns), and failed only because the pending row for the old hold miss had nothing left under it. That row is now removed. Routing, DRC, IR, `clocks`, power and mutants were still running. The top is therefore not signed off, and `make signoff` has not run on the mends from a clean checkout. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
-
-`make signoff` from a clean checkout of `761d1cd`, the mends with all eight top rounds, started at 04:41 UTC on 27 December (`runs/make-signoff-761d1cd.rst`). Its partition gives SIGNOFF PASS with the release bars (30 checks, the figures of the rebuild, `record` 17 of 17) and passes its own checks. The top's build ended its eight rounds; its sign-off run with the release bars was still running when this was written.
+`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS with the release bars (30 checks) and passes its own checks. On `vfb_top` every check of the design passes with the release bars: setup +0.054 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%. The run still ends SIGNOFF FAIL, on `record` alone: `runs/signoff.csv` holds the top's figures from before the mends, and the excepted endpoints (2,872 against 2,840) lie outside its bound. The top is therefore not signed off until a run with `--record` renews those figures and a release run passes. Of the top's own checks, all pass but the strict antenna count: 8 items on 2 gate shapes at one state macro's `A_ADDR[6]` input, worst cumulative ratio 201.2 against 200, where an earlier build of the same rounds had none. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -20,11 +18,11 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco8` of the rebuild with the mended RTL (`make picture-top PICTURE=final` in the build of `1fb5a93` and the ECO rounds of `3e34a40`): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
+The routed top level, `eco8` of the rebuild with the mended RTL (`make picture-top PICTURE=final` in the build of `1fb5a93` and the ECO rounds of `3e34a40`; `make signoff` on `761d1cd` built the same rounds again): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name the release run give the figures of `make signoff` from a clean checkout of `37ed784` (release 1.1, `runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild and the top's from the records' `eco6`, since no top run on the rebuild has finished.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild and the top's from the records' `eco6`, since no top run with `--record` has finished on the mended RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,23 +33,23 @@ Figures name their run; the records are in `runs/`. Sign-off runs are `signoff r
 | Placed WNS, slow corner | no worse than -0.49 ns | partition +0.73; top +0.47 (both on the frozen lane; the rebuilt levels were not measured at placement) | `runs/first-placement.rst`; `runs/top-signoff.rst` |
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record` (setup +0.645 ns, hold +0.033 ns, 13.24 mW). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | the rebuild, `runs/functional-mends.rst`; `make signoff` on `37ed784` (release 1.1), `runs/make-signoff-37ed784.rst`. `make signoff` on `761d1cd`: SIGNOFF PASS, 30 checks with `--release`, the rebuild's figures (`runs/make-signoff-761d1cd.rst`) |
-| Top sign-off | SIGNOFF PASS | not signed off: the run on `eco8` was unfinished at landing; 18 checks passed, among them bench 18 of 18, gatesim 24 of 24, LVS 11 of 11, electrical 28 of 28 and corners; `slack` 63 of 64 items, its one fail the stale pending row of the `eco5` hold miss (now removed); routing, DRC, IR, `clocks`, power and mutants unfinished. On `eco5`: `slack` failed (hold -0.012 ns at fast, `scan_in[16]` to `u_subaperture0/scan_in[0]`). Release 1.1: SIGNOFF PASS, 31 checks, on `eco5`, and with `--release` | `signoff run` on `eco8`, `runs/top-hold-round.rst`; `make signoff` on `37ed784` (release 1.1) |
-| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top `eco8` sign-off on `eco8`, every mode and corner: setup +0.064 ns at slow, hold +0.052 ns at fast; flat timing: setup +0.064 ns, hold +0.027 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst`; release 1.1 |
-| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed on `eco8` (slew, capacitance, fanout) | `eco8`; the rebuild's `eco5`, `runs/functional-mends.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | not yet judged on `eco8` or the rebuild; release 1.1 met every item (capture_clk 0.458 ns, core_clk 0.489 ns at slow in `func`) | `eco8`; `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | LVS 11 of 11 and parasitics 3 of 3 on `eco8`; routing and DRC unfinished at landing; the ECO router ended with 0 markers in every round. Release 1.1: 0 router markers, no DRC marker | `eco8`, `runs/top-hold-round.rst`; the rebuild's `eco5` |
-| Power and static drop in sign-off | IR within 1.1% at the top | not yet judged on `eco8`; `power` passed on the rebuild's `eco5`. Release 1.1: 70.73 mW, 0.355% VDD | `eco8`; release 1.1 |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.064 ns (`func` and `mbist`, slow), hold +0.027 ns (fast), every driver and load annotated, core-clock boundary skew -0.497 ns. On `eco5`: removal -0.037 ns in `shift` at fast; on `eco7`: setup -0.181 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` on `eco8` of the rebuild, `runs/top-hold-round.rst`; release 1.1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` (setup +0.645 ns, hold +0.033 ns, 13.24 mW; `record` 17 of 17, every figure the rebuild's). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1, `runs/make-signoff-37ed784.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 30 checks passed, among them slack 63 of 63, `clocks` 42 of 42, DRC, LVS 11 of 11, routing, IR, electrical 28 of 28, bench 18 of 18, gatesim 24 of 24 and mutants; `record` failed, 17 of 18 items, since `runs/signoff.csv` holds the top's figures from before the mends (excepted endpoints 2,872 against 2,840). Release 1.1: SIGNOFF PASS, 31 checks, and with `--release` | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
+| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top setup +0.054 ns at slow (`func` and `mbist`), hold +0.051 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
+| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed (slew, capacitance, fanout) | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | every item met: `func` at slow capture_clk 0.519 ns, core_clk 0.338 ns, ring_clk 0.581 ns, tck 0.771 ns; `shift` at worst 0.972 ns (core_clk). Release 1.1 met every item too (0.458 and 0.489 ns) | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers, no DRC marker, LVS 11 of 11, parasitics 3 of 3. Release 1.1: the same | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
+| Power and static drop in sign-off | IR within 1.1% at the top | 71.25 mW on sign-off's workload, static drop 0.346%. Release 1.1: 70.73 mW, 0.355% VDD | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.054 ns (`func` and `mbist`, slow), hold +0.027 ns (fast), every driver and load annotated, core-clock boundary skew -0.498 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
 | Partition clock insertion | at most 1.5 ns | 1.742 ns rising and 1.867 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on the rebuild, `runs/functional-mends.rst`; `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24 on `eco8`, `test=mbist` included | the rebuild, `runs/functional-mends.rst`; `eco8`, `runs/top-hold-round.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 18 of 20 (function run on `13a1ed1`) | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,715 flops over both levels | `make scan-partition` on the rebuild, `runs/functional-mends.rst`; `make scan-top` on `eco8`, `runs/top-hold-round.rst` |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` on the rebuild; `make four-state-top` on `eco8` |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items; top 0 items on `eco8` (and on `eco7`), with a diode beside each state macro input and a buffer near the pin of each partition output. On `eco5`: 28 items on 6 gate shapes, worst 238.5, at state macro inputs | `make antenna-partition` on the rebuild; `make antenna-top` on `eco7` and `eco8`, `runs/top-hold-round.rst` |
-| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` on `eco8` |
-| Idle power / full load, standard cells | at most 15% | 9.6% (9.97 of 104.15 mW) | `make activity-power` on `eco8`, `runs/top-hold-round.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 18 of 20 | same |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,715 flops over both levels | `make scan-partition` and `make scan-top` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
+| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` and `make four-state-top` in the same run |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items. Top: miss, 8 items on 2 gate shapes inside one state macro at its `A_ADDR[6]` input, worst cumulative ratio 201.2 (Metal2 62.2, Metal4 136.9); the earlier build of the same rounds (`eco8` of `3e34a40`) read 0 items; on `eco5`: 28 items on 6 gate shapes, worst 238.5, at state macro inputs | `make antenna-partition` and `make antenna-top` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `runs/top-hold-round.rst` |
+| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
+| Idle power / full load, standard cells | at most 15% | 9.6% | `make activity-power` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
 | Half aperture / full load | at most 70% | 33.1% (36.89 of 111.49 mW) | same (`eco6`: 33.3%) |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
 | Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.422% VDD, 0.372% VSS; partition 0.092%, 0.069%. At 1.25 x: 0.644% VDD, 0.552% VSS across both levels | same |
@@ -107,7 +105,9 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
 Each level's flow runs at a pinned thread count (partition 5, top 10; `PARTITION_THREADS`,
 `TOP_THREADS`), since a run repeats exactly only at the same count. The top's sign-off run
 holds up to about 41 GB at three jobs; `make signoff` runs it at two, beside the strict
-antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signoff-37ed784.rst`).
+antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signoff-37ed784.rst`),
+and on `761d1cd`, with eight top rounds, 6 h 51 min to the top's verdict
+(`runs/make-signoff-761d1cd.rst`).
 
 `build/` holds every generated file and is never committed.
 
@@ -116,9 +116,16 @@ antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signo
 Every miss below stands in `signoff/pending` with its figure. The other items are
 weaknesses that a run or a probe has shown, or that were found by reasoning.
 
-- The top's sign-off run on `eco8` had not finished its routing, DRC, IR, `clocks`, power
-  and mutant checks at landing, so the top is not signed off. `make signoff` has not run
-  from a clean checkout of the mends.
+- The top is not signed off on the mended RTL. In `make signoff` on `761d1cd` its run
+  with the release bars passed every check of the design and failed `record` alone: the
+  top's figures in `runs/signoff.csv` are from before the mends, and the excepted
+  endpoints (2,872 against 2,840) lie outside the bound. A top run with `--record` must
+  renew them before a release run can pass (`runs/make-signoff-761d1cd.rst`).
+- The strict antenna count fails on the top of that build: 8 items on 2 gate shapes at
+  the `A_ADDR[6]` input of `g_row[0].g_column[0].u_state_ram`, worst cumulative ratio
+  201.2 against 200. The diode that `eco6` put for that input stands about 44 um from the
+  pin after legalisation and is not counted there. An earlier build of the same rounds
+  read 0 items, and its rounds part from this build's at `eco7`, for a cause not traced.
 - The partition's clock insertion is 1.742 ns against 1.5 ns after three attempts.
 - The tree stage sets a hold uncertainty of 0.45 ns at the macros' clock pins, and since
   a pin's uncertainty takes the place of its clock's, every later stage of the flow, both
@@ -159,9 +166,10 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
 ## Release
 
 The mends of the five functional faults and of DR14 (`runs/functional-mends.rst`) are not
-in a release. On their rebuild the partition gives SIGNOFF PASS. The top's `eco8` passes
-every own check, but its sign-off run has not finished
-(`runs/top-hold-round.rst`).
+in a release. `make signoff` from a clean checkout of `761d1cd` built them with the top's
+eight rounds: the partition gives SIGNOFF PASS with the release bars, and the top passes
+every check of the design but fails `record` on figures recorded before the mends, and
+its strict antenna count fails at 201.2 against 200 (`runs/make-signoff-761d1cd.rst`).
 
 Release 1.1 is commit `37ed784`. Its `make signoff` ran from a clean checkout in one
 piece on 25 December, from 18:00 to 23:28 UTC (5 h 28 min,
