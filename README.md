@@ -18,7 +18,7 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco8` of the rebuild with the mended RTL (`make picture-top PICTURE=final` in the build of `1fb5a93` and the ECO rounds of `3e34a40`; `make signoff` on `761d1cd` built the same rounds again): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
+The routed top level, `eco8` of `make signoff` on `761d1cd` (`make picture-top PICTURE=final` in that build): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
 
 ## Targets and measured results
 
