@@ -110,8 +110,12 @@ outside the record's bound; the mends changed the registers of the sequencer, ca
 TAP and top, and which endpoints the 32 are was not listed. Every other figure lies within it (setup +0.054 ns
 against +0.132 ns, hold +0.051 ns against +0.007 ns, 71.25 mW against 70.73 mW, cell
 area 932,502 um2 against 930,143 um2). The record is renewed only by a run of its own
-with ``--record``, which CI and the release runs then compare with; the top is not
-signed off at this commit until that is done and a release run passes.
+with ``--record``. ``signoff run signoff/vfb_top.toml --record --only exceptions`` (4
+jobs, 11:36 to 12:05, 1,715 s) on this build passed ``exceptions`` (3 of 3) and wrote
+``exceptions`` 44, ``excepted_endpoints`` 2,872 and ``max_delays_ns`` 79.71 to
+``runs/signoff.csv``; the top's other figures there are still the records' ``eco6``'s,
+which this run's ``record`` found within the bound. No release run has followed, so the
+top is not signed off.
 
 The strict antenna count
 ------------------------

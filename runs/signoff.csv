@@ -19,7 +19,7 @@ vfb_top,bench_pixel_cycles,8
 vfb_top,cell_area_um2,930143
 vfb_top,core_area_um2,1.95828e+07
 vfb_top,die_area_um2,1.97882e+07
-vfb_top,excepted_endpoints,2840
+vfb_top,excepted_endpoints,2872
 vfb_top,exceptions,44
 vfb_top,hold_slack_ns,0.007281
 vfb_top,max_delays_ns,79.71

@@ -8,7 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS with the release bars (30 checks) and passes its own checks. On `vfb_top` every check of the design passes with the release bars: setup +0.054 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%. The run still ends SIGNOFF FAIL, on `record` alone: `runs/signoff.csv` holds the top's figures from before the mends, and the excepted endpoints (2,872 against 2,840) lie outside its bound. The top is therefore not signed off until a run with `--record` renews those figures and a release run passes. Of the top's own checks, all pass but the strict antenna count: 8 items on 2 gate shapes at one state macro's `A_ADDR[6]` input, worst cumulative ratio 201.2 against 200, where an earlier build of the same rounds had none. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
+`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS with the release bars (30 checks) and passes its own checks. On `vfb_top` every check of the design passes with the release bars: setup +0.054 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%. The run still ends SIGNOFF FAIL, on `record` alone: `runs/signoff.csv` holds the top's figures from before the mends, and the excepted endpoints (2,872 against 2,840) lie outside its bound. A run of the `exceptions` check with `--record` on the same build then renewed that figure in the record (2,872); no release run has followed it, so the top is not signed off. Of the top's own checks, all pass but the strict antenna count: 8 items on 2 gate shapes at one state macro's `A_ADDR[6]` input, worst cumulative ratio 201.2 against 200, where an earlier build of the same rounds had none. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -22,7 +22,7 @@ The routed top level, `eco8` of `make signoff` on `761d1cd` (`make picture-top P
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild and the top's from the records' `eco6`, since no top run with `--record` has finished on the mended RTL.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild, the top's exception figures from `761d1cd`'s build (`signoff run --record --only exceptions`) and the top's other figures from the records' `eco6`, since no full top run with `--record` has finished on the mended RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -119,8 +119,9 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
 - The top is not signed off on the mended RTL. In `make signoff` on `761d1cd` its run
   with the release bars passed every check of the design and failed `record` alone: the
   top's figures in `runs/signoff.csv` are from before the mends, and the excepted
-  endpoints (2,872 against 2,840) lie outside the bound. A top run with `--record` must
-  renew them before a release run can pass (`runs/make-signoff-761d1cd.rst`).
+  endpoints (2,872 against 2,840) lie outside the bound. A run of `exceptions` with
+  `--record` on that build has since renewed that figure; a release run has still to
+  pass on it (`runs/make-signoff-761d1cd.rst`).
 - The strict antenna count fails on the top of that build: 8 items on 2 gate shapes at
   the `A_ADDR[6]` input of `g_row[0].g_column[0].u_state_ram`, worst cumulative ratio
   201.2 against 200. The diode that `eco6` put for that input stands about 44 um from the
