@@ -228,7 +228,22 @@ eco-hold-top:
 	$(call eco_round,$(TOP),eco5,eco6,$(TOP_HOLD_ROUND) VFB_ANTENNA_MACROS=RM_IHPSG13_1P_1024x64_c2_bm_bist)
 	$(call eco_round,$(TOP),eco6,eco7,$(TOP_HOLD_ROUND))
 	$(call eco_round,$(TOP),eco7,eco8,$(TOP_HOLD_ROUND) VFB_ECO_HOLD_BYPASS=1 VFB_ECO_MACRO_SETUP_UNCERTAINTY=0.3)
-	$(call eco_final,$(TOP),eco8)
+	$(MAKE) --no-print-directory eco-antenna-top
+
+# The last round repairs antennas alone, with each macro input's own metal behind its pin
+# counted (antenna_margin.tcl): on eco8 the kit's deck, counting a diode only from the
+# layer that joins it, read a state macro's BIST address input at 201.2 where the router's
+# check read 139.5. The round starts from eco8's filled database, so timing repair does
+# not run again, and only the nets that get a diode are routed again.
+TOP_ANTENNA_ROUND = VFB_ANTENNA_MACRO_METAL=1
+.PHONY: eco-antenna-top
+eco-antenna-top:
+	mkdir -p $(call variant_results,$(TOP),eco9)
+	cp -p $(call variant_results,$(TOP),eco8)/6_1_fill.odb $(call variant_results,$(TOP),eco9)/6_1_fill.odb
+	cp -p $(call variant_results,$(TOP),eco8)/6_1_fill.sdc $(call variant_results,$(TOP),eco9)/6_1_fill.sdc
+	rm -f $(call variant_results,$(TOP),eco9)/6_final.*
+	$(TOP_ANTENNA_ROUND) $(call antenna_eco,$(TOP),eco9)
+	$(call eco_final,$(TOP),eco9)
 
 # one more round on a variant of the top, e.g. make eco-round-top FROM=eco3 TO=eco5
 .PHONY: eco-round-top

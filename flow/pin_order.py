@@ -25,7 +25,7 @@ TOP_TAPS = {"north": 2, "west": 2, "east": 2}
 def final_database(level):
     """the level's final database, from the last ECO round's flow variant where it has run"""
     results = os.path.join(FLOW, level, "results", "ihp-sg13g2", level)
-    for variant in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco", "base"):
+    for variant in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco", "base"):
         path = os.path.join(results, variant, "6_final.odb")
         if os.path.isfile(path):
             return path, variant

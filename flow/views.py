@@ -37,7 +37,7 @@ class ViewError(Exception):
 def final_variant(level):
     """the last ECO round's flow variant where it has run, as the verify scripts find it"""
     results = FLOW / level / "results" / "ihp-sg13g2" / level
-    for variant in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco", "base"):
+    for variant in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco", "base"):
         if (results / variant / "6_final.odb").is_file():
             return results / variant
     raise ViewError(f"no final database of {level} under {results}")

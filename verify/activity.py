@@ -28,7 +28,7 @@ TOP = "vfb_top"
 def final_netlist(level):
     """The level's final netlist: that of its last ECO round where it has one."""
     results = os.path.join(FLOW, level, "results", "ihp-sg13g2", level)
-    for variant in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco"):
+    for variant in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco"):
         netlist = os.path.join(results, variant, "6_final.v")
         if os.path.exists(netlist):
             return netlist

@@ -24,7 +24,7 @@ CELL_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 def variant(level):
     """the last ECO round's flow variant where it has run"""
     results = FLOW / level / "results" / "ihp-sg13g2" / level
-    name = next((name for name in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (results / name / "6_final.odb").is_file()),
+    name = next((name for name in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (results / name / "6_final.odb").is_file()),
                 "base")
     return results / name
 

@@ -51,7 +51,7 @@ CONTROL = {
 def results(level):
     """The level's final results: those of its last ECO round where it has one."""
     base = FLOW / level / "results" / "ihp-sg13g2" / level
-    return next((base / name for name in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (base / name / "6_final.v").exists()),
+    return next((base / name for name in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (base / name / "6_final.v").exists()),
                 base / "base")
 
 

@@ -31,7 +31,7 @@ class InputError(Exception):
 def final(level, suffix):
     """the level's final views, from the last ECO round's flow variant where it has run"""
     results = FLOW / level / "results" / "ihp-sg13g2" / level
-    variant = next((name for name in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (results / name / "6_final.odb").is_file()),
+    variant = next((name for name in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (results / name / "6_final.odb").is_file()),
                    "base")
     return results / variant / f"6_final.{suffix}"
 

@@ -34,7 +34,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 def results(level):
     """The level's final results: those of its last ECO round where it has one."""
     base = FLOW / level / "results" / "ihp-sg13g2" / level
-    return next((base / name for name in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (base / name / "6_final.v").exists()),
+    return next((base / name for name in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco") if (base / name / "6_final.v").exists()),
                 base / "base")
 
 
@@ -42,7 +42,7 @@ def reports(level):
     """The reports folder that holds the level's chain table as it now stands: the stitcher's at
     placement, or that of the last ECO round that moved chain ends."""
     base = FLOW / level / "reports" / "ihp-sg13g2" / level
-    return next((base / name for name in ("eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco")
+    return next((base / name for name in ("eco9", "eco8", "eco7", "eco6", "eco5", "eco4", "eco3", "eco2", "eco")
                  if (base / name / "scan_chains.txt").is_file()), base / "base")
 
 

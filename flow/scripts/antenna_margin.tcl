@@ -3,23 +3,72 @@
 # repair_antennas applies its -ratio_margin to partial ratios only, and the kit gives
 # metal layers cumulative limits alone, so the margin is read from the checker's full
 # report here and each gate within it gets a diode beside it.
+# The router's check also leaves out a macro's own metal behind an input pin, which the
+# LEF gives as ANTENNAPARTIALMETALAREA on Metal2. On eco8 of the top it read a state
+# macro's A_BIST_ADDR[7] at 139.5, whose diode joined only on Metal5, and the kit's deck
+# read 201.2 with that metal counted. With VFB_ANTENNA_MACRO_METAL set, that metal's
+# ratio to the pin's gate area is added to each cumulative metal ratio of the pin.
+proc antenna_macro_metal {} {
+  set ratios [dict create]
+  if { ![info exists ::env(VFB_ANTENNA_MACRO_METAL)] || $::env(VFB_ANTENNA_MACRO_METAL) ne "1" } {
+    return $ratios
+  }
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    set handle [open $lef]
+    set master ""
+    set pin ""
+    while { [gets $handle line] >= 0 } {
+      if { [regexp {^\s*MACRO\s+(\S+)} $line -> master] } {
+        continue
+      }
+      if { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+        set metal 0.0
+        set gate 0.0
+        continue
+      }
+      regexp {ANTENNAPARTIALMETALAREA\s+([0-9.]+)} $line -> metal
+      regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> gate
+      if { $pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
+        if { $metal > 0 && $gate > 0 } {
+          dict set ratios $master/$pin [expr { $metal / $gate }]
+        }
+        set pin ""
+      }
+    }
+    close $handle
+  }
+  utl::info FLW 963 "[dict size $ratios] macro input pins with their own metal counted"
+  return $ratios
+}
+
 proc antenna_margin_gates { margin report } {
   check_antennas -verbose -report_file $report
+  set macro_metal [antenna_macro_metal]
   set gates [dict create]
   set handle [open $report]
   while { [gets $handle line] >= 0 } {
     if { [regexp {^Net: (.+)$} $line -> net] } {
       continue
     }
-    if { [regexp {^\s+Pin:\s+(\S+) \(} $line -> pin] } {
+    if { [regexp {^\s+Pin:\s+(\S+) \((\S+)\)} $line -> pin master] } {
+      set own 0.0
+      set key $master/[lindex [split $pin /] end]
+      if { [dict exists $macro_metal $key] } {
+        set own [dict get $macro_metal $key]
+      }
       continue
     }
     if { [regexp {area ratio:\s+([0-9.]+)} $line -> ratio] } {
       continue
     }
-    if { [regexp {Required ratio:\s+([0-9.]+) \((Gate|Cumulative) area\)} $line -> limit]
-         && $limit > 0 && $ratio > $limit * (1.0 - $margin / 100.0) } {
-      dict set gates $pin $net
+    if { [regexp {Required ratio:\s+([0-9.]+) \((Gate|Cumulative) area\)} $line -> limit kind]
+         && $limit > 0 } {
+      if { $kind eq "Cumulative" } {
+        set ratio [expr { $ratio + $own }]
+      }
+      if { $ratio > $limit * (1.0 - $margin / 100.0) } {
+        dict set gates $pin $net
+      }
     }
   }
   close $handle
