@@ -427,13 +427,13 @@ Known limits and open items
 
 These are the misses that stand in ``signoff/pending``, and what else the top's build
 means for integration. The hand-off databases are the partition's ``eco`` and the top's
-``eco8`` of the rebuild on the mended RTL (``runs/functional-mends.rst``,
-``runs/top-hold-round.rst``). The partition gives SIGNOFF PASS there. The top's own
-checks pass on ``eco8``, flat timing across both levels among them, and its sign-off
-run met timing everywhere, but that run has not finished, so the top is not signed off, and ``make signoff`` has not yet run on the
-mends from a clean checkout. Release 1.1 (commit ``37ed784``,
-``runs/make-signoff-37ed784.rst``) is the last build signed off from a clean checkout, on
-the RTL before the mends.
+``eco9`` of ``make signoff``'s build of ``761d1cd`` (``runs/make-signoff-761d1cd.rst``,
+``runs/top-antenna-round.rst``). Both give SIGNOFF PASS with the release bars, and every
+own check of both levels passes on them, flat timing across both levels among them. The
+top's ninth round and its checks ran on that build after ``make signoff`` had ended, so
+no single ``make signoff`` from a clean checkout has yet given this result. Release 1.1
+(commit ``37ed784``, ``runs/make-signoff-37ed784.rst``) is the last build signed off from
+a clean checkout, on the RTL before the mends.
 
 .. list-table::
    :header-rows: 1
@@ -446,15 +446,16 @@ the RTL before the mends.
        1.5 ns
      - none at chip level, since the top's tree allows for it
    * - top sign-off
-     - the run on ``eco8`` was unfinished at landing; its timing met in every mode at
-       every corner (setup +0.064 ns, hold +0.052 ns), while routing, DRC, IR,
-       ``clocks``, power and mutants had not finished
-     - none known; flat timing on ``eco8`` passes in every mode at both corners
+     - SIGNOFF PASS with the release bars on ``eco9`` (setup +0.055 ns, hold +0.051 ns),
+       not yet from one clean ``make signoff``
+     - none known; flat timing on ``eco9`` passes in every mode at both corners
    * - state macro inputs
      - each signal input of the eight state macros has a diode, placed at its pin and
-       moved up to 58.5 um by legalisation where the rows beside the macro were full
+       moved up to 58.5 um by legalisation where the rows beside the macro were full; two
+       BIST address inputs have a second one from the ninth round
      - a state macro moved at another level needs the same diodes, since the router's
-       antenna check reads its pins' metal at a fraction of the kit's deck
+       antenna check leaves out the metal behind the macro's pins unless
+       ``VFB_ANTENNA_MACRO_METAL`` is set
    * - partition outputs
      - each output with a load more than 20 um from its pin drives one ``sg13g2_buf_4``
        near the pin, 20 to 133 um away beyond the partition's halo, so that no small gate

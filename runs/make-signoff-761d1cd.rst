@@ -120,15 +120,18 @@ top is not signed off.
 The strict antenna count
 ------------------------
 
-The 8 items are four layers of one gate inside the state macro
-``g_row[0].g_column[0].u_state_ram/u_macro``, two shapes at x = 1775.4 um, 0.4 um from
-its ``A_ADDR[6]`` pin: Metal2 adds 62.2 and Metal4 136.9 to a cumulative ratio of 201.2.
-The diode that ``eco6`` placed for that input, ``antenna_1721_in``, stands about 44 um
-from the pin after legalisation, and the deck counts no diode at that gate. The records'
-``eco8`` of the same rounds read 0 items; this build's rounds part from the records' at
-``eco7`` (above); how this net's routing differs from theirs was not traced. The same input was among the six gate
-shapes of the rebuild's ``eco5`` (``top-hold-round.rst``). ``signoff``'s own ``antenna``
-check passes on this build.
+The 8 items are four layers of two gate shapes inside the state macro
+``g_row[0].g_column[0].u_state_ram/u_macro``, at x = 1775.4 um: Metal2 adds 62.2 and
+Metal4 136.9 to a cumulative ratio of 201.2. They were first put down to the nearest
+pin, ``A_ADDR[6]``, 0.4 um away. A trace of the GDS (``top-antenna-round.rst``) puts them
+on ``A_BIST_ADDR[7]`` (net ``net32439``), whose top-level wiring holds 282 um of Metal4
+and reaches both its driver and its diode, ``antenna_1724_in``, only through Metal5, so
+the deck counts no diode up to Metal4. The router's check read that pin at 139.5, since
+it leaves out the macro's own Metal2 behind the pin (``ANTENNAPARTIALMETALAREA``, a ratio
+of 60.5). The records' ``eco8`` of the same rounds read 0 items; this build's rounds part
+from the records' at ``eco7`` (above), and how this net's routing differs from theirs was
+not traced. ``signoff``'s own ``antenna`` check passes on this build. A ninth round mends
+the count (``top-antenna-round.rst``).
 
 Memory and time
 ---------------

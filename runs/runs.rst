@@ -829,6 +829,31 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      -
      -
      -
+   * - top ECO round ``eco9`` (antenna repair with the macros' own metal counted) on
+       ``make signoff``'s build of ``761d1cd``
+     - ``1a7ec1c``
+     - top
+     - routed, GDS; 2 state macro inputs given a diode, 2 nets routed again; strict
+       antenna count 0 items; flat timing PASS; scan 80 chains, four-state 19 outputs,
+       gating 98.84%, activity and power (idle 9.6%, half 33.1%, drop 0.644% VDD at
+       1.25 x), views and pin order pass (``top-antenna-round.rst``)
+     - +0.09 (flow's final report), +0.055 (flat, slow)
+     - 0.00
+     - +0.009 (flow's final report), +0.027 (flat, fast)
+     -
+     - 0 router markers
+     -
+   * - top ``signoff run --release`` on ``eco9`` (2 jobs, 7,435 s)
+     - ``1a7ec1c``
+     - top
+     - SIGNOFF PASS, 31 checks; ``clocks`` 42 of 42, LVS 11 of 11, electrical 28 of 28,
+       IR 0.346%, 71.25 mW, ``record`` 18 of 18 (``top-antenna-round.rst``)
+     - +0.055
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0, LVS 11 of 11
+     - 932,513 um2 of cells
 
 Records
 -------
@@ -861,3 +886,4 @@ Records
 - ``top-hold-round.rst``: the top's port hold margin, the diodes at the state macros' inputs, the setup uncertainty that the ECO lacked at the macros, and the sign-off run of ``eco8``.
 - ``make-signoff-761d1cd.rst``: ``make signoff`` from a clean checkout of ``761d1cd``, the mends and the eight top rounds.
 - ``macro-setup-uncertainty.rst``: the macros' clock pins keep the setup uncertainty after the tree, tried at the partition.
+- ``top-antenna-round.rst``: the strict antenna count at a state macro's BIST address input traced, the macros' own metal counted in the antenna repair, the ninth top round and its sign-off run.

@@ -8,7 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS with the release bars (30 checks) and passes its own checks. On `vfb_top` every check of the design passes with the release bars: setup +0.054 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%. The run still ends SIGNOFF FAIL, on `record` alone: `runs/signoff.csv` holds the top's figures from before the mends, and the excepted endpoints (2,872 against 2,840) lie outside its bound. A run of the `exceptions` check with `--record` on the same build then renewed that figure in the record (2,872); no release run has followed it, so the top is not signed off. Of the top's own checks, all pass but the strict antenna count: 8 items on 2 gate shapes at one state macro's `A_ADDR[6]` input, worst cumulative ratio 201.2 against 200, where an earlier build of the same rounds had none. Release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) stays the last design signed off from a clean checkout, and its RTL has the five faults. One target of the plan is also still missed: the partition's clock insertion, after three attempts.
+`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS there with the release bars (30 checks) and passes its own checks. The top failed its strict antenna count on one state macro's BIST address input, and a ninth round, `eco9` (`make eco-antenna-top`, `runs/top-antenna-round.rst`), then repaired it on that build. On `eco9`, `vfb_top` gives SIGNOFF PASS with the release bars (31 checks): setup +0.055 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%, `record` 18 of 18. Every own check of the top passes on it, the strict antenna count with 0 items. Both levels therefore pass sign-off on one build, but that build is not one run from a clean checkout: the ninth round and the top's checks ran on `make signoff`'s build of `761d1cd` with the scripts of this commit, which change nothing in the earlier rounds. The design is not yet released on the mended RTL; release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) is the last one, and its RTL has the five faults. One target of the plan is still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
@@ -18,11 +18,11 @@ requirements and the specification before it landed (design review DR10 to DR13,
 
 ![Routed top level](runs/routed-top.png)
 
-The routed top level, `eco8` of `make signoff` on `761d1cd` (`make picture-top PICTURE=final` in that build): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
+The routed top level, `eco9` on `make signoff`'s build of `761d1cd` (`make picture-top PICTURE=final`): four partitions in the north row, the eight state macros in two pairs of rows around the channel at the centre, the datapath in the channel and the capture and result registers along the south edge; filler cells fill the rest of the core.
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild, the top's exception figures from `761d1cd`'s build (`signoff run --record --only exceptions`) and the top's other figures from the records' `eco6`, since no full top run with `--record` has finished on the mended RTL.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name `eco9` give the top after the ninth round on that build, its sign-off run with the release bars and its own checks (`runs/top-antenna-round.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild, the top's exception figures from `761d1cd`'s build (`signoff run --record --only exceptions`) and the top's other figures from the records' `eco6`, since no full top run with `--record` has finished on the mended RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,22 +34,22 @@ Figures name their run; the records are in `runs/`. Sign-off runs are `signoff r
 | Outlines at the starting utilization | partition 54%, top 52% at about 2:1 | partition 1431.36 x 1292.76 um; top 6276.96 x 3152.52 um, 1.99:1 (53.3% placed) | `runs/lane-rebuild.rst`; top sign-off, `ad36291` |
 | Die area | goals 1,866,700 um2 (partition) and 19,921,700 um2 (top) | partition 1,850,405 um2; top 19,788,242 um2 (`goals` passes at both levels) | partition sign-off `bf3e860`; top sign-off `ad36291` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` (setup +0.645 ns, hold +0.033 ns, 13.24 mW; `record` 17 of 17, every figure the rebuild's). Release 1.1: SIGNOFF PASS, 30 checks (+0.550 ns, +0.034 ns), and with `--release` | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1, `runs/make-signoff-37ed784.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 30 checks passed, among them slack 63 of 63, `clocks` 42 of 42, DRC, LVS 11 of 11, routing, IR, electrical 28 of 28, bench 18 of 18, gatesim 24 of 24 and mutants; `record` failed, 17 of 18 items, since `runs/signoff.csv` holds the top's figures from before the mends (excepted endpoints 2,872 against 2,840). Release 1.1: SIGNOFF PASS, 31 checks, and with `--release` | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
-| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns; top setup +0.054 ns at slow (`func` and `mbist`), hold +0.051 ns at fast. Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
-| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed (slew, capacitance, fanout) | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
-| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | every item met: `func` at slow capture_clk 0.519 ns, core_clk 0.338 ns, ring_clk 0.581 ns, tck 0.771 ns; `shift` at worst 0.972 ns (core_clk). Release 1.1 met every item too (0.458 and 0.489 ns) | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `runs/top-port-round.rst` |
-| Top routing, DRC, LVS, parasitics | clean | 0 router markers, no DRC marker, LVS 11 of 11, parasitics 3 of 3. Release 1.1: the same | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
-| Power and static drop in sign-off | IR within 1.1% at the top | 71.25 mW on sign-off's workload, static drop 0.346%. Release 1.1: 70.73 mW, 0.355% VDD | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
-| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.054 ns (`func` and `mbist`, slow), hold +0.027 ns (fast), every driver and load annotated, core-clock boundary skew -0.498 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; release 1.1 |
+| Top sign-off | SIGNOFF PASS | `eco9`: SIGNOFF PASS with `--release`, 31 checks, among them slack 63 of 63, `clocks` 42 of 42, DRC, LVS 11 of 11, routing, IR, electrical 28 of 28, bench 18 of 18, gatesim 24 of 24, mutants and `record` 18 of 18. `eco8` of `761d1cd`: SIGNOFF FAIL with `--release` on `record` alone (excepted endpoints 2,872 against 2,840 recorded before the mends). Release 1.1: SIGNOFF PASS, 31 checks, and with `--release` | `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; `runs/make-signoff-761d1cd.rst`; release 1.1 |
+| Setup and hold, every mode and corner | closed | partition setup +0.645 ns, hold +0.033 ns (`761d1cd`); top setup +0.055 ns at slow (`func` and `mbist`), hold +0.051 ns at fast (`eco9`; `eco8`: +0.054 and +0.051 ns). Release 1.1: partition +0.550 and +0.034 ns, top +0.204 and +0.010 ns | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; release 1.1 |
+| Top slew, capacitance, fanout | within limits | electrical 28 of 28 items passed (slew, capacitance, fanout) | `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst` |
+| Top port-register spread (`clocks`) | 0.75 ns capture, 0.5 ns core, 1.2 ns ring, tck and shift | every item met: `func` at slow capture_clk 0.518 ns, core_clk 0.338 ns, ring_clk 0.580 ns, tck 0.771 ns; `shift` at worst 0.971 ns (core_clk). Release 1.1 met every item too (0.458 and 0.489 ns) | `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; `runs/top-port-round.rst` |
+| Top routing, DRC, LVS, parasitics | clean | 0 router markers, no DRC marker, LVS 11 of 11, parasitics 3 of 3. Release 1.1: the same | `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; release 1.1 |
+| Power and static drop in sign-off | IR within 1.1% at the top | 71.25 mW on sign-off's workload, static drop 0.346%. Release 1.1: 70.73 mW, 0.355% VDD | `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; release 1.1 |
+| Flat timing across both levels (design review DR9) | closed in every mode at slow and fast, every net fully annotated | PASS: setup +0.055 ns (`func` and `mbist`, slow), hold +0.027 ns (fast), every driver and load annotated, core-clock boundary skew -0.498 ns. Release 1.1: PASS, +0.204 and +0.013 ns | `make flat-timing` on `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; release 1.1 |
 | Partition clock insertion | at most 1.5 ns | 1.742 ns rising and 1.867 ns falling at slow at the tree stage (miss after three attempts; 2.42 ns before the first) | `make clock-levels-partition STAGE=4_cts` on the rebuild, `runs/functional-mends.rst`; `runs/partition-clock-insertion.rst` |
-| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24; top 24 of 24, `test=mbist` included | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
+| Gate-level simulation and memory BIST on every macro | every run, both netlists, four starts | partition 24 of 24 (`761d1cd`); top 24 of 24, `test=mbist` included (`eco9`) | `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst` |
 | Coverage | 90% of lines and branches | partition 99.73% and 99.52%; top 99.85% and 99.74% | same |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | partition 28 of 30, 19 of 20; top 27 of 30, 18 of 20 | same |
-| Scan shift through every chain | pass | partition 16 chains, 2,275 flops; top 80 chains, 14,715 flops over both levels | `make scan-partition` and `make scan-top` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
-| No control output unknown after reset | pass | partition 4 outputs; top 19 outputs | `make four-state-partition` and `make four-state-top` in the same run |
-| Antenna rules, a diode counted from its own layer | no violation | partition 0 items. Top: miss, 8 items on 2 gate shapes inside one state macro at its `A_ADDR[6]` input, worst cumulative ratio 201.2 (Metal2 62.2, Metal4 136.9); the earlier build of the same rounds (`eco8` of `3e34a40`) read 0 items; on `eco5`: 28 items on 6 gate shapes, worst 238.5, at state macro inputs | `make antenna-partition` and `make antenna-top` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `runs/top-hold-round.rst` |
-| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst` |
-| Idle power / full load, standard cells | at most 15% | 9.6% | `make activity-power` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
+| Scan shift through every chain | pass | partition 16 chains, 2,275 flops (`761d1cd`); top 80 chains, 14,715 flops over both levels (`eco9`) | `make scan-partition` in `make signoff` on `761d1cd`, `runs/make-signoff-761d1cd.rst`; `make scan-top` on `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst` |
+| No control output unknown after reset | pass | partition 4 outputs (`761d1cd`); top 19 outputs (`eco9`) | `make four-state-partition` and `make four-state-top` in the same runs |
+| Antenna rules, a diode counted from its own layer | no violation | partition 0 items (`761d1cd`); top 0 items (`eco9`). `eco8` of `761d1cd`: 8 items on 2 gate shapes at one state macro's `A_BIST_ADDR[7]`, worst cumulative ratio 201.2 | `make antenna-partition` in `make signoff` on `761d1cd`; `make antenna-top` on `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; `runs/make-signoff-761d1cd.rst` |
+| Flops behind clock gates | at least 90% | 98.84% of 14,715, every level over 90% | `make gating-share` on `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst` |
+| Idle power / full load, standard cells | at most 15% | 9.6% | `make activity-power` on `eco9` of `make signoff`'s build of `761d1cd`, `runs/top-antenna-round.rst`; `doc/power.rst` gives the records' `eco6` run (10.0%) |
 | Half aperture / full load | at most 70% | 33.1% (36.89 of 111.49 mW) | same (`eco6`: 33.3%) |
 | SRAM enabled only when accessed | every cycle | no enable without an access, 16 macros, 3 runs | same |
 | Static IR drop | 2% per rail at 1.25 x full load (top 1.1%, partition 0.5% at full load) | full load: top 0.422% VDD, 0.372% VSS; partition 0.092%, 0.069%. At 1.25 x: 0.644% VDD, 0.552% VSS across both levels | same |
@@ -82,13 +82,14 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
                               # the partition through global placement, early checks, floorplan check
     make place-partition      # one stage of one level; see the Makefile for the others
     make eco-partition        # the ECO on the routed partition, on the flow's own extraction;
-                              # eco-top runs eight rounds: the third for slew at weak drivers,
+                              # eco-top runs nine rounds: the third for slew at weak drivers,
                               # the fourth (eco-port-top) for scan chain ends and capture
                               # clock taps, the fifth for slew again and for buffers at
                               # partition outputs, the sixth to eighth (eco-hold-top) for
                               # hold margin at the input ports, diodes at the state macros'
-                              # inputs and setup uncertainty at the macros' clock pins
-    make parasitics-top VARIANT=eco8
+                              # inputs and setup uncertainty at the macros' clock pins, the
+                              # ninth (eco-antenna-top) for antennas at macro inputs
+    make parasitics-top VARIANT=eco9
                               # a variant's extraction, as sign-off extracts, and the split-net check
     make signoff              # every level from a clean checkout to GDS, ECOs included, then
                               # signoff and the own checks; the partition's sign-off runs while the
@@ -98,7 +99,7 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed 
     make scan-top four-state-top flat-timing activity-power gating-share antenna-top
                               # the project's own checks on the final netlists
     make views pin-order      # hand-off views into build/views, doc/pin_order.rst
-    make path-top VARIANT=eco8 FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK' TO='u_line_sum/pair_low[16]$$_DFF_P_/D'
+    make path-top VARIANT=eco9 FROM='u_line_sum/step[2]$$_DFF_PN0_/CLK' TO='u_line_sum/pair_low[16]$$_DFF_P_/D'
                               # one path of a variant on its own extraction, one mode and
                               # corner (TRACE_MODE, TRACE_CORNER, TRACE_DELAY; func, slow, max)
 
@@ -107,7 +108,9 @@ Each level's flow runs at a pinned thread count (partition 5, top 10; `PARTITION
 holds up to about 41 GB at three jobs; `make signoff` runs it at two, beside the strict
 antenna count; on release 1.1 the whole target took 5 h 28 min (`runs/make-signoff-37ed784.rst`),
 and on `761d1cd`, with eight top rounds, 6 h 51 min to the top's verdict
-(`runs/make-signoff-761d1cd.rst`).
+(`runs/make-signoff-761d1cd.rst`). The ninth round takes about 21 minutes, the top's
+sign-off run 2 h 4 min and its strict antenna count about 73 minutes
+(`runs/top-antenna-round.rst`).
 
 `build/` holds every generated file and is never committed.
 
@@ -116,17 +119,18 @@ and on `761d1cd`, with eight top rounds, 6 h 51 min to the top's verdict
 Every miss below stands in `signoff/pending` with its figure. The other items are
 weaknesses that a run or a probe has shown, or that were found by reasoning.
 
-- The top is not signed off on the mended RTL. In `make signoff` on `761d1cd` its run
-  with the release bars passed every check of the design and failed `record` alone: the
-  top's figures in `runs/signoff.csv` are from before the mends, and the excepted
-  endpoints (2,872 against 2,840) lie outside the bound. A run of `exceptions` with
-  `--record` on that build has since renewed that figure; a release run has still to
-  pass on it (`runs/make-signoff-761d1cd.rst`).
-- The strict antenna count fails on the top of that build: 8 items on 2 gate shapes at
-  the `A_ADDR[6]` input of `g_row[0].g_column[0].u_state_ram`, worst cumulative ratio
-  201.2 against 200. The diode that `eco6` put for that input stands about 44 um from the
-  pin after legalisation and is not counted there. An earlier build of the same rounds
-  read 0 items, and its rounds part from this build's at `eco7`, for a cause not traced.
+- Both levels pass sign-off on the mended RTL, but not in one `make signoff` from a clean
+  checkout: the top's ninth round, its sign-off run and its own checks ran on the build
+  of `make signoff` on `761d1cd` (`runs/top-antenna-round.rst`). A clean run of this
+  commit has still to confirm it before a release. That build's rounds part from the
+  records' rebuild at `eco7`, for a cause not traced, so such a run may not repeat
+  `eco7` to `eco9` exactly.
+- The router's antenna check leaves out a macro input's own metal behind the pin
+  (`ANTENNAPARTIALMETALAREA`, a ratio of up to 69 at the state macros and 82 at the bank
+  macros). Only the top's ninth round counts it (`VFB_ANTENNA_MACRO_METAL`). The earlier
+  rounds and the partition's flow do not, so that `make` rebuilds them as recorded. At
+  the partition the sum is at most 114.9, inside the margin. The next build from
+  synthesis should count it in every round of both levels.
 - The partition's clock insertion is 1.742 ns against 1.5 ns after three attempts.
 - The tree stage sets a hold uncertainty of 0.45 ns at the macros' clock pins, and since
   a pin's uncertainty takes the place of its clock's, every later stage of the flow, both
@@ -168,9 +172,10 @@ weaknesses that a run or a probe has shown, or that were found by reasoning.
 
 The mends of the five functional faults and of DR14 (`runs/functional-mends.rst`) are not
 in a release. `make signoff` from a clean checkout of `761d1cd` built them with the top's
-eight rounds: the partition gives SIGNOFF PASS with the release bars, and the top passes
-every check of the design but fails `record` on figures recorded before the mends, and
-its strict antenna count fails at 201.2 against 200 (`runs/make-signoff-761d1cd.rst`).
+eight rounds, and the partition gave SIGNOFF PASS there with the release bars
+(`runs/make-signoff-761d1cd.rst`). On that build the top's ninth round then gave SIGNOFF
+PASS with the release bars and every own check passed (`runs/top-antenna-round.rst`). A
+release waits for one `make signoff` from a clean checkout that gives the same.
 
 Release 1.1 is commit `37ed784`. Its `make signoff` ran from a clean checkout in one
 piece on 25 December, from 18:00 to 23:28 UTC (5 h 28 min,
