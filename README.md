@@ -8,7 +8,7 @@ and returns the axial and lateral phase per emission of every pixel. It is built
 SG13G2 at 103 MHz as a top level, `vfb_top`, holding four hardened copies of one
 sub-aperture partition, `vfb_subaperture`.
 
-`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS there with the release bars (30 checks) and passes its own checks. The top failed its strict antenna count on one state macro's BIST address input, and a ninth round, `eco9` (`make eco-antenna-top`, `runs/top-antenna-round.rst`), then repaired it on that build. On `eco9`, `vfb_top` gives SIGNOFF PASS with the release bars (31 checks): setup +0.055 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%, `record` 18 of 18. Every own check of the top passes on it, the strict antenna count with 0 items. Both levels therefore pass sign-off on one build, but that build is not one run from a clean checkout: the ninth round and the top's checks ran on `make signoff`'s build of `761d1cd` with the scripts of this commit, which change nothing in the earlier rounds. The design is not yet released on the mended RTL; release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) is the last one, and its RTL has the five faults. One target of the plan is still missed: the partition's clock insertion, after three attempts.
+`make signoff` ran from a clean checkout of `761d1cd`, which holds the mends of five functional faults and of design review DR14 (`runs/functional-mends.rst`) and the top's eight ECO rounds (`runs/top-hold-round.rst`), on 27 December (`runs/make-signoff-761d1cd.rst`). `vfb_subaperture` gives SIGNOFF PASS there with the release bars (30 checks) and passes its own checks. The top failed its strict antenna count on one state macro's BIST address input, and a ninth round, `eco9` (`make eco-antenna-top`, `runs/top-antenna-round.rst`), then repaired it on that build. On `eco9`, `vfb_top` gives SIGNOFF PASS with the release bars (31 checks): setup +0.055 ns at slow, hold +0.051 ns at fast, `clocks` 42 of 42, DRC, routing and LVS clean, static drop 0.346%, `record` 18 of 18. Every own check of the top passes on it, the strict antenna count with 0 items. Both levels therefore pass sign-off on one build, but that build is not one run from a clean checkout: the ninth round and the top's checks ran on `make signoff`'s build of `761d1cd` with the scripts of `1a7ec1c`, which change nothing in the earlier rounds. The design is not yet released on the mended RTL; release 1.1 (commit `37ed784`, `runs/make-signoff-37ed784.rst`) is the last one, and its RTL has the five faults. One target of the plan is still missed: the partition's clock insertion, after three attempts.
 
 The RTL was frozen at `LANES = 1` (specification, RTL freeze), and one change followed
 for the fixed latency: the lane now multiplies the read sample by two combined
