@@ -854,6 +854,17 @@ Sign-off rows give the worst item over every mode and corner. Area is the design
      - 0
      - 0, LVS 11 of 11
      - 932,513 um2 of cells
+   * - top ``signoff run --record`` on ``eco9`` (2 jobs, 9,562 s)
+     - ``1a7ec1c``
+     - top
+     - SIGNOFF PASS, 30 checks; the top's figures written to ``signoff.csv``
+       (``top-antenna-round.rst``)
+     - +0.055
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0, LVS 11 of 11
+     - 932,513 um2 of cells
 
 Records
 -------

@@ -16,17 +16,17 @@ vfb_subaperture,timed_endpoints,21364
 vfb_subaperture,wire_length_um,1.32242e+06
 vfb_top,bench_lanes,1
 vfb_top,bench_pixel_cycles,8
-vfb_top,cell_area_um2,930143
+vfb_top,cell_area_um2,932513
 vfb_top,core_area_um2,1.95828e+07
 vfb_top,die_area_um2,1.97882e+07
 vfb_top,excepted_endpoints,2872
 vfb_top,exceptions,44
-vfb_top,hold_slack_ns,0.007281
+vfb_top,hold_slack_ns,0.051399
 vfb_top,max_delays_ns,79.71
 vfb_top,period_ns,9.71
 vfb_top,pixel_lane_cycles,8
-vfb_top,power_mw,70.7326
-vfb_top,setup_slack_ns,0.132411
+vfb_top,power_mw,71.2463
+vfb_top,setup_slack_ns,0.054801
 vfb_top,synth_cells,33933
-vfb_top,timed_endpoints,41564
-vfb_top,wire_length_um,5.7123e+06
+vfb_top,timed_endpoints,41671
+vfb_top,wire_length_um,5.64637e+06

@@ -30,10 +30,10 @@ macro below it:
       NEW Metal5 ( 1814880 1047480 ) ( 1828800 * )
       NEW Metal5 ( 1761120 1063440 ) ( 1776480 * )
 
-The driver ``place32440`` joins the macro's side of the net only through the Metal5 hop at
-x = 1814.9 um, and the diode ``antenna_1724_in``, which ``eco6`` placed for this pin and
-legalisation moved 31 um off, only through the Metal5 hop at y = 1063.4 um. Up to Metal4
-the gate has neither, so the deck counts all of Metal2 and Metal4.
+The driver ``place32440`` joins the macro's side of the net only through the Metal5 hop
+at x = 1814.9 um, and the diode ``antenna_1724_in``, which ``eco6`` placed for this pin
+and legalisation moved about 30 um off, only through the Metal5 hop at y = 1063.4 um. Up
+to Metal4 the gate has neither, so the deck counts all of Metal2 and Metal4.
 
 The router's check read this pin at a cumulative 139.5 on Metal4, inside the flow's 10%
 margin, because it leaves out the macro's own Metal2 behind the pin. The macro's LEF
@@ -125,6 +125,13 @@ and sign-off are those of ``make-signoff-761d1cd.rst``.
    * - mutants, coverage
      - 27 of 30 and 18 of 20, 99.85% and 99.74%
      - the same
+
+A second full run, ``signoff run signoff/vfb_top.toml --record -j 2`` on ``eco9`` (15:31
+to 18:11, 9,562 s), gave SIGNOFF PASS with 30 checks, ``record`` not applicable, and
+wrote the top's figures to ``runs/signoff.csv``, where those other than the exceptions had
+been the records' ``eco6``'s: setup +0.055 ns (was +0.132 ns), hold +0.051 ns (+0.007
+ns), 71.25 mW (70.73 mW), 932,513 um2 of cells (930,143 um2), 41,671 timed endpoints
+(41,564).
 
 Not run on ``eco9``: a ``make signoff`` from a clean checkout of this commit, which would
 build every round again. The build's rounds part from the records' at ``eco7``, for a

@@ -22,7 +22,7 @@ The routed top level, `eco9` on `make signoff`'s build of `761d1cd` (`make pictu
 
 ## Targets and measured results
 
-Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name `eco9` give the top after the ninth round on that build, its sign-off run with the release bars and its own checks (`runs/top-antenna-round.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild, the top's exception figures from `761d1cd`'s build (`signoff run --record --only exceptions`) and the top's other figures from the records' `eco6`, since no full top run with `--record` has finished on the mended RTL.
+Figures name their run; the records are in `runs/`. Sign-off runs are `signoff run` on the named level, every check, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. Rows that name the rebuild give the figures of both levels built again from synthesis on the mended RTL: the partition from `4c7d4a0` and the top from `1fb5a93` (the same files for the partition), in one build folder, the sign-off runs made with the bench of `13a1ed1` (`runs/functional-mends.rst`). Rows that name `eco8` give the top after three more ECO rounds on that build, with the scripts of `3e34a40` (`runs/top-hold-round.rst`). Rows that name `761d1cd` give the figures of `make signoff` from a clean checkout of that commit, the mends and the eight rounds built from the committed files alone (`runs/make-signoff-761d1cd.rst`). Rows that name `eco9` give the top after the ninth round on that build, its sign-off run with the release bars and its own checks (`runs/top-antenna-round.rst`). Rows that name release 1.1 give the figures of `make signoff` from a clean checkout of `37ed784` (`runs/make-signoff-37ed784.rst`), on the RTL before the mends. `runs/signoff.csv` holds the partition's figures from the rebuild, which `761d1cd`'s build repeats, and the top's from `eco9` (`signoff run --record`, after its release run).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
